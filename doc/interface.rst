@@ -1,0 +1,404 @@
+.. ============================================================================
+.. interface.rst
+.. Amethyst-VRF port and register behaviour
+.. ============================================================================
+
+==================================
+Amethyst-VRF Interface Description
+==================================
+
+1 Overview
+==========
+
+Amethyst-VRF is one slice of a shader core's vector register file. It holds
+256 registers of eight 32-bit lanes in four banks, and serves four read ports
+and two writeback ports on the core clock ``clk``. A register is stored in one
+of three forms, given by its tag.
+
+The register number ``r`` selects bank ``r[1:0]`` and row ``r[7:2]``. Lane
+``k`` of a 256-bit vector is bits ``32k+31`` to ``32k``. All lane arithmetic is
+modulo 2\ :sup:`32`.
+
+The tag codes are listed below.
+
+======== ==== ============================================================
+Tag      Code Stored value
+======== ==== ============================================================
+uniform  0    base in the side macro, stride 0; every lane equals base
+affine   1    base and stride in the side macro; lane k is base + k * stride
+full     2    eight lanes in the main macro
+(unused) 3    never written
+======== ==== ============================================================
+
+The sizing parameter ``EXPANDERS`` (2 to 4) is the number of read expansion
+units. Its value in the delivered RTL is given in the specification.
+
+2 Notation
+==========
+
+Every port is synchronous to ``clk`` except the ring ports, which are
+synchronous to ``clk_ring``. Edge ``t`` is the ``t``-th rising edge of the
+port's clock. An input is *sampled at edge t* when its value just before edge
+``t`` is taken. Every output is driven from a register and changes just after
+an edge, so an output that is *set at edge t* is sampled by the receiver at
+edge ``t+1``.
+
+3 Ports
+=======
+
+The ports are listed below by edge of the block. Widths not given are 1 bit.
+
+====== ================== === ===== ==================================================
+Edge   Port               Dir Width Function
+====== ================== === ===== ==================================================
+west   wb0_valid          in        port 0 write request
+west   wb0_ready          out       port 0 can accept a write
+west   wb0_addr           in  8     port 0 register number
+west   wb0_mask           in  8     port 0 lane mask, bit k enables lane k
+west   wb0_data           in  256   port 0 lanes
+west   wb0_done           out       port 0 write committed
+west   wb1_*              \   \     port 1, the same six ports
+west   rd0_valid          in        read port 0 request
+west   rd0_addr           in  8     read port 0 register number
+west   rd1_* to rd3_*     \   \     read ports 1 to 3, the same two ports
+east   op0_valid          out       read port 0 result present
+east   op0_data           out 256   read port 0 lanes
+east   op0_uniform        out       read port 0 register is uniform
+east   op0_conflict       out       read port 0 request was not served
+east   op1_* to op3_*     \   \     read ports 1 to 3, the same four ports
+north  clk                in        core clock, 937 ps
+north  rst_n              in        core reset, active low, synchronous to clk
+north  clk_ring           in        ring clock, 10 ns, asynchronous to clk
+north  rst_ring_n         in        ring reset, active low, synchronous to clk_ring
+north  ring_in            in        ring serial input
+north  ring_shift         in        shift the ring segment one bit
+north  ring_capture       in        request a snapshot of the counters
+north  ring_update        in        apply the segment's enable bits
+north  ring_out           out       ring serial output
+north  scan_in            in  8     scan chain inputs
+north  scan_out           out 8     scan chain outputs
+north  scan_en            in        scan shift enable
+north  test_mode          in        test mode
+====== ================== === ===== ==================================================
+
+4 Writes
+========
+
+4.1 Handshake
+-------------
+
+A write on port N is *accepted* at edge ``a`` when ``wbN_valid`` and
+``wbN_ready`` are both sampled high at ``a``. ``wbN_addr``, ``wbN_mask`` and
+``wbN_data`` are sampled at the same edge. ``wbN_ready`` is set from the state
+of the port's two-entry input buffer alone. It is high while the buffer has a
+free entry, and it never depends on ``wbN_valid`` of the same cycle. With no
+contention a port accepts one write at every edge.
+
+4.2 Value written
+-----------------
+
+The value of a write is merged from the register's previous value. Lane k of
+the new value is ``wbN_data`` lane k where ``wbN_mask[k]`` is 1, and the
+previous value's lane k elsewhere. The previous value is the one left by the
+write to the same register accepted last before this one, so writes to one
+register take effect in acceptance order. Of two writes accepted at one edge,
+port 0's is the earlier. A mask of 0 writes the previous value again.
+
+The merged value ``v`` is then stored in one of the three forms. The stride is
+``s = v1 - v0``.
+
+===================================================== ===========
+Condition (applied enables, section 7)                Tag stored
+===================================================== ===========
+compress_enable is 0                                  full
+every lane ``vk = v0 + k*s`` and ``s = 0``            uniform
+every lane ``vk = v0 + k*s``, ``s != 0``, affine_enable is 1   affine
+otherwise                                             full
+===================================================== ===========
+
+A write that is in flight while the applied enables change is stored in the
+form that either setting gives. The value read back is the same in every form.
+
+4.3 Commit and done
+-------------------
+
+A write *commits* at the edge ``C`` at which its tag and its macro write take
+effect. ``wbN_done`` is set high at ``C`` for one cycle, so the receiver samples
+it high at ``C+1``. Port N gives exactly one ``wbN_done`` pulse for each of its
+accepted writes, in acceptance order, except for writes dropped by a core reset
+(section 8). At most one write per port commits at an edge. The time from
+acceptance to commit is not fixed. The specification gives the shortest, for a
+full-mask write with no contention.
+
+A write to register r commits only after every earlier write to r (section 4.2)
+has committed, so two writes to one register never commit at the same edge.
+
+4.4 Visibility
+--------------
+
+A read sampled at edge ``n`` returns the value of the last write to its register
+that committed at an edge ``C <= n+1``. In terms of the done pulse, sampled high
+at edge ``D = C+1``:
+
+======================================== ==============
+Read sampled at                          Returns
+======================================== ==============
+``D-3`` or earlier                       previous value
+``D-2`` or later                         new value
+======================================== ==============
+
+The collector may therefore issue a dependent read at the edge at which it
+samples ``wbN_done`` high.
+
+5 Reads
+=======
+
+5.1 Latency
+-----------
+
+A read on port M is *sampled* at edge ``n`` when ``rdM_valid`` is high there.
+Its result is set at edge ``n+7``. ``opM_valid`` is high for exactly that one
+cycle, for every tag and for every outcome, so the receiver samples it at
+``n+8``. A read port can be used at every edge.
+
+5.2 Result
+----------
+
+With ``opM_conflict`` low the read is *served*. ``opM_data`` holds the
+register's value (section 4.4), and ``opM_uniform`` is 1 exactly when its tag
+is uniform. A uniform register returns base in every lane.
+
+With ``opM_conflict`` high the read is not served. ``opM_data`` and
+``opM_uniform`` keep the values of the port's last served read. The collector
+issues the read again.
+
+``opM_conflict`` is low whenever ``opM_valid`` is low. A register not written
+since the last core reset has tag uniform, so it returns ``opM_uniform`` 1 and
+undefined lanes.
+
+5.3 Bank arbitration
+--------------------
+
+For each bank and each edge ``n`` the reads sampled at ``n`` that target the
+bank are resolved as follows.
+
+1. The lowest-numbered valid port that targets the bank is the bank's
+   *winner*.
+2. Every port that targets the winner's register is a candidate for service.
+   Every other port that targets the bank gets ``opM_conflict``.
+3. A candidate is served unless rule 4 or rule 5 refuses the bank.
+
+The table gives worked cases, with registers in bank 0.
+
+======================================= ==========================================
+Reads sampled at one edge               Outcome
+======================================= ==========================================
+rd0 r4, rd1 r8, rd2 r4                  rd0 and rd2 served, rd1 conflict
+rd1 r8, rd2 r4, rd3 r4                  rd1 served, rd2 and rd3 conflict
+rd0 to rd3 all r12                      all four served
+rd0 r4, rd1 r8, rd2 r12, rd3 r16        rd0 served, rd1 to rd3 conflict
+======================================= ==========================================
+
+5.4 Expansion units
+-------------------
+
+Each read of a uniform or affine register needs one of the ``EXPANDERS``
+expansion units, one unit per bank and edge, however many ports the bank
+serves. A full register needs none.
+
+4. Rule 4. The units go to the banks whose winner's register is compressed and
+   whose read is not refused by rule 5, in bank order 0, 1, 2, 3. Every
+   candidate of a bank left without a unit gets ``opM_conflict``.
+
+With ``EXPANDERS = 4`` rule 4 never refuses. Examples for compressed registers
+in every bank.
+
+============ ======================== ===================================
+EXPANDERS    Banks with compressed    Banks refused by rule 4
+             winners
+============ ======================== ===================================
+2            0, 1, 2, 3               2, 3
+2            1, 3                     none
+2            0, 2, 3                  3
+3            0, 1, 2, 3               3
+3            1, 2, 3                  none
+============ ======================== ===================================
+
+5.5 Writes that take a bank port
+--------------------------------
+
+Each bank has three ports, and a write can need each of them. A full write's
+commit and the old-value read of a partial write whose previous value is full
+use the main macro port. The old-value read of a partial write whose previous
+value is compressed uses the side read port. A compressed write's commit uses
+the side write port, which no read uses.
+
+In each cycle the main port goes to the bank's read when its register is full
+and the side read port goes to it when its register is compressed. The port
+that the read does not need goes to the oldest write that needs it, port 0 on
+a tie. A full write's commit is also held back while the bank's winner reads
+its register, so that the read returns the previous value.
+
+5. Rule 5. A write request that has been refused at 16 consecutive edges is
+   granted at the next, ahead of the read. Every candidate of the bank then
+   gets ``opM_conflict`` if the read needed that port, or if the write is a
+   full commit to the winner's register.
+
+A read can therefore be refused by rule 5 only while a write accepted at least
+16 edges earlier to a register of the same bank has not committed. The
+receiver sees such a conflict in the same way as any other.
+
+5.6 Throughput
+--------------
+
+Four reads at every edge, one in each bank, are served without conflict when
+at most ``EXPANDERS`` of them read compressed registers. Alongside them the two
+write ports commit one full-mask compressed write each at every edge when the
+two writes go to different banks and to registers that no read in flight
+targets. Two compressed writes to one bank share its side write port, so one
+of them waits a cycle.
+
+6 Write and read on one register
+================================
+
+The cases below follow from sections 4 and 5 and are listed for completeness.
+
+================================================= =====================================
+Case                                              Outcome
+================================================= =====================================
+read sampled at ``C-2`` or earlier                previous value
+read sampled at ``C-1``, compressed write         new value (tag and side data
+                                                  bypassed from the commit)
+read sampled at ``C`` or later                    new value
+full write ready to commit while the bank's       write waits, read returns the
+winner reads its register                         previous value (rule 5 bounds
+                                                  the wait)
+two writes, one register, one edge                port 0's commits first
+two writes, one register, port 1 accepted first   port 1's commits first
+partial write, previous value compressed          previous value expanded and merged
+partial write, previous value full                read, merged and written again
+================================================= =====================================
+
+7 Ring
+======
+
+7.1 Segment
+-----------
+
+The slice adds one segment of 228 bits to a daisy chain on ``clk_ring``. At an
+edge at which ``ring_shift`` is sampled high the segment moves one bit, bit
+227 taking ``ring_in`` and bit ``i`` taking bit ``i+1``. ``ring_out`` is bit 0
+and changes only after a shift, a load or a ring reset.
+
+The segment map is given below.
+
+========= ===================== ============================================
+Bits      Field                 Content
+========= ===================== ============================================
+0         compress_enable       1: writes may be stored uniform or affine
+1         affine_enable         1: writes may be stored affine
+2         count_enable          1: counters count
+3         snapshot_valid        1: the counters were read outside core reset
+35:4      full_writes           commits stored full
+67:36     uniform_writes        commits stored uniform
+99:68     affine_writes         commits stored affine
+131:100   full_reads            served reads of full registers
+163:132   compressed_reads      served reads of uniform or affine registers
+195:164   read_conflicts        reads returned with opM_conflict
+227:196   write_stall_cycles    edges at which wbN_valid is high and
+                                wbN_ready low, both ports added
+========= ===================== ============================================
+
+The counters are 32 bits wide and wrap. Each adds every event of the edge, so
+``full_reads`` can add 4 at one edge. They count only while the applied
+``count_enable`` is 1. The counts are exact when no read or write has been in
+flight for 16 edges of ``clk`` before the capture starts.
+
+7.2 Update
+----------
+
+``ring_update`` sampled high at ring edge ``K`` copies bits 2 to 0 of the
+segment, as they were before any shift at ``K``, to the shadow, and starts an
+update handshake. The core applies the shadow's three bits within six edges of
+``clk`` after ``K``. The applied enables after a core reset are all 1.
+
+7.3 Capture
+-----------
+
+``ring_capture`` sampled high at ring edge ``K`` starts a capture handshake.
+The core copies its counters into a snapshot, and the segment's bits 227 to 3
+take the snapshot at ring edge ``K+3``. Bits 2 to 0 are not loaded. A shift
+at ``K+1`` or ``K+2`` is applied before the load, and a shift sampled at
+``K+3`` is lost. The ring controller leaves ``ring_shift`` low at ``K+3``.
+
+7.4 Handshake rules
+-------------------
+
+These timings hold with ``clk`` running at its nominal period.
+
+================================================== =================================
+Case                                               Outcome
+================================================== =================================
+``ring_update`` at ``K+1`` to ``K+3`` of an update ignored
+``ring_capture`` at ``K+1`` to ``K+3`` of a capture ignored
+update and capture at one edge                     both start
+update during a core reset                         acknowledged, enables not applied
+capture during a core reset                        segment loaded, snapshot_valid 0
+                                                   and every counter 0
+core reset while a handshake is outstanding        handshake completes as above
+ring reset while a handshake is outstanding        handshake abandoned, no event
+                                                   seen by either side
+================================================== =================================
+
+No reset of either side, alone or together, makes the other side see an event
+that was not requested.
+
+8 Resets
+========
+
+8.1 Core reset
+--------------
+
+``rst_n`` is sampled on ``clk``. Let ``R`` be the first edge at which it is
+sampled low and ``X`` the first later edge at which it is sampled high. It must
+stay low for at least four edges.
+
+==================================== ============================================
+Item                                 Behaviour
+==================================== ============================================
+``wbN_ready``                        low from just after ``R`` until just after ``X+1``
+writes committed at ``R`` or earlier done pulses delivered
+writes not committed at ``R``        dropped, no ``wbN_done``
+``wbN_done``                         low from just after ``R+1``
+reads sampled at ``R-7`` or earlier  results delivered
+reads sampled at ``R-6`` to ``X``    dropped, no ``opM_valid``
+``opM_valid``, ``opM_conflict``      low from just after ``R+1``
+``opM_uniform``                      0 from just after ``R+1``
+``opM_data``                         keeps its value
+tags                                 uniform at ``R+1``
+register contents                    undefined until written
+applied enables                      all 1
+counters                             0
+ring                                 keeps running, section 7.4
+==================================== ============================================
+
+After the reset the first read that is served is sampled at ``X+1``, and the
+first write can be accepted at ``X+2``.
+
+8.2 Ring reset
+--------------
+
+``rst_ring_n`` is sampled on ``clk_ring``, with ``R`` and ``X`` defined in the
+same way. The segment and the shadow are 0 from ring edge ``R+1``, and
+``ring_out`` is 0 from just after ``R+1``. ``ring_shift``, ``ring_capture``
+and ``ring_update`` are ignored at edges ``R+1`` to ``X``. A shift sampled at
+``X+1`` is applied. The core keeps its applied enables and counters.
+
+8.3 Test mode
+-------------
+
+With ``test_mode`` at 1 both registered resets are held inactive and every
+clock gate is open. In functional mode ``scan_en`` and ``test_mode`` are 0 and
+``scan_out`` is undefined. In shift mode both are 1, and each ``scan_in`` to
+``scan_out`` pair is one scan chain. The chains invert, since the scan flops
+have only an inverted output.

@@ -1,0 +1,23 @@
+// ============================================================================
+// vrf_sync.sv
+// Two-flop synchronizer
+// ============================================================================
+
+module vrf_sync (
+  input  logic clk,
+  input  logic d,
+  output logic q
+);
+
+  logic stage1;
+  logic stage2;
+
+  // No reset, so that a reset of either side never makes a false edge.
+  always_ff @(posedge clk) begin
+    stage1 <= d;
+    stage2 <= stage1;
+  end
+
+  assign q = stage2;
+
+endmodule
