@@ -1,0 +1,435 @@
+.. ============================================================================
+.. models.rst
+.. Murphi models of the write and ring protocols
+.. ============================================================================
+
+================================
+Amethyst-VRF Protocol Models
+================================
+
+1 Models
+========
+
+Three Murphi models check the ordering rules of the write ports, the write
+pipeline of one bank and the ring handshakes. Each is as small as it can be
+while two requests still meet on one register, one bank port or one
+handshake. They are checked with Rumur.
+
+The models are listed below.
+
+=================== ============= ==============================================
+Model               Level         Content
+=================== ============= ==============================================
+write_order.m       message       two write ports, two registers, one read
+                                  port, commits, done pulses and core reset
+write_pipe.m        clock edge    one bank with r0 and r4, two write ports, one
+                                  read port, tags, the three bank ports, rule 5,
+                                  bypass and hold-back
+ring_handshake.m    message       update and capture handshakes, both resets
+=================== ============= ==============================================
+
+``make model`` generates each verifier, compiles it with ``cc -O2 -mcx16``
+and runs it with four threads under a limit of 300 s. It fails if any model
+reports an error, stops early or is still running at the limit.
+``make model-faults`` runs every fault switch of section 5.2 and passes only
+if each faulted model stops on its expected error. ``make model-full`` runs
+the write pipeline with the two-entry input buffer of the design, with a
+limit of 1800 s. Logs and verifiers are written to ``build/model``.
+
+2 Write Order Model
+===================
+
+2.1 Content
+-----------
+
+Each write port has a two-entry input buffer, and behind it one pipeline
+slot in which the old value is read and merged before the commit. Writes go
+to r0 or r4 with a full mask or the zero mask. The zero mask stores the
+previous value again, so it exercises the old-value read of every partial
+write. The read port has one read in flight, whose lookup is one step.
+Every step of every port, the read, the core reset and the collector can
+happen in any order.
+
+The collector is the receiving side of the interface. It counts the writes
+it has had accepted and the reads it has issued, and it takes each done
+pulse and result as a message. A message that it does not expect is an
+error. When the core reset is asserted, the slice drops writes not yet
+committed and reads in flight. The done pulses already on their way are
+still delivered, and after the last of them the collector forgets what it
+was owed (edge ``R+1`` in the Amethyst-VRF Interface Description, section
+8.1).
+
+Values are not stored. Each register keeps whether the slice holds the
+reference value, and every full write is taken to change the value, which
+is the data choice that exposes a stale merge.
+
+2.2 Checks
+----------
+
+The properties are listed below.
+
+=============================================== ============================================
+Property                                        Form
+=============================================== ============================================
+data                                            a read returns the last write committed
+                                                before its lookup, in acceptance order
+order of one register                           no write commits while an older write to
+                                                its register is outstanding
+done per port                                   every done pulse matches an outstanding
+                                                write, and each port, being one queue,
+                                                commits in acceptance order
+no lost write                                   outside the reset window the collector is
+                                                owed exactly the writes in the slice plus
+                                                the done pulses on their way
+no unexpected result                            every result matches an outstanding read
+deadlock                                        once traffic stops every write commits
+                                                (liveness, and no stuck state)
+=============================================== ============================================
+
+2.3 Left Out
+------------
+
+Bank ports, arbitration and cycle timing are left to the write pipeline
+model. Each port holds at most one write past its buffer, tags and forms
+are not modelled, and the value check rests on the current or stale
+abstraction of section 2.1.
+
+3 Write Pipeline Model
+======================
+
+3.1 Content
+-----------
+
+One rule firing is the pipeline update at a rising edge of ``clk``, and a
+second firing applies the inputs sampled at the same edge. The bank holds
+r0 and r4 (rows 0 and 1). The read port can read either register or nothing
+at every edge, and its read is always the bank's winner. The encoder's form
+(compressed or full) is chosen freely for every write, and a value is kept
+relative to its register's reference (current, old, data of a write not
+yet committed, or undefined).
+
+The stages of a write are listed below.
+
+============ ====================================================================
+Stage        Work
+============ ====================================================================
+buffer       input buffer, ``wbN_ready`` high while an entry is free
+tag stage    old-tag lookup, and for a partial write the request for the main
+             port or the side read port to read the old value
+commit stage commit request for the side write port (compressed) or the main
+             port (full), tag written at the commit edge
+============ ====================================================================
+
+At every edge the bank's three ports are granted as the Interface
+Description states in section 5.5. The side write port goes to the oldest
+compressed commit. The winning read takes the port its tag needs, with the
+tag taken from a compressed commit granted in the same cycle, and the main
+port and side read port go to the oldest write needing them. A full commit
+to the winner's register is held back. Rule 5 is scaled from 16 refusals to
+2. The side data of a granted compressed commit is bypassed to a read of
+its row, and a side-macro read of a row being written without the bypass
+returns undefined data.
+
+3.2 Checks
+----------
+
+The properties are listed below.
+
+=============================================== ============================================
+Property                                        Form
+=============================================== ============================================
+read value and tag                              a served read returns the tag and the value
+                                                of the last write committed at or before
+                                                its lookup edge
+no lost write (two compressed commits)          after every edge each register's tag and
+                                                the macro that tag selects hold the reference
+order of one register                           no write commits while an older write to
+                                                its register is in flight
+bounded wait                                    no request is refused at more than LIMIT + 2
+                                                consecutive edges
+progress                                        the oldest write in flight is never held in
+                                                its buffer or tag stage without a request
+old-value read                                  no commit lands on the row being read
+=============================================== ============================================
+
+Every write therefore commits in bounded time. The oldest write in flight
+moves at every edge or has a request refused, each request is refused at
+most LIMIT + 2 times, and at most seven writes are ahead of any write.
+
+3.3 Left Out
+------------
+
+``make model`` runs the pipeline with a one-entry input buffer, because
+the two-entry buffer of the design takes about eight minutes.
+``make model-full`` covers the two-entry buffer (section 5.1). With one
+entry a port accepts at most every other edge.
+
+The model has one bank and one read port, so rule 4 (``EXPANDERS``), the
+other banks and the other read ports are left out. Read stages E3 to E7 are
+left out, since the value is fixed at the macro access. Core reset, the
+ring enables, lane masks other than all and none, and the uniform and
+affine distinction (one compressed form) are left out. The old-value read
+and merge of a partial write are one step. The hazard rule keeps the row
+unchanged until the write commits, so their latency changes no outcome.
+
+4 Ring Handshake Model
+======================
+
+4.1 Content
+-----------
+
+Both handshakes have a request toggle on the ring side and an acknowledge
+toggle on the core side. Each synchronizer is one view register that
+catches up with its source after a delay of any length, which covers every
+ratio of the two clocks. Either reset can be asserted or released at any
+step, and a reset lasts at least one edge of its own clock. The capture
+snapshot and its valid bit are modelled, the segment and the counters are
+not.
+
+The model implements the design below. Section 6 gives the reasons.
+
+* The ring keeps its request toggles through a ring reset. The reset clears
+  the ring's outstanding flag, so the ring ignores the acknowledge of an
+  abandoned request.
+* In a core reset the core copies each synchronized request toggle to its
+  acknowledge toggle. A capture answered in reset writes a snapshot with
+  the valid bit clear.
+* The ring ignores a request of one kind while the synchronized acknowledge
+  differs from its request toggle.
+* The snapshot changes only when the core answers a capture. A core reset
+  does not clear it.
+
+4.2 Checks
+----------
+
+Every request carries a number in the model, and the properties are listed
+below.
+
+=============================================== ============================================
+Property                                        Form
+=============================================== ============================================
+no phantom event at the core                    the core answers only a toggle set by a
+                                                ring request, and each request once
+no phantom event at the ring                    the ring completes a handshake only with
+                                                the answer to its own live request
+snapshot                                        the segment loads the snapshot taken for
+                                                its request, unchanged since
+every request acknowledged                      once resets and requests stop, every
+                                                request made outside ring reset completes
+                                                (liveness)
+deadlock                                        no stuck state
+=============================================== ============================================
+
+4.3 Left Out
+------------
+
+The shadow and the snapshot are 3 and 225 bits qualified by the toggles.
+The model checks the toggles and that the snapshot does not change in
+flight. It leaves out segment shifting, the load at ring edge ``K+3`` and
+the stability of the shadow while an update is in flight, which rests on
+the clock ratio (section 6).
+
+5 Results
+=========
+
+5.1 Model Runs
+--------------
+
+The runs below were made with four threads at low priority on a shared
+machine, so the times vary with its load.
+
+=================== ============= =============== ======== =========
+Run                 States        Rules fired     Time     Result
+=================== ============= =============== ======== =========
+write_order         2,009,746     9,629,620       77 s     no error
+write_pipe          1,240,288     3,898,960       8 s      no error
+ring_handshake      38,604        152,734         < 1 s    no error
+write_pipe, full    65,308,176    212,602,480     456 s    no error
+=================== ============= =============== ======== =========
+
+The write order model spends most of its time proving the liveness
+property. The full pipeline run (``make model-full``) takes 4.3 GB of
+memory.
+
+5.2 Fault Switches
+------------------
+
+Each model has a constant ``FAULT``. ``make model-faults`` runs each value
+below with one thread, so that the search is breadth first and the
+counterexample is the shortest.
+
+============== ===== ======================================= =========================================
+Model          FAULT Fault                                   Counterexample
+============== ===== ======================================= =========================================
+write_order    1     hazard check sees only writes past      wb0 accepts a partial write to r0, which
+                     the input buffer                        stays buffered. wb1 accepts a full write
+                                                             to r0 and commits it first.
+write_order    2     ``wbN_ready`` stays high in reset       In reset, after the collector has
+                                                             forgotten its writes, wb0 completes a
+                                                             handshake. The buffer held in reset loses
+                                                             the write, and no done pulse follows.
+write_pipe     1     no side write arbitration               wb0 (partial, r0) and wb1 (full, r4) are
+                                                             accepted at one edge and both commit
+                                                             compressed at one edge. The side macro
+                                                             writes r0 only, and r4 keeps a compressed
+                                                             tag over an unwritten row.
+write_pipe     2     no rule 5                               The read takes r0 (compressed) at every
+                                                             edge, and wb1's partial write to r0 never
+                                                             gets the side read port.
+write_pipe     3     a held-back full commit passes the      wb0 (partial, r0) and wb1 (full, r4) are
+                     main port to the younger write          stored full. The read of r0 holds wb0's
+                                                             commit back, wb1's commit takes the port,
+                                                             and r4 is written with wb0's data.
+write_pipe     4     tag bypass from a compressed commit     r0 is full. wb0 (r4) and wb1 (r0) both
+                     that was not granted                    commit compressed, wb0 wins the side write
+                                                             port, and a read of r0 in that cycle
+                                                             returns a compressed tag.
+ring_handshake 1     toggles and synchronizers cleared by    An update is applied, a ring reset clears
+                     reset like other registers              the request toggle, and the core sees the
+                                                             change as a second update.
+ring_handshake 2     the ring takes its request toggle       An update is applied, a ring reset copies
+                     from its synchronized acknowledge in    the stale acknowledge to the request, and
+                     reset                                   the core applies a second update.
+ring_handshake 3     core reset clears the snapshot          A capture is answered, a core reset clears
+                                                             the snapshot before the ring loads it, and
+                                                             the segment loads a changed snapshot.
+============== ===== ======================================= =========================================
+
+6 Findings
+==========
+
+The models found the points below. Each is taken up in section 7 or in the
+bench cases of section 8.
+
+* The hazard check of the write pipeline must compare a write with every
+  older write not yet committed, including the entries of the other port's
+  input buffer. A check of the two write pipelines alone lets a later
+  write to the same register pass a buffered one (fault 1 of write_order).
+* Rule 5 in the Interface Description, section 5.5, says that a request
+  refused at 16 consecutive edges is granted at the next. When two writes
+  want one port the older one goes first, and the younger can be refused
+  again. An older write of the other port can take the main port twice,
+  for its old-value read and then for its full commit, so a request can
+  be refused at up to 18 consecutive edges. With the limit set to 2, the
+  model fails a refusal bound of 2 or 3 and passes a bound of 4, with
+  one-entry and with two-entry buffers.
+* The main data registers cannot follow the grant and still be loaded
+  whenever a write is pending. If a held-back full commit passes the main
+  port to a younger full commit, the younger commit writes the older one's
+  data (fault 3 of write_pipe).
+* During a ring reset the ring must not take its request toggle from its
+  synchronized view of the acknowledge. After an answered request that
+  view is stale for two ring edges, so the toggle moves back and the core
+  sees a new request (fault 2 of ring_handshake). Only the core, which
+  answers, can take the state that means nothing outstanding from its view
+  of the other side.
+* The Interface Description, section 7.4, says that a ring reset during a
+  handshake leaves no event on either side. The core takes a request
+  within a few ``clk`` cycles, so it has normally applied the update or
+  taken the snapshot before the ring reset, and the model also finds it
+  answering an abandoned request after the reset. Only the ring side can
+  abandon the handshake.
+* A core reset that clears the snapshot while its acknowledge is crossing
+  changes data that the ring is about to load (fault 3 of ring_handshake).
+  Unlike the shadow, this is not excluded by the clock ratio, because the
+  core reset can start at any time.
+* The shadow is cleared at ring edge ``R+1`` (Interface Description,
+  section 8.2), which is safe only because the core takes an update within
+  a few ``clk`` cycles, well before ``R+1``. With a stopped or very slow
+  ``clk`` the core could load a cleared shadow.
+
+7 Decisions
+===========
+
+The models rest on the decisions below, which the Interface Description
+does not state.
+
+* A write enters its old-tag lookup only after every older accepted write
+  to its register has committed, counting the entries of both input
+  buffers. It enters at the edge after that commit, not at the same edge.
+* A partial write requests its old-value read only while its port's commit
+  stage is empty.
+* Between two writes a bank port always goes to the older one, port 0 on a
+  tie. If the oldest write needing the main port is a full commit held back
+  by the winner's read, the main port stays idle at that edge.
+* The main data registers and the side write port's data take the oldest
+  pending full and compressed commit of the bank.
+* When any request for a port has been refused at 16 consecutive edges,
+  the port goes to the oldest write requesting it, ahead of the read. A
+  request is then refused at most 18 consecutive edges.
+* The old-value read and the commit of one write are separate requests,
+  and each has its own refusal count.
+* The side write port has no rule 5, since no read uses it.
+* A read of a compressed register keeps the side read port even when its
+  data comes by the bypass.
+* A write accepted at edge ``R`` of a core reset (``wbN_ready`` sampled
+  high there) is accepted and then dropped without ``wbN_done``.
+* The ring keeps its request toggles through a ring reset and clears only
+  its outstanding flags. It ignores the acknowledge of an abandoned
+  request.
+* The ring ignores ``ring_update`` and ``ring_capture`` while the
+  synchronized acknowledge of that kind differs from its request toggle,
+  an abandoned request included. At nominal ``clk`` the acknowledge is back
+  before ``X+1``.
+* In a core reset the core copies each synchronized request toggle to its
+  acknowledge toggle at every edge. Updates are then not applied, and
+  captures are answered with a snapshot whose valid bit is clear.
+* The snapshot register changes only when the core answers a capture. A
+  snapshot taken before a core reset keeps its valid bit and counts, and
+  the ring loads it.
+
+8 Bench Cases
+=============
+
+Each counterexample of the models, from development and from the fault
+switches, gives one directed test below. Registers r0 and r4 are in bank 0,
+``LIMIT`` is 16, and edges are ``clk`` edges unless ring edges are named.
+
+1. rd0 reads r1 (affine) at every edge and wb0 writes r5 with a partial
+   mask, so wb0's pipeline waits for bank 1's side read port. wb0 then
+   accepts a partial write to r0, which stays buffered, and wb1 accepts a
+   full-mask write to r0 one edge later. wb0's write to r0 commits first,
+   and r0 then reads back wb1's data.
+2. The same with the ports exchanged. wb1 is held by bank 1 and buffers a
+   partial write to r0, and wb0 accepts a full-mask write to r0 one edge
+   later. wb1's write to r0 commits first, and r0 reads back wb0's data.
+3. ``rst_n`` low in mid-traffic with ``wb0_valid`` held high through the
+   reset. ``wb0_ready`` is low from just after ``R`` until just after
+   ``X+1``, writes not committed at ``R`` get no done pulse, and the first
+   write after the reset is accepted at ``X+2`` and gets its done pulse.
+4. wb0 and wb1 accept compressible writes to r0 and r4 at one edge. The
+   two ``wbN_done`` pulses come at different edges, wb0's first, and both
+   registers read back their own values.
+5. rd0 reads r0 (uniform) at every edge while wb1 writes r0 with a partial
+   mask. Each of wb1's requests is granted after 16 refusals, rd0 gets
+   ``op0_conflict`` only at the edges at which rule 5 gives the port to
+   wb1, and reads after ``wb1_done`` return the merged value.
+6. rd0 reads r0 (uniform) at every edge while wb0 writes r0 and wb1 writes
+   r4 at one edge, both with partial masks. wb0's old-value read is
+   granted after 16 refusals and wb1's after 17.
+7. r0 holds a full value. wb0 writes r0 with a partial mask and wb1 writes
+   r4 with a full-mask non-affine value at one edge, and rd0 reads r0 at
+   every edge. wb0 takes the main port for its old-value read and then for
+   its commit, and wb1 commits after 18 refusals.
+8. wb0 writes r0 with a partial mask and wb1 writes r4 with a full-mask
+   non-affine value at one edge, both stored full, and rd0 reads r0 with
+   its lookup in the cycle in which both commits are pending. rd0 returns
+   r0's previous value, and r4 reads back wb1's data.
+9. r0 holds a full value. wb0 writes r4 and wb1 writes r0 at one edge,
+   both compressible, and rd0 reads r0 with its lookup in the cycle in
+   which both compete for the side write port. rd0 returns the full value
+   with ``op0_uniform`` 0, and reads after ``wb1_done`` return the new
+   value.
+10. ``ring_update`` at ring edge ``K`` and ``rst_ring_n`` low from ``K+1``
+    for four ring edges. The core applies the enables once, and no second
+    update follows after the reset.
+11. ``ring_update`` at ring edge ``K`` with ``rst_ring_n`` and ``rst_n``
+    asserted together at ``K+1`` and released in either order. The core
+    applies the enables at most once.
+12. ``ring_capture`` at ring edge ``K`` and ``rst_n`` low between the
+    core's answer and ring edge ``K+3``. The segment loads the snapshot
+    taken for the request, with ``snapshot_valid`` 1.
+13. ``ring_capture`` at ring edge ``K``, ``rst_ring_n`` low from ``K+1`` for
+    four ring edges, and ``ring_capture`` again at ``X+1``. The second
+    capture loads a new snapshot, not the one answered for the abandoned
+    request.
