@@ -127,8 +127,9 @@ effect. ``wbN_done`` is set high at ``C`` for one cycle, so the receiver samples
 it high at ``C+1``. Port N gives exactly one ``wbN_done`` pulse for each of its
 accepted writes, in acceptance order, except for writes dropped by a core reset
 (section 8). At most one write per port commits at an edge. The time from
-acceptance to commit is not fixed. The specification gives the shortest, for a
-full-mask write with no contention.
+acceptance to commit is not fixed. A full-mask write with no contention
+commits at ``C = a+3``, and a partial write takes longer, since it reads the
+previous value first.
 
 A write to register r commits only after every earlier write to r (section 4.2)
 has committed, so two writes to one register never commit at the same edge.
@@ -239,13 +240,17 @@ that the read does not need goes to the oldest write that needs it, port 0 on
 a tie. A full write's commit is also held back while the bank's winner reads
 its register, so that the read returns the previous value.
 
-5. Rule 5. A write request that has been refused at 16 consecutive edges is
-   granted at the next, ahead of the read. Every candidate of the bank then
-   gets ``opM_conflict`` if the read needed that port, or if the write is a
-   full commit to the winner's register.
+5. Rule 5. Once a write request has been refused at 16 consecutive edges,
+   the port it asks for goes to the oldest write that requests it, ahead of
+   the read. Every candidate of the bank then gets ``opM_conflict`` if the
+   read needed that port, or if the write is a full commit to the winner's
+   register. With both write ports asking for one port, an older write can
+   take it first, so a request is refused at no more than 18 consecutive
+   edges.
 
-A read can therefore be refused by rule 5 only while a write accepted at least
-16 edges earlier to a register of the same bank has not committed. The
+A read sampled at edge ``n`` can therefore be refused by rule 5 only while a
+write to a register of the same bank, accepted at edge ``n-15`` or earlier, has
+not committed. The
 receiver sees such a conflict in the same way as any other.
 
 5.6 Throughput
@@ -255,8 +260,9 @@ Four reads at every edge, one in each bank, are served without conflict when
 at most ``EXPANDERS`` of them read compressed registers. Alongside them the two
 write ports commit one full-mask compressed write each at every edge when the
 two writes go to different banks and to registers that no read in flight
-targets. Two compressed writes to one bank share its side write port, so one
-of them waits a cycle.
+targets, and to registers with no earlier write still in flight. Two
+compressed writes to one bank share its side write port, so one of them waits
+a cycle.
 
 6 Write and read on one register
 ================================
@@ -346,9 +352,18 @@ update during a core reset                         acknowledged, enables not app
 capture during a core reset                        segment loaded, snapshot_valid 0
                                                    and every counter 0
 core reset while a handshake is outstanding        handshake completes as above
-ring reset while a handshake is outstanding        handshake abandoned, no event
-                                                   seen by either side
+ring reset while a handshake is outstanding        the core completes its side (an
+                                                   update is applied, a capture
+                                                   answered), and the ring
+                                                   ignores the acknowledge
 ================================================== =================================
+
+The core answers a request within six edges of ``clk``, well inside the four
+ring edges that a ring reset lasts at least, so an abandoned acknowledge always
+arrives during the ring reset. The snapshot changes only when the core answers
+a capture, so a core reset alone does not clear it. A capture outstanding when
+a core reset starts is answered either with the counters before the reset or
+with the zeros of section 8.1, depending on the phase of the two clocks.
 
 No reset of either side, alone or together, makes the other side see an event
 that was not requested.

@@ -20,7 +20,7 @@ package vrf_pkg;
   localparam logic [1:0] TAG_FULL    = 2'd2;
 
   // Expansion units, set from the first synthesis
-  localparam int EXPANDERS = 4;
+  localparam int EXPANDERS = 2;
 
   // Write age stamps
   localparam int SEQ_BITS = 6;
