@@ -238,7 +238,9 @@ In each cycle the main port goes to the bank's read when its register is full
 and the side read port goes to it when its register is compressed. The port
 that the read does not need goes to the oldest write that needs it, port 0 on
 a tie. A full write's commit is also held back while the bank's winner reads
-its register, so that the read returns the previous value.
+its register, so that the read returns the previous value. A held-back commit
+does not ask for the main port in that cycle, so the port can go to a younger
+write.
 
 5. Rule 5. Once a write request has been refused at 16 consecutive edges,
    the port it asks for goes to the oldest write that requests it, ahead of

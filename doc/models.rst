@@ -351,9 +351,12 @@ does not state.
   stage is empty.
 * Between two writes a bank port always goes to the older one, port 0 on a
   tie. If the oldest write needing the main port is a full commit held back
-  by the winner's read, the main port stays idle at that edge.
-* The main data registers and the side write port's data take the oldest
-  pending full and compressed commit of the bank.
+  by the winner's read, the main port stays idle at that edge. The design
+  differs here: a held-back commit does not ask for the port, which can go
+  to a younger write, and the main data register loads the oldest commit
+  that is not held back. The model does not cover this variant.
+* The side write port's data takes the oldest pending compressed commit of
+  the bank.
 * When any request for a port has been refused at 16 consecutive edges,
   the port goes to the oldest write requesting it, ahead of the read. A
   request is then refused at most 18 consecutive edges.
@@ -410,7 +413,9 @@ switches, gives one directed test below. Registers r0 and r4 are in bank 0,
 7. r0 holds a full value. wb0 writes r0 with a partial mask and wb1 writes
    r4 with a full-mask non-affine value at one edge, and rd0 reads r0 at
    every edge. wb0 takes the main port for its old-value read and then for
-   its commit, and wb1 commits after 18 refusals.
+   its commit, and wb1 commits after no more than 18 refusals. The model
+   merges in one step, so in the design the order of the three grants may
+   differ.
 8. wb0 writes r0 with a partial mask and wb1 writes r4 with a full-mask
    non-affine value at one edge, both stored full, and rd0 reads r0 with
    its lookup in the cycle in which both commits are pending. rd0 returns

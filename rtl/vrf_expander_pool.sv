@@ -16,11 +16,11 @@ module vrf_expander_pool #(
   output logic [1023:0] expanded
 );
 
-  logic [31:0]  bank_base   [0:3];
-  logic [31:0]  bank_stride [0:3];
-  logic [31:0]  unit_base   [0:EXPANDERS-1];
-  logic [31:0]  unit_stride [0:EXPANDERS-1];
-  logic [255:0] unit_lanes  [0:EXPANDERS-1];
+  logic [31:0]          bank_base     [0:3];
+  logic [31:0]          bank_stride   [0:3];
+  logic [31:0]          unit_base     [0:EXPANDERS-1];
+  logic [31:0]          unit_stride   [0:EXPANDERS-1];
+  logic [255:0]         unit_lanes    [0:EXPANDERS-1];
   logic [EXPANDERS-1:0] load_products;
   logic [EXPANDERS-1:0] load_lanes;
 
@@ -58,29 +58,29 @@ module vrf_expander_pool #(
 
     always_comb begin
       for (int unit = 0; unit < 4; unit++) begin
-        unit_base[unit]            = bank_base[unit];
-        unit_stride[unit]          = bank_stride[unit];
-        expanded[256*unit +: 256]  = unit_lanes[unit];
+        unit_base[unit]           = bank_base[unit];
+        unit_stride[unit]         = bank_stride[unit];
+        expanded[256*unit +: 256] = unit_lanes[unit];
       end
     end
 
   end else begin : g_shared
 
-    logic [4*EXPANDERS-1:0] assign_next;
+    logic [4*EXPANDERS-1:0] allocation_next;
     logic [3:0]             refused_next;
-    logic [4*EXPANDERS-1:0] assign_e2;
-    logic [4*EXPANDERS-1:0] assign_e3;
-    logic [4*EXPANDERS-1:0] assign_e4;
-    logic [4*EXPANDERS-1:0] assign_e5;
+    logic [4*EXPANDERS-1:0] allocation_e2;
+    logic [4*EXPANDERS-1:0] allocation_e3;
+    logic [4*EXPANDERS-1:0] allocation_e4;
+    logic [4*EXPANDERS-1:0] allocation_e5;
     logic [2:0]             count;
 
     // Units go to requesting banks in bank order. Bit 4u+b of an
-    // assignment gives unit u to bank b.
+    // allocation gives unit u to bank b.
     always_comb begin
       count = 3'd0;
       for (int bank = 0; bank < 4; bank++) begin
         for (int unit = 0; unit < EXPANDERS; unit++) begin
-          assign_next[4*unit + bank] = request[bank] & (count == 3'(unit));
+          allocation_next[4*unit + bank] = request[bank] & (count == 3'(unit));
         end
         refused_next[bank] = request[bank] & (count >= 3'(EXPANDERS));
         count              = count + {2'd0, request[bank]};
@@ -89,40 +89,40 @@ module vrf_expander_pool #(
 
     always_ff @(posedge clk) begin
       if (reset) begin
-        assign_e2 <= '0;
-        assign_e3 <= '0;
-        assign_e4 <= '0;
-        assign_e5 <= '0;
-        refused   <= 4'd0;
+        allocation_e2 <= '0;
+        allocation_e3 <= '0;
+        allocation_e4 <= '0;
+        allocation_e5 <= '0;
+        refused       <= 4'd0;
       end else begin
-        assign_e2 <= assign_next;
-        assign_e3 <= assign_e2;
-        assign_e4 <= assign_e3;
-        assign_e5 <= assign_e4;
-        refused   <= refused_next;
+        allocation_e2 <= allocation_next;
+        allocation_e3 <= allocation_e2;
+        allocation_e4 <= allocation_e3;
+        allocation_e5 <= allocation_e4;
+        refused       <= refused_next;
       end
     end
 
-    // Unit inputs from the assigned bank
+    // Unit inputs from the allocated bank
     always_comb begin
       for (int unit = 0; unit < EXPANDERS; unit++) begin
         unit_base[unit]     = 32'd0;
         unit_stride[unit]   = 32'd0;
-        load_products[unit] = |assign_e3[4*unit +: 4];
-        load_lanes[unit]    = |assign_e4[4*unit +: 4];
+        load_products[unit] = |allocation_e3[4*unit +: 4];
+        load_lanes[unit]    = |allocation_e4[4*unit +: 4];
         for (int bank = 0; bank < 4; bank++) begin
-          unit_base[unit]   = unit_base[unit] | ({32{assign_e3[4*unit + bank]}} & bank_base[bank]);
-          unit_stride[unit] = unit_stride[unit] | ({32{assign_e3[4*unit + bank]}} & bank_stride[bank]);
+          unit_base[unit]   = unit_base[unit] | ({32{allocation_e3[4*unit + bank]}} & bank_base[bank]);
+          unit_stride[unit] = unit_stride[unit] | ({32{allocation_e3[4*unit + bank]}} & bank_stride[bank]);
         end
       end
     end
 
-    // Bank lanes from the assigned unit
+    // Bank lanes from the allocated unit
     always_comb begin
       expanded = '0;
       for (int bank = 0; bank < 4; bank++) begin
         for (int unit = 0; unit < EXPANDERS; unit++) begin
-          expanded[256*bank +: 256] = expanded[256*bank +: 256] | ({256{assign_e5[4*unit + bank]}} & unit_lanes[unit]);
+          expanded[256*bank +: 256] = expanded[256*bank +: 256] | ({256{allocation_e5[4*unit + bank]}} & unit_lanes[unit]);
         end
       end
     end

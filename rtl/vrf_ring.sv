@@ -39,6 +39,7 @@ module vrf_ring (
   logic         capture_request_synced;
   logic         capture_arrived;
   logic         capture_returned;
+  logic         capture_load;
   logic         snapshot_clk;
   logic [223:0] next_counts;
 
@@ -46,6 +47,7 @@ module vrf_ring (
   logic         update_seen_q;
   logic         update_ack_q;
   logic         capture_request_q;
+  logic         capture_live_q;
   logic         capture_seen_q;
   logic         capture_ack_q;
   logic [2:0]   shadow_q;
@@ -69,7 +71,7 @@ module vrf_ring (
     .test_mode   (test_mode),
     .shift       (ring_shift),
     .shift_in    (ring_in),
-    .load        (capture_returned),
+    .load        (capture_load),
     .load_bits   (snapshot_q),
     .enable_bits (enable_bits)
   );
@@ -127,6 +129,20 @@ module vrf_ring (
   end
 
   assign capture_returned = capture_ack_synced ^ capture_seen_q;
+
+  // A capture abandoned by a ring reset loads nothing, even when its
+  // acknowledge returns after the reset has ended.
+  always_ff @(posedge clk_ring) begin
+    if (ring_reset) begin
+      capture_live_q <= 1'b0;
+    end else if (capture_start) begin
+      capture_live_q <= 1'b1;
+    end else if (capture_returned) begin
+      capture_live_q <= 1'b0;
+    end
+  end
+
+  assign capture_load = capture_returned & capture_live_q;
 
   // ==========================================================================
   // Core clock side

@@ -161,6 +161,12 @@ module amethyst_vrf_tb;
   // Reads placed around the commit of one write
   int           offset_seen [3][9];
 
+  // Write handshake by edge, kept for the directed cases
+  bit           edge_logging;
+  bit   [1:0]   valid_log [longint];
+  bit   [1:0]   ready_log [longint];
+  bit   [1:0]   done_log  [longint];
+
   // ==========================================================================
   // Clocks and watchdog
   // ==========================================================================
@@ -257,6 +263,12 @@ module amethyst_vrf_tb;
     end
     for (int port = 0; port < 4; port++) begin
       s.rd_addr[port] = rd_addr[port];
+    end
+
+    if (edge_logging) begin
+      valid_log[model.core_edge_index] = s.wb_valid;
+      ready_log[model.core_edge_index] = s.wb_ready;
+      done_log[model.core_edge_index]  = s.wb_done;
     end
 
     error = model.core_edge(s);
@@ -673,6 +685,16 @@ module amethyst_vrf_tb;
                      model.conflicted_reads - conflicts_start, model.stall_edges - stalls_start));
     end
     window_edges = model.core_edge_index - window_start;
+
+    // Full-mask writes with no contention commit three edges after acceptance.
+    foreach (model.writes[id]) begin
+      if (model.writes[id].accepted >= window_start && model.writes[id].committed >= 0
+          && model.writes[id].committed != model.writes[id].accepted + 3) begin
+        fail($sformatf("workload write of port %0d to r%0d accepted at edge %0d committed at edge %0d, expected %0d",
+                       model.writes[id].port, model.writes[id].register_number, model.writes[id].accepted,
+                       model.writes[id].committed, model.writes[id].accepted + 3));
+      end
+    end
     read_rate    = real'(model.served_reads - served_start) / real'(window_edges);
     write_rate   = real'(model.compressed_commits - compressed_start) / real'(window_edges);
     quiesce(4);
@@ -1235,20 +1257,1052 @@ module amethyst_vrf_tb;
     ring_wait();
   endtask
 
+  // ==========================================================================
+  // Directed cases from the protocol models
+  // ==========================================================================
+
+  typedef longint edge_list_t [$];
+
+  localparam int R0             = 0;
+  localparam int R1             = 1;
+  localparam int R5             = 5;
+  localparam int PROBE_REGISTER = 203;
+  localparam int WAIT_EDGES     = 400;
+
+  string case_name;
+  string cases_run;
+
+  function automatic void case_fail(string reason);
+    fail($sformatf("%0s: %0s", case_name, reason));
+  endfunction
+
+  function automatic logic [255:0] uniform_value();
+    return affine_vector(rng.word(), 32'd0);
+  endfunction
+
+  function automatic logic [255:0] affine_value();
+    return affine_vector(rng.word(), rng.word() | 32'd1);
+  endfunction
+
+  // A value that only the full form holds
+  function automatic logic [255:0] full_value();
+    logic [255:0] value;
+    value = rng.vector();
+    while (encode(value, 3'b111) != FORM_FULL) begin
+      value = rng.vector();
+    end
+    return value;
+  endfunction
+
+  // Partial data whose merge with previous is stored full
+  function automatic logic [255:0] scattering_data(logic [255:0] previous, logic [7:0] mask);
+    logic [255:0] data;
+    data = rng.vector();
+    while (encode(merge(previous, mask, data), 3'b111) != FORM_FULL) begin
+      data = rng.vector();
+    end
+    return data;
+  endfunction
+
+  function automatic string edge_text(edge_list_t edges);
+    string text;
+    text = "";
+    foreach (edges[i]) begin
+      text = {text, $sformatf(" %0d", edges[i])};
+    end
+    return (edges.size() == 0) ? " none" : text;
+  endfunction
+
+  // ------------------------------------------------------------------------
+  // Lookups in the port history
+  // ------------------------------------------------------------------------
+
+  function automatic int find_write(int port, int r, int first);
+    for (int id = first; id < model.writes.size(); id++) begin
+      if (model.writes[id].port == port && model.writes[id].register_number == r) begin
+        return id;
+      end
+    end
+    return -1;
+  endfunction
+
+  function automatic int find_result(int port, longint sampled);
+    for (int i = model.results.size() - 1; i >= 0; i--) begin
+      if (model.results[i].port == port && model.results[i].sampled == sampled) begin
+        return i;
+      end
+    end
+    return -1;
+  endfunction
+
+  function automatic edge_list_t conflict_edges(int port, longint first, longint last);
+    edge_list_t edges;
+    foreach (model.results[i]) begin
+      if (model.results[i].port == port && model.results[i].conflict
+          && model.results[i].sampled >= first && model.results[i].sampled <= last) begin
+        edges.push_back(model.results[i].sampled);
+      end
+    end
+    return edges;
+  endfunction
+
+  function automatic bit writes_pending(int first);
+    if (write_queue[0].size() > 0 || write_queue[1].size() > 0) begin
+      return 1'b1;
+    end
+    for (int id = first; id < model.writes.size(); id++) begin
+      if (model.writes[id].committed < 0 && !model.writes[id].dropped) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  // ------------------------------------------------------------------------
+  // Stimulus
+  // ------------------------------------------------------------------------
+
+  task automatic read_every_edge(int r, int edges);
+    repeat (edges) begin
+      plan_read(0, r);
+      step();
+    end
+  endtask
+
+  // rd0 reads r at every edge until the writes from id first on commit
+  task automatic read_while_writing(int r, int first, int extra);
+    int edges;
+    edges = 0;
+    while (writes_pending(first)) begin
+      plan_read(0, r);
+      step();
+      edges++;
+      if (edges > WAIT_EDGES) begin
+        case_fail($sformatf("writes still outstanding after %0d edges of reads of r%0d", edges, r));
+        return;
+      end
+    end
+    read_every_edge(r, extra);
+  endtask
+
+  // One read on rd3 of a quiet bank
+  task automatic read_register(int r, output read_result_t result);
+    longint sampled;
+    int     index;
+    sampled = model.core_edge_index;
+    plan_read(3, r);
+    run_edges(READ_LATENCY + 2);
+    index = find_result(3, sampled);
+    if (index < 0) begin
+      case_fail($sformatf("no result for the read of r%0d sampled at edge %0d", r, sampled));
+      return;
+    end
+    result = model.results[index];
+  endtask
+
+  task automatic expect_register(int r, logic [255:0] value, bit uniform, string what);
+    read_result_t result;
+    read_register(r, result);
+    if (failed) return;
+    if (result.conflict) begin
+      case_fail($sformatf("read of r%0d sampled at edge %0d on a quiet bank returned op3_conflict", r, result.sampled));
+    end else if (result.data != value || result.uniform != uniform) begin
+      case_fail($sformatf("r%0d read back %h with op3_uniform %0d, expected %0s %h with op3_uniform %0d",
+                          r, result.data, result.uniform, what, value, uniform));
+    end
+  endtask
+
+  // A uniform value is stored uniform exactly when compress_enable is applied.
+  task automatic expect_compression(bit enabled, string when);
+    read_result_t result;
+    logic [255:0] value;
+    value = uniform_value();
+    write_and_settle(0, PROBE_REGISTER, 8'hff, value);
+    read_register(PROBE_REGISTER, result);
+    if (failed) return;
+    if (result.conflict || result.data != value) begin
+      case_fail($sformatf("read of r%0d %0s was not served with the value written", PROBE_REGISTER, when));
+    end else if (result.uniform != enabled) begin
+      case_fail($sformatf("a uniform value written %0s reads back with op3_uniform %0d, so the applied compress_enable is %0d, expected %0d",
+                          when, result.uniform, result.uniform, enabled));
+    end
+  endtask
+
+  // Ring edge that the next queued vector drives
+  function automatic longint next_ring_edge();
+    return model.ring_edge_index + ring_queue.size();
+  endfunction
+
+  // Returns just after ring edge k
+  task automatic wait_ring_edge(longint k);
+    while (model.ring_edge_index <= k) begin
+      step();
+    end
+    run_edges(6);
+  endtask
+
+  // ------------------------------------------------------------------------
+  // Cases 1 and 2: a buffered write ahead of the other port's write
+  // ------------------------------------------------------------------------
+
+  task automatic case_buffered_write_first(int held);
+    int           other;
+    int           first;
+    int           starved;
+    int           older;
+    int           younger;
+    logic [255:0] final_value;
+
+    other = 1 - held;
+    write_and_settle(0, R1, 8'hff, affine_value());
+    write_and_settle(0, R5, 8'hff, affine_value());
+    write_and_settle(0, R0, 8'hff, full_value());
+    final_value = full_value();
+
+    // rd0 keeps bank 1's side read port, so the write to r5 waits in its pipeline.
+    read_every_edge(R1, 4);
+    first = model.writes.size();
+    push_write(held, R5, 8'h0f, rng.vector());
+    push_write(held, R0, 8'h3c, rng.vector());
+    read_every_edge(R1, 2);
+    push_write(other, R0, 8'hff, final_value);
+    read_while_writing(R1, first, 4);
+    quiesce(2);
+    if (failed) return;
+
+    starved = find_write(held, R5, first);
+    older   = find_write(held, R0, first);
+    younger = find_write(other, R0, first);
+    if (starved < 0 || older < 0 || younger < 0) begin
+      case_fail("bench: a write of the case was not accepted");
+      return;
+    end
+    if (model.writes[older].accepted != model.writes[starved].accepted + 1
+        || model.writes[younger].accepted != model.writes[older].accepted + 1) begin
+      case_fail($sformatf("bench: writes accepted at edges %0d, %0d and %0d, expected three consecutive edges",
+                          model.writes[starved].accepted, model.writes[older].accepted, model.writes[younger].accepted));
+      return;
+    end
+    if (model.writes[starved].committed <= model.writes[younger].accepted) begin
+      case_fail($sformatf("wb%0d's partial write to r5 committed at edge %0d under reads of r1, before wb%0d's write to r0 was accepted at edge %0d",
+                          held, model.writes[starved].committed, other, model.writes[younger].accepted));
+      return;
+    end
+
+    if (model.writes[older].committed >= model.writes[younger].committed) begin
+      case_fail($sformatf("wb%0d's write to r0 accepted at edge %0d committed at edge %0d, not after wb%0d's accepted at edge %0d and committed at edge %0d",
+                          other, model.writes[younger].accepted, model.writes[younger].committed,
+                          held, model.writes[older].accepted, model.writes[older].committed));
+      return;
+    end
+    expect_register(R0, final_value, 1'b0, $sformatf("wb%0d's data", other));
+  endtask
+
+  // ------------------------------------------------------------------------
+  // Case 3: core reset with wb0_valid held high
+  // ------------------------------------------------------------------------
+
+  task automatic case_reset_with_write_offered();
+    longint reset_edge;
+    longint release_edge;
+    int     first;
+    int     resumed;
+    int     dropped;
+
+    for (int r = 60; r < 68; r++) begin
+      push_write(r % 2, r, 8'hff, fresh_value(r % 4));
+    end
+    quiesce(2);
+
+    // More writes on wb0 than it can take before the reset
+    first = model.writes.size();
+    for (int i = 0; i < 8; i++) begin
+      push_write(0, 60 + i, (i % 2) ? 8'h33 : 8'hff, fresh_value(i % 4));
+    end
+    for (int i = 0; i < 4; i++) begin
+      push_write(1, 64 + i, 8'hff, fresh_value(i));
+    end
+    for (int i = 0; i < 5; i++) begin
+      for (int port = 0; port < 4; port++) begin
+        plan_read(port, 60 + rng.below(8));
+      end
+      step();
+    end
+
+    reset_edge    = model.core_edge_index;
+    reset_request = 1'b0;
+    for (int i = 0; i < 6; i++) begin
+      plan_read(i % 4, 60 + rng.below(8));
+      step();
+    end
+    release_edge  = model.core_edge_index;
+    reset_request = 1'b1;
+    run_edges(4);
+    quiesce(2);
+    if (failed) return;
+
+    for (longint n = reset_edge; n <= release_edge + 2; n++) begin
+      if (!valid_log[n][0]) begin
+        case_fail($sformatf("bench: wb0_valid was not held high at edge %0d", n));
+        return;
+      end
+    end
+    for (longint n = reset_edge + 1; n <= release_edge + 1; n++) begin
+      if (ready_log[n][0]) begin
+        case_fail($sformatf("wb0_ready sampled high at edge %0d, with R at %0d and X at %0d", n, reset_edge, release_edge));
+        return;
+      end
+    end
+    if (!ready_log[release_edge + 2][0]) begin
+      case_fail($sformatf("wb0_ready sampled low at edge %0d, X+2 of the reset", release_edge + 2));
+      return;
+    end
+
+    // Done pulses after R+1 belong only to writes accepted after the reset.
+    for (longint n = reset_edge + 2; n <= release_edge + 3; n++) begin
+      if (done_log[n] != 2'b00) begin
+        case_fail($sformatf("wb_done sampled %b at edge %0d, with R at %0d and no write accepted since", done_log[n], n, reset_edge));
+        return;
+      end
+    end
+    dropped = 0;
+    resumed = -1;
+    for (int id = first; id < model.writes.size(); id++) begin
+      if (model.writes[id].accepted <= reset_edge) begin
+        if (model.writes[id].committed > reset_edge) begin
+          case_fail($sformatf("write of port %0d to r%0d committed at edge %0d, after R at %0d",
+                              model.writes[id].port, model.writes[id].register_number, model.writes[id].committed, reset_edge));
+          return;
+        end
+        if (model.writes[id].committed < 0) dropped++;
+      end else if (model.writes[id].port == 0 && resumed < 0) begin
+        resumed = id;
+      end
+    end
+    if (dropped == 0) begin
+      case_fail("bench: every write had committed by R, so none could be dropped");
+      return;
+    end
+    if (resumed < 0 || model.writes[resumed].accepted != release_edge + 2) begin
+      case_fail($sformatf("first write of wb0 after the reset accepted at edge %0d, expected X+2 at %0d",
+                          (resumed < 0) ? -1 : model.writes[resumed].accepted, release_edge + 2));
+      return;
+    end
+    if (model.writes[resumed].committed < 0) begin
+      case_fail($sformatf("write of wb0 accepted at edge %0d got no wb0_done", release_edge + 2));
+    end
+  endtask
+
+  // ------------------------------------------------------------------------
+  // Case 4: two compressed commits to one bank
+  // ------------------------------------------------------------------------
+
+  task automatic case_shared_side_write();
+    for (int round = 0; round < 4; round++) begin
+      int           first;
+      int           write0;
+      int           write1;
+      longint       accepted;
+      logic [255:0] value0;
+      logic [255:0] value1;
+
+      value0 = round[0] ? affine_value() : uniform_value();
+      value1 = round[1] ? affine_value() : uniform_value();
+      write_and_settle(0, R0, 8'hff, full_value());
+      write_and_settle(1, R4, 8'hff, full_value());
+
+      first = model.writes.size();
+      push_write(0, R0, 8'hff, value0);
+      push_write(1, R4, 8'hff, value1);
+      quiesce(2);
+      if (failed) return;
+
+      write0 = find_write(0, R0, first);
+      write1 = find_write(1, R4, first);
+      if (write0 < 0 || write1 < 0 || model.writes[write0].accepted != model.writes[write1].accepted) begin
+        case_fail("bench: the two writes were not accepted at one edge");
+        return;
+      end
+      accepted = model.writes[write0].accepted;
+
+      // Full masks with no contention commit at a+3, and the second waits a cycle.
+      if (model.writes[write0].committed == model.writes[write1].committed) begin
+        case_fail($sformatf("wb0 (r0) and wb1 (r4) accepted at edge %0d both committed at edge %0d",
+                            accepted, model.writes[write0].committed));
+        return;
+      end
+      if (model.writes[write0].committed != accepted + 3 || model.writes[write1].committed != accepted + 4) begin
+        case_fail($sformatf("wb0 (r0) and wb1 (r4) accepted at edge %0d committed at edges %0d and %0d, expected %0d and %0d",
+                            accepted, model.writes[write0].committed, model.writes[write1].committed,
+                            accepted + 3, accepted + 4));
+        return;
+      end
+      expect_register(R0, value0, !round[0], "wb0's value");
+      expect_register(R4, value1, !round[1], "wb1's value");
+      if (failed) return;
+    end
+  endtask
+
+  // ------------------------------------------------------------------------
+  // Case 5: one partial write under reads of its register
+  // ------------------------------------------------------------------------
+
+  task automatic case_starved_partial_write();
+    for (int round = 0; round < 2; round++) begin
+      logic [255:0] previous;
+      logic [255:0] data;
+      logic [255:0] merged;
+      logic [7:0]   mask;
+      int           requests;
+      int           first;
+      int           id;
+      longint       accepted;
+      longint       committed;
+      longint       latency;
+      edge_list_t   conflicts;
+
+      // Round 0 merges to a full value (two requests), round 1 to an affine one.
+      previous = uniform_value();
+      if (round == 0) begin
+        mask     = 8'h0f;
+        data     = scattering_data(previous, mask);
+        requests = 2;
+      end else begin
+        mask     = 8'hfe;
+        data     = affine_vector(lane(previous, 0), rng.word() | 32'd1);
+        requests = 1;
+      end
+      merged = merge(previous, mask, data);
+
+      // Commit time with no read
+      write_and_settle(0, R0, 8'hff, previous);
+      first = model.writes.size();
+      push_write(1, R0, mask, data);
+      quiesce(2);
+      if (failed) return;
+      id      = find_write(1, R0, first);
+      latency = model.writes[id].committed - model.writes[id].accepted;
+
+      // The same write with rd0 reading r0 at every edge
+      write_and_settle(0, R0, 8'hff, previous);
+      model.results = {};
+      read_every_edge(R0, 4);
+      first = model.writes.size();
+      push_write(1, R0, mask, data);
+      read_while_writing(R0, first, 12);
+      quiesce(2);
+      if (failed) return;
+      id        = find_write(1, R0, first);
+      accepted  = model.writes[id].accepted;
+      committed = model.writes[id].committed;
+      conflicts = conflict_edges(0, accepted - 4, committed + 12);
+
+      if (conflicts.size() != requests) begin
+        case_fail($sformatf("wb1's partial write to r0 accepted at edge %0d and committed at edge %0d: rd0 conflicts at sampling edges%0s, expected %0d, one for each rule 5 grant",
+                            accepted, committed, edge_text(conflicts), requests));
+        return;
+      end
+      if (conflicts[0] < accepted + 15) begin
+        case_fail($sformatf("rd0 conflict at sampling edge %0d, before rule 5 can starve a write accepted at edge %0d",
+                            conflicts[0], accepted));
+        return;
+      end
+      if (committed - accepted != latency + 16 * requests) begin
+        case_fail($sformatf("wb1's partial write to r0 took %0d edges to commit under reads of r0 and %0d without, expected 16 more for each of its %0d requests",
+                            committed - accepted, latency, requests));
+        return;
+      end
+      if (requests == 2 && (conflicts[1] != committed - 1 || conflicts[1] - conflicts[0] < 17)) begin
+        case_fail($sformatf("rd0 conflicts at sampling edges%0s for a full commit at edge %0d, expected the last at %0d and 16 served reads between",
+                            edge_text(conflicts), committed, committed - 1));
+        return;
+      end
+
+      // Reads from the done pulse on
+      foreach (model.results[i]) begin
+        if (model.results[i].port == 0 && model.results[i].sampled >= committed + 1
+            && (model.results[i].conflict || model.results[i].data != merged)) begin
+          case_fail($sformatf("rd0 read of r0 sampled at edge %0d, after wb1_done, returned conflict %0d data %h, expected the merged value %h",
+                              model.results[i].sampled, model.results[i].conflict, model.results[i].data, merged));
+          return;
+        end
+      end
+    end
+  endtask
+
+  // ------------------------------------------------------------------------
+  // Case 6: two partial writes starved on the side read port
+  // ------------------------------------------------------------------------
+
+  task automatic case_two_starved_writes();
+    logic [255:0] previous0;
+    logic [255:0] previous4;
+    logic [255:0] data0;
+    logic [255:0] data4;
+    int           first;
+    int           write0;
+    int           write1;
+    longint       accepted;
+    longint       offset;
+    edge_list_t   conflicts;
+
+    // Both merges stay compressed, so only the old-value reads take a port from rd0.
+    previous0 = uniform_value();
+    previous4 = affine_value();
+    data0     = affine_vector(lane(previous0, 0), rng.word() | 32'd1);
+    data4     = affine_vector(lane(previous4, 0), 32'd0);
+
+    // Commit time with no read
+    write_and_settle(0, R0, 8'hff, previous0);
+    write_and_settle(1, R4, 8'hff, previous4);
+    first = model.writes.size();
+    push_write(0, R0, 8'hfe, data0);
+    push_write(1, R4, 8'hfe, data4);
+    quiesce(2);
+    if (failed) return;
+    write0 = find_write(0, R0, first);
+    offset = model.writes[write0].committed - model.writes[write0].accepted;
+
+    // The same writes with rd0 reading r0 at every edge
+    write_and_settle(0, R0, 8'hff, previous0);
+    write_and_settle(1, R4, 8'hff, previous4);
+    model.results = {};
+    read_every_edge(R0, 4);
+    first = model.writes.size();
+    push_write(0, R0, 8'hfe, data0);
+    push_write(1, R4, 8'hfe, data4);
+    read_while_writing(R0, first, 12);
+    quiesce(2);
+    if (failed) return;
+
+    write0 = find_write(0, R0, first);
+    write1 = find_write(1, R4, first);
+    if (model.writes[write0].accepted != model.writes[write1].accepted) begin
+      case_fail("bench: the two writes were not accepted at one edge");
+      return;
+    end
+    accepted  = model.writes[write0].accepted;
+    conflicts = conflict_edges(0, accepted - 4, model.writes[write1].committed + 12);
+
+    if (model.writes[write0].committed != accepted + offset + 16
+        || model.writes[write1].committed != accepted + offset + 17) begin
+      case_fail($sformatf("wb0 (r0) and wb1 (r4) accepted at edge %0d committed at edges %0d and %0d under reads of r0, expected %0d and %0d (old-value reads granted after 16 and 17 refusals)",
+                          accepted, model.writes[write0].committed, model.writes[write1].committed,
+                          accepted + offset + 16, accepted + offset + 17));
+      return;
+    end
+    if (conflicts.size() != 2 || conflicts[1] != conflicts[0] + 1 || conflicts[0] < accepted + 15) begin
+      case_fail($sformatf("rd0 conflicts at sampling edges%0s, expected two consecutive edges from %0d on, one for each rule 5 grant",
+                          edge_text(conflicts), accepted + 15));
+      return;
+    end
+    expect_register(R0, merge(previous0, 8'hfe, data0), 1'b0, "wb0's merged value");
+    expect_register(R4, merge(previous4, 8'hfe, data4), 1'b1, "wb1's merged value");
+  endtask
+
+  // ------------------------------------------------------------------------
+  // Case 7: the older write takes the main port twice
+  // ------------------------------------------------------------------------
+
+  task automatic case_main_port_taken_twice();
+    logic [255:0] previous0;
+    logic [255:0] data0;
+    logic [255:0] value4;
+    int           first;
+    int           write0;
+    int           write1;
+    longint       accepted;
+    longint       committed0;
+    longint       committed1;
+    edge_list_t   conflicts;
+    edge_list_t   other;
+
+    previous0 = full_value();
+    data0     = scattering_data(previous0, 8'h0f);
+    value4    = full_value();
+    write_and_settle(0, R0, 8'hff, previous0);
+    write_and_settle(1, R4, 8'hff, full_value());
+
+    model.results = {};
+    read_every_edge(R0, 4);
+    first = model.writes.size();
+    push_write(0, R0, 8'h0f, data0);
+    push_write(1, R4, 8'hff, value4);
+    read_while_writing(R0, first, 12);
+    quiesce(2);
+    if (failed) return;
+
+    write0 = find_write(0, R0, first);
+    write1 = find_write(1, R4, first);
+    if (model.writes[write0].accepted != model.writes[write1].accepted) begin
+      case_fail("bench: the two writes were not accepted at one edge");
+      return;
+    end
+    accepted   = model.writes[write0].accepted;
+    committed0 = model.writes[write0].committed;
+    committed1 = model.writes[write1].committed;
+    conflicts  = conflict_edges(0, accepted - 4, ((committed0 > committed1) ? committed0 : committed1) + 12);
+
+    // wb0 may still be merging when wb1 is starved, so the commit order is open.
+    if (committed1 > accepted + 3 + 18) begin
+      case_fail($sformatf("wb1's full-mask write to r4 accepted at edge %0d committed at edge %0d, after more than 18 refusals from a+3",
+                          accepted, committed1));
+      return;
+    end
+    // One conflict for each rule 5 grant: both commits and wb0's old-value read
+    foreach (conflicts[i]) begin
+      if (conflicts[i] != committed0 - 1 && conflicts[i] != committed1 - 1) begin
+        other.push_back(conflicts[i]);
+      end
+    end
+    if (conflicts.size() != 3 || other.size() != 1 || other[0] < accepted + 15 || other[0] >= committed0 - 1) begin
+      case_fail($sformatf("rd0 conflicts at sampling edges%0s, expected %0d and %0d for the commits at %0d (wb0) and %0d (wb1), and one before for wb0's old-value read",
+                          edge_text(conflicts), committed0 - 1, committed1 - 1, committed0, committed1));
+      return;
+    end
+    expect_register(R0, merge(previous0, 8'h0f, data0), 1'b0, "wb0's merged value");
+    expect_register(R4, value4, 1'b0, "wb1's data");
+  endtask
+
+  // ------------------------------------------------------------------------
+  // Case 8: a held-back full commit and a younger full commit
+  // ------------------------------------------------------------------------
+
+  task automatic case_held_commit_keeps_data();
+    for (int round = 0; round < 2; round++) begin
+      logic [255:0] previous0;
+      logic [255:0] data0;
+      logic [255:0] value4;
+      int           first;
+      int           write0;
+      int           write1;
+      int           index;
+      longint       start;
+      longint       offset;
+
+      previous0 = round ? affine_value() : uniform_value();
+      data0     = scattering_data(previous0, 8'h0f);
+      value4    = full_value();
+      write_and_settle(1, R8, 8'hff, full_value());
+
+      // wb0's commit edge with no read
+      write_and_settle(0, R0, 8'hff, previous0);
+      write_and_settle(1, R4, 8'hff, full_value());
+      first = model.writes.size();
+      push_write(0, R0, 8'h0f, data0);
+      push_write(1, R4, 8'hff, value4);
+      quiesce(2);
+      if (failed) return;
+      write0 = find_write(0, R0, first);
+      offset = model.writes[write0].committed - model.writes[write0].accepted;
+
+      // Reads of r8 take the main port until then, so wb1's commit waits for
+      // wb0's, and the read of r0 looks up in wb0's commit cycle. Whether wb1
+      // may use the port that wb0's held-back commit leaves is not fixed, so
+      // only the values are judged.
+      write_and_settle(0, R0, 8'hff, previous0);
+      write_and_settle(1, R4, 8'hff, full_value());
+      model.results = {};
+      first = model.writes.size();
+      start = model.core_edge_index;
+      push_write(0, R0, 8'h0f, data0);
+      push_write(1, R4, 8'hff, value4);
+      read_every_edge(R8, int'(offset) - 1);
+      plan_read(0, R0);
+      step();
+      quiesce(2);
+      if (failed) return;
+
+      write0 = find_write(0, R0, first);
+      write1 = find_write(1, R4, first);
+      if (model.writes[write0].accepted != start || model.writes[write1].accepted != start) begin
+        case_fail("bench: the two writes were not accepted at the planned edge");
+        return;
+      end
+      if (model.writes[write1].committed < start + offset) begin
+        case_fail($sformatf("bench: wb1's commit to r4 at edge %0d was not pending at edge %0d", model.writes[write1].committed, start + offset));
+        return;
+      end
+      if (model.writes[write0].committed <= start + offset) begin
+        case_fail($sformatf("wb0's full commit to r0 at edge %0d was not held back by rd0's read of r0 sampled at edge %0d",
+                            model.writes[write0].committed, start + offset - 1));
+        return;
+      end
+      index = find_result(0, start + offset - 1);
+      if (index < 0) begin
+        case_fail("bench: no result for the read of r0");
+        return;
+      end
+      if (model.results[index].conflict || model.results[index].data != previous0
+          || model.results[index].uniform != !round) begin
+        case_fail($sformatf("rd0 read of r0 sampled at edge %0d, with both full commits pending, returned conflict %0d uniform %0d data %h, expected r0's previous value %h",
+                            start + offset - 1, model.results[index].conflict, model.results[index].uniform,
+                            model.results[index].data, previous0));
+        return;
+      end
+      expect_register(R4, value4, 1'b0, "wb1's data");
+      expect_register(R0, merge(previous0, 8'h0f, data0), 1'b0, "wb0's merged value");
+      if (failed) return;
+    end
+  endtask
+
+  // ------------------------------------------------------------------------
+  // Case 9: a compressed commit that loses the side write port
+  // ------------------------------------------------------------------------
+
+  task automatic case_refused_commit_not_bypassed();
+    logic [255:0] previous0;
+    logic [255:0] value0;
+    logic [255:0] value4;
+    int           first;
+    int           write0;
+    int           write1;
+    int           index;
+    longint       accepted;
+    longint       committed0;
+    longint       committed1;
+
+    previous0 = full_value();
+    value0    = uniform_value();
+    value4    = affine_value();
+    write_and_settle(0, R0, 8'hff, previous0);
+    write_and_settle(1, R4, 8'hff, full_value());
+
+    model.results = {};
+    read_every_edge(R0, 2);
+    first = model.writes.size();
+    push_write(0, R4, 8'hff, value4);
+    push_write(1, R0, 8'hff, value0);
+    read_while_writing(R0, first, 10);
+    quiesce(2);
+    if (failed) return;
+
+    write0 = find_write(0, R4, first);
+    write1 = find_write(1, R0, first);
+    if (model.writes[write0].accepted != model.writes[write1].accepted) begin
+      case_fail("bench: the two writes were not accepted at one edge");
+      return;
+    end
+    accepted   = model.writes[write0].accepted;
+    committed0 = model.writes[write0].committed;
+    committed1 = model.writes[write1].committed;
+    if (committed0 != accepted + 3 || committed1 != accepted + 4) begin
+      case_fail($sformatf("wb0 (r4) and wb1 (r0), compressed and accepted at edge %0d, committed at edges %0d and %0d, expected %0d and %0d",
+                          accepted, committed0, committed1, accepted + 3, accepted + 4));
+      return;
+    end
+
+    index = find_result(0, committed0 - 1);
+    if (index < 0) begin
+      case_fail("bench: no result for the read of r0 in the cycle of the competing commits");
+      return;
+    end
+    if (model.results[index].conflict || model.results[index].uniform || model.results[index].data != previous0) begin
+      case_fail($sformatf("rd0 read of r0 sampled at edge %0d, while wb1's commit to r0 was refused, returned conflict %0d op0_uniform %0d data %h, expected the full value %h with op0_uniform 0",
+                          committed0 - 1, model.results[index].conflict, model.results[index].uniform,
+                          model.results[index].data, previous0));
+      return;
+    end
+    foreach (model.results[i]) begin
+      if (model.results[i].port == 0 && model.results[i].sampled >= committed1 + 1
+          && (model.results[i].conflict || !model.results[i].uniform || model.results[i].data != value0)) begin
+        case_fail($sformatf("rd0 read of r0 sampled at edge %0d, after wb1_done, returned conflict %0d op0_uniform %0d data %h, expected the uniform value %h",
+                            model.results[i].sampled, model.results[i].conflict, model.results[i].uniform,
+                            model.results[i].data, value0));
+        return;
+      end
+    end
+  endtask
+
+  // ------------------------------------------------------------------------
+  // Case 10: ring reset after an update
+  // ------------------------------------------------------------------------
+
+  task automatic case_update_then_ring_reset();
+    quiesce(QUIET_EDGES);
+    ring_transfer(ring_pattern(3'b110));
+    ring_update_command();
+    ring_wait();
+    expect_compression(1'b0, "after an update to 110");
+    if (failed) return;
+
+    // The shadow is cleared by the reset, so a second update would apply 000.
+    ring_transfer(ring_pattern(3'b111));
+    ring_push(1'b1, 1'b0, 1'b0, 1'b0, 1'b1);
+    repeat (4) ring_push(1'b0, 1'b0, 1'b0, 1'b0, 1'b0);
+    ring_wait();
+    expect_compression(1'b1, "after an update to 111 at K and a ring reset from K+1");
+    if (failed) return;
+    repeat (20) ring_push(1'b1, 1'b0, 1'b0, 1'b0, 1'b0);
+    ring_wait();
+    expect_compression(1'b1, "twenty ring edges after the ring reset");
+    if (failed) return;
+
+    // Updates after the reset are taken again
+    ring_transfer(ring_pattern(3'b110));
+    ring_update_command();
+    ring_wait();
+    expect_compression(1'b0, "after an update to 110 following the ring reset");
+    if (failed) return;
+    ring_transfer(ring_pattern(3'b111));
+    ring_update_command();
+    ring_wait();
+    expect_compression(1'b1, "after an update back to 111");
+  endtask
+
+  // ------------------------------------------------------------------------
+  // Case 11: both resets after an update
+  // ------------------------------------------------------------------------
+
+  task automatic case_update_with_both_resets();
+    for (int round = 0; round < 4; round++) begin
+      longint update_edge;
+      string  order;
+
+      // Odd rounds release the core reset first. Rounds 2 and 3 assert it at
+      // ring edge K+1 itself, the others when that edge's inputs are driven.
+      order = round[0] ? "core released first" : "ring released first";
+      quiesce(QUIET_EDGES);
+      ring_transfer(ring_pattern(3'b010));
+      update_edge = next_ring_edge();
+      ring_push(1'b1, 1'b0, 1'b0, 1'b0, 1'b1);
+      repeat (4) ring_push(1'b0, 1'b0, 1'b0, 1'b0, 1'b0);
+
+      while (model.ring_edge_index <= update_edge + 1) begin
+        step();
+      end
+      if (round[1]) run_edges(5);
+      reset_request = 1'b0;
+      if (round[0]) begin
+        run_edges(8);
+        reset_request = 1'b1;
+        ring_wait();
+      end else begin
+        wait_ring_edge(update_edge + 6);
+        reset_request = 1'b1;
+        ring_wait();
+      end
+
+      expect_compression(1'b1, $sformatf("after an update to 010 and both resets, %0s", order));
+      if (failed) return;
+      repeat (20) ring_push(1'b1, 1'b0, 1'b0, 1'b0, 1'b0);
+      ring_wait();
+      expect_compression(1'b1, $sformatf("twenty ring edges after both resets, %0s", order));
+      if (failed) return;
+    end
+  endtask
+
+  // ------------------------------------------------------------------------
+  // Case 12: core reset between the capture's answer and its load
+  // ------------------------------------------------------------------------
+
+  task automatic case_core_reset_after_answer();
+    for (int round = 0; round < 2; round++) begin
+      longint capture_edge;
+      longint expected [COUNTERS];
+      longint checked;
+      bit     moved;
+
+      // Counters away from zero
+      make_pool(8);
+      for (int i = 0; i < 6; i++) begin
+        push_write(i % 2, pool_register(), 8'hff, fresh_value(i % 4));
+        plan_read(i % 4, pool_register());
+        step();
+      end
+      quiesce(QUIET_EDGES);
+
+      capture_edge = next_ring_edge();
+      ring_capture_command(1'b0, 1'b0);
+      ring_transfer(ring_pattern(3'b111));
+      wait_ring_edge(capture_edge);
+      if (!model.snapshot_counts_checked) begin
+        case_fail("bench: the core was not quiet at the capture");
+        return;
+      end
+      moved = 1'b0;
+      for (int c = 0; c < COUNTERS; c++) begin
+        expected[c] = model.snapshot_low[c];
+        if (expected[c] != 0) moved = 1'b1;
+      end
+      if (!moved) begin
+        case_fail("bench: every counter was 0 at the capture");
+        return;
+      end
+
+      // The core has answered, and round 1 holds the reset past ring edge K+3.
+      run_edges(10);
+      reset_request = 1'b0;
+      if (round == 0) begin
+        run_edges(6);
+      end else begin
+        wait_ring_edge(capture_edge + 4);
+      end
+      reset_request = 1'b1;
+      checked = model.snapshots_checked;
+      ring_wait();
+
+      if (model.snapshots_checked != checked + 1) begin
+        case_fail("bench: the snapshot was not read out of the ring");
+        return;
+      end
+      if (!model.snapshot_bits[SNAPSHOT_VALID]) begin
+        case_fail($sformatf("snapshot of the capture at ring edge %0d read out with snapshot_valid 0 after a core reset that began after the answer",
+                            capture_edge));
+        return;
+      end
+      for (int c = 0; c < COUNTERS; c++) begin
+        if (longint'(model.snapshot_bits[COUNTER_BASE + 32*c +: 32]) != expected[c]) begin
+          case_fail($sformatf("counter %0d of the capture at ring edge %0d read out as %0d, expected %0d from before the core reset",
+                              c, capture_edge, model.snapshot_bits[COUNTER_BASE + 32*c +: 32], expected[c]));
+          return;
+        end
+      end
+    end
+  endtask
+
+  // ------------------------------------------------------------------------
+  // Case 13: capture after a ring reset abandoned one
+  // ------------------------------------------------------------------------
+
+  task automatic case_capture_after_abandoned();
+    longint first_capture;
+    longint abandoned [COUNTERS];
+    longint checked;
+    bit     same;
+
+    quiesce(QUIET_EDGES);
+    first_capture = next_ring_edge();
+    ring_push(1'b1, 1'b0, 1'b0, 1'b1, 1'b0);
+    repeat (4) ring_push(1'b0, 1'b0, 1'b0, 1'b0, 1'b0);
+    ring_push(1'b1, 1'b0, 1'b0, 1'b0, 1'b0);
+    ring_capture_command(1'b0, 1'b0);
+    ring_transfer(ring_pattern(3'b111));
+
+    wait_ring_edge(first_capture);
+    for (int c = 0; c < COUNTERS; c++) begin
+      abandoned[c] = model.snapshot_low[c];
+    end
+
+    // Counters move after the first answer and settle before the second capture.
+    run_edges(6);
+    push_write(0, 60, 8'hff, full_value());
+    for (int port = 0; port < 4; port++) begin
+      plan_read(port, 60 + port);
+    end
+    step();
+    quiesce(0);
+    checked = model.snapshots_checked;
+    ring_wait();
+
+    if (model.snapshots_checked != checked + 1) begin
+      case_fail("bench: the second snapshot was not read out of the ring");
+      return;
+    end
+    if (!model.snapshot_counts_checked) begin
+      case_fail("bench: the core was not quiet at the second capture");
+      return;
+    end
+    same = 1'b1;
+    for (int c = 0; c < COUNTERS; c++) begin
+      if (longint'(model.snapshot_bits[COUNTER_BASE + 32*c +: 32]) != abandoned[c]) same = 1'b0;
+    end
+    if (same) begin
+      case_fail($sformatf("capture at ring edge %0d loaded the snapshot answered for the capture at ring edge %0d, abandoned by the ring reset",
+                          first_capture + 6, first_capture));
+      return;
+    end
+    if (!model.snapshot_bits[SNAPSHOT_VALID]) begin
+      case_fail("capture after the ring reset read out with snapshot_valid 0");
+    end
+  endtask
+
+  // Names the case and tells whether this run includes it
+  function automatic bit case_chosen(int number);
+    case_name     = $sformatf("case %0d", number);
+    model.results = {};
+    if (failed || (only_case != 0 && only_case != number)) begin
+      return 1'b0;
+    end
+    cases_run = {cases_run, $sformatf(" %0d", number)};
+    return 1'b1;
+  endfunction
+
+  // Review cases, before the model cases
   task automatic test_cases();
     start_resets();
-    case_two_affine_commits_one_bank();
-    case_read_conflict_rule();
-    case_partial_write_under_full_load();
-    case_write_at_reset();
-    case_reset_after_capture();
-    capture_counters(1'b0, ring_pattern(3'b111));
-    ring_wait();
+    edge_logging       = 1'b1;
+    model.keep_results = 1'b1;
+    if (only_case == 0) begin
+      case_two_affine_commits_one_bank();
+      case_read_conflict_rule();
+      case_partial_write_under_full_load();
+      case_write_at_reset();
+      case_reset_after_capture();
+    end
   endtask
 
   // ==========================================================================
   // Main
   // ==========================================================================
+
+  typedef enum int {
+    STAGE_SETUP,
+    STAGE_WORKLOAD,
+    STAGE_RANDOM,
+    STAGE_COLLIDE,
+    STAGE_STARVE,
+    STAGE_CORE_RESET,
+    STAGE_RING_RESET,
+    STAGE_ENABLES,
+    STAGE_CASES,
+    STAGE_DONE
+  } stage_t;
+
+  stage_t stage     = STAGE_SETUP;
+  int     case_turn = 0;
+  int     only_case = 0;
+
+  // Each test runs in a process of its own. With every test inlined into one
+  // process, the compiler spends minutes on a single generated function.
+  initial begin wait (stage == STAGE_WORKLOAD);   test_workload();   stage = STAGE_DONE; end
+  initial begin wait (stage == STAGE_RANDOM);     test_random();     stage = STAGE_DONE; end
+  initial begin wait (stage == STAGE_COLLIDE);    test_collide();    stage = STAGE_DONE; end
+  initial begin wait (stage == STAGE_STARVE);     test_starve();     stage = STAGE_DONE; end
+  initial begin wait (stage == STAGE_CORE_RESET); test_core_reset(); stage = STAGE_DONE; end
+  initial begin wait (stage == STAGE_RING_RESET); test_ring_reset(); stage = STAGE_DONE; end
+  initial begin wait (stage == STAGE_ENABLES);    test_enables();    stage = STAGE_DONE; end
+
+  // Model cases one after another, +case=N for case N alone
+  initial begin
+    wait (stage == STAGE_CASES);
+    test_cases();
+    case_turn = 1;
+  end
+
+  initial begin wait (case_turn == 1);  if (case_chosen(1))  case_buffered_write_first(0);       case_turn = 2;  end
+  initial begin wait (case_turn == 2);  if (case_chosen(2))  case_buffered_write_first(1);       case_turn = 3;  end
+  initial begin wait (case_turn == 3);  if (case_chosen(3))  case_reset_with_write_offered();    case_turn = 4;  end
+  initial begin wait (case_turn == 4);  if (case_chosen(4))  case_shared_side_write();           case_turn = 5;  end
+  initial begin wait (case_turn == 5);  if (case_chosen(5))  case_starved_partial_write();       case_turn = 6;  end
+  initial begin wait (case_turn == 6);  if (case_chosen(6))  case_two_starved_writes();          case_turn = 7;  end
+  initial begin wait (case_turn == 7);  if (case_chosen(7))  case_main_port_taken_twice();       case_turn = 8;  end
+  initial begin wait (case_turn == 8);  if (case_chosen(8))  case_held_commit_keeps_data();      case_turn = 9;  end
+  initial begin wait (case_turn == 9);  if (case_chosen(9))  case_refused_commit_not_bypassed(); case_turn = 10; end
+  initial begin wait (case_turn == 10); if (case_chosen(10)) case_update_then_ring_reset();      case_turn = 11; end
+  initial begin wait (case_turn == 11); if (case_chosen(11)) case_update_with_both_resets();     case_turn = 12; end
+  initial begin wait (case_turn == 12); if (case_chosen(12)) case_core_reset_after_answer();     case_turn = 13; end
+  initial begin wait (case_turn == 13); if (case_chosen(13)) case_capture_after_abandoned();     case_turn = 14; end
+
+  initial begin
+    wait (case_turn == 14);
+    capture_counters(1'b0, ring_pattern(3'b111));
+    ring_wait();
+    if (!failed) begin
+      $display("INFO model cases passed:%0s", cases_run);
+    end
+    stage = STAGE_DONE;
+  end
 
   initial begin
     rst_n            = 1'b0;
@@ -1272,6 +2326,9 @@ module amethyst_vrf_tb;
       read_plan_addr[port] = '0;
     end
     read_plan_valid   = '0;
+    edge_logging      = 1'b0;
+    case_name         = "";
+    cases_run         = "";
     reset_request     = 1'b0;
     failed            = 1'b0;
     sampled_ready     = '0;
@@ -1299,17 +2356,22 @@ module amethyst_vrf_tb;
     model = new(EXPANDERS, WRITE_BOUND);
     model.trace = $test$plusargs("trace");
 
+    if (!$value$plusargs("case=%d", only_case)) begin
+      only_case = 0;
+    end
+
     case (test_name)
-      "workload":   test_workload();
-      "random":     test_random();
-      "collide":    test_collide();
-      "starve":     test_starve();
-      "core_reset": test_core_reset();
-      "ring_reset": test_ring_reset();
-      "enables":    test_enables();
-      "cases":      test_cases();
+      "workload":   stage = STAGE_WORKLOAD;
+      "random":     stage = STAGE_RANDOM;
+      "collide":    stage = STAGE_COLLIDE;
+      "starve":     stage = STAGE_STARVE;
+      "core_reset": stage = STAGE_CORE_RESET;
+      "ring_reset": stage = STAGE_RING_RESET;
+      "enables":    stage = STAGE_ENABLES;
+      "cases":      stage = STAGE_CASES;
       default:      fail($sformatf("unknown test %0s", test_name));
     endcase
+    wait (stage == STAGE_DONE);
 
     $display("INFO test=%0s seed=%0d edges %0d, reads served %0d, conflicts %0d, commits %0d, longest commit %0d edges, stall edges %0d, core resets %0d dropping %0d writes, snapshots %0d, updates %0d applied and %0d in reset",
              test_name, seed, model.core_edge_index, model.served_reads, model.conflicted_reads, model.commits,

@@ -18,15 +18,16 @@ BENCH_FLAGS   := --binary --timing --timescale 1ns/1ps -j 4 \
                  --x-initial unique --x-assign unique \
                  -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
                  -Wno-TIMESCALEMOD -Wno-ZERODLY \
+                 --output-groups 4 --output-split-cfuncs 1000 \
                  --top-module amethyst_vrf_tb -o bench
 
 .PHONY: bench bench-quick bench-build
 
 bench-build: $(BENCH_DIR)/obj/bench
 
-$(BENCH_DIR)/obj/bench: design.json $(BENCH_MODELS) $(wildcard rtl/*.sv) $(wildcard tb/*.sv)
+$(BENCH_DIR)/obj/bench: design.json tb/bench.mk $(BENCH_MODELS) $(wildcard rtl/*.sv) $(wildcard tb/*.sv)
 	@mkdir -p $(BENCH_DIR)
-	nice verilator $(BENCH_FLAGS) --Mdir $(BENCH_DIR)/obj -CFLAGS -O1 \
+	nice verilator $(BENCH_FLAGS) --Mdir $(BENCH_DIR)/obj -MAKEFLAGS 'OPT_FAST=-O1 OPT_GLOBAL=-O1' \
 	  $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_FILES) > $(BENCH_DIR)/build.log 2>&1 \
 	  || { grep -m 5 '%Error' $(BENCH_DIR)/build.log; exit 1; }
 
@@ -39,8 +40,8 @@ define bench_runs
 	  log=$(BENCH_DIR)/run.$$name.log; \
 	  start=$$(date +%s.%N); \
 	  nice $(BENCH_DIR)/obj/bench +verilator+seed+1 $$arguments +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
-	  seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
-	  total=$$(echo "$$total + $$seconds" | bc); \
+	  seconds=$$(awk -v end=$$(date +%s.%N) -v start=$$start 'BEGIN { printf "%.3f", end - start }'); \
+	  total=$$(awk -v total=$$total -v seconds=$$seconds 'BEGIN { printf "%.3f", total + seconds }'); \
 	  verdict=$$(grep -v -E '^(FIGURE |- |INFO |TRACE )' $$log | grep -v '^\s*$$' | tail -1); \
 	  if grep -q -E 'BENCH FAIL|%Error|%Fatal' $$log || [ "$$verdict" != "BENCH PASS" ]; then \
 	    failed=1; \

@@ -92,6 +92,16 @@ package vrf_ref_model;
     logic [3:0][7:0] addr;
   } read_slot_t;
 
+  // One read result as the port returned it
+  typedef struct {
+    int           port;
+    int           register_number;
+    longint       sampled;
+    bit           conflict;
+    bit           uniform;
+    logic [255:0] data;
+  } read_result_t;
+
   // ==========================================================================
   // Lane arithmetic
   // ==========================================================================
@@ -239,6 +249,10 @@ package vrf_ref_model;
     logic [255:0] held_data    [READ_PORTS];
     bit           held_uniform [READ_PORTS];
 
+    // Read results kept for the directed cases
+    bit           keep_results;
+    read_result_t results[$];
+
     // Statistics
     longint served_reads;
     longint conflicted_reads;
@@ -266,6 +280,8 @@ package vrf_ref_model;
     // Snapshot expected by the capture in progress and the bits read out
     bit         snapshot_open;
     bit         snapshot_valid_expected;
+    bit         snapshot_either;
+    longint     capture_core_edge;
     bit         snapshot_counts_checked;
     longint     snapshot_low  [COUNTERS];
     longint     snapshot_high [COUNTERS];
@@ -313,6 +329,8 @@ package vrf_ref_model;
         held_data[port]    = '0;
         held_uniform[port] = 1'b0;
       end
+      keep_results       = 1'b0;
+      results            = {};
       served_reads       = 0;
       conflicted_reads   = 0;
       compressed_commits = 0;
@@ -337,6 +355,8 @@ package vrf_ref_model;
       updates_ignored         = 0;
       snapshot_open           = 1'b0;
       snapshot_valid_expected = 1'b0;
+      snapshot_either         = 1'b0;
+      capture_core_edge       = -100;
       snapshot_counts_checked = 1'b0;
       snapshot_bits           = '0;
       snapshot_seen           = '0;
@@ -781,6 +801,10 @@ package vrf_ref_model;
                    core_edge_index, port, slot.addr[port], n, s.op_conflict[port], s.op_uniform[port],
                    s.op_data[port], value[b], form_name(forms[b]));
         end
+        if (keep_results) begin
+          results.push_back('{port: port, register_number: int'(slot.addr[port]), sampled: n,
+                              conflict: s.op_conflict[port], uniform: s.op_uniform[port], data: s.op_data[port]});
+        end
         if (s.op_conflict[port]) begin
           count(READ_CONFLICTS, 1'b1);
           conflicted_reads++;
@@ -922,6 +946,10 @@ package vrf_ref_model;
         for (int age = 1; age <= READ_LATENCY - 1; age++) begin
           read_slots[slot_of(n - age)].valid = '0;
         end
+        // A capture not yet answered may be answered with the reset's zeros.
+        if (snapshot_valid_expected && n - capture_core_edge <= 2 * APPLY_EDGES) begin
+          snapshot_either = 1'b1;
+        end
         reset_count++;
         judge_ready = 1'b1;
       end
@@ -967,6 +995,8 @@ package vrf_ref_model;
       snapshot_bits           = '0;
       snapshot_seen           = '0;
       snapshot_counts_checked = quiet(STARVE_EDGES) || core_in_reset();
+      snapshot_either         = 1'b0;
+      capture_core_edge       = core_edge_index;
       if (core_in_reset()) begin
         snapshot_valid_expected = 1'b0;
         for (int c = 0; c < COUNTERS; c++) begin
@@ -988,6 +1018,15 @@ package vrf_ref_model;
                 "compressed_reads", "read_conflicts", "write_stall_cycles"};
       snapshot_open = 1'b0;
       snapshots_checked++;
+      if (snapshot_either && !snapshot_bits[SNAPSHOT_VALID]) begin
+        for (int c = 0; c < COUNTERS; c++) begin
+          if (snapshot_bits[COUNTER_BASE + 32*c +: 32] != 32'd0) begin
+            return $sformatf("counter %0s read out of the ring as %0d with snapshot_valid 0, expected 0",
+                             names[c], snapshot_bits[COUNTER_BASE + 32*c +: 32]);
+          end
+        end
+        return "";
+      end
       if (snapshot_bits[SNAPSHOT_VALID] != snapshot_valid_expected) begin
         return $sformatf("snapshot_valid read out of the ring as %0d, expected %0d",
                          snapshot_bits[SNAPSHOT_VALID], snapshot_valid_expected);
