@@ -16,3 +16,4 @@ include flow/flow.mk
 include model/model.mk
 include tb/bench.mk
 include scripts/checks.mk
+include scripts/verify.mk
