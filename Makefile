@@ -12,6 +12,21 @@ export TMPDIR := /tmp
 .PHONY: all
 all: signoff
 
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+
+SIGNOFF_CONFIG := signoff/$(DESIGN).toml
+
+.PHONY: ci ci-function ci-checks
+ci: ci-function flow-ci ci-checks
+
+ci-function:
+	nice signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff-ci
+
+ci-checks:
+	$(MAKE) xcheck verify-faults check-cases
+
 include flow/flow.mk
 include model/model.mk
 include tb/bench.mk

@@ -3,16 +3,19 @@
 # Sign-off configuration of the Amethyst-VRF slice
 # ============================================================================
 
-include = "signoff/amethyst_vrf.limits.toml"
-design  = "design.json"
+include  = "signoff/amethyst_vrf.limits.toml"
+design   = "design.json"
 patience = 3
 
 [files]
 synth = "build/amethyst_vrf/1_synth.v"
-odb   = "build/amethyst_vrf/6_final.odb"
-gds   = "build/amethyst_vrf/6_final.gds"
+odb   = "build/amethyst_vrf/11_route.odb"
+gds   = "build/amethyst_vrf/11_route.gds"
 
+# ----------------------------------------------------------------------------
 # Macros
+# ----------------------------------------------------------------------------
+
 [[macro]]
 name  = "fakeram7_64x256"
 model = ["tb/models/fakeram7_64x256.sv"]
@@ -21,20 +24,71 @@ model = ["tb/models/fakeram7_64x256.sv"]
 name  = "fakeregfile_64x64"
 model = ["tb/models/fakeregfile_64x64.sv"]
 
+# ----------------------------------------------------------------------------
 # Modes
+# ----------------------------------------------------------------------------
+
 [[mode]]
 name = "func"
 sdc  = ["constraints/amethyst_vrf.sdc"]
-vars = { SIGNOFF_MODE_NAME = "func" }
 
 [[mode]]
 name = "shift"
 sdc  = ["constraints/amethyst_vrf.sdc"]
-vars = { SIGNOFF_MODE_NAME = "shift" }
 
+# ----------------------------------------------------------------------------
+# Port budgets the specification leaves to the implementation
+# ----------------------------------------------------------------------------
+
+# The core reset comes from the same block as the west inputs.
+[[timing.port]]
+name     = "rst_n"
+modes    = ["func"]
+input_ns = [0.0, 0.420]
+
+[[timing.port]]
+name     = "rst_ring_n"
+modes    = ["func"]
+input_ns = [0.0, 5.0]
+
+# In func the chain ends still drive scan_out, timed against clk.
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.420]
+output_ns = [0.0, 0.420]
+
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+# ----------------------------------------------------------------------------
 # Scan
+# ----------------------------------------------------------------------------
+
 [[inserted]]
 hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops and chains are added by the flow after synthesis"
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_ring"]
+reason = "lockup latch between the clk_ring flops that lead chain 0 and the clk flops behind them"
+
+# ----------------------------------------------------------------------------
+# Clock-domain crossings
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ring.update_request_q*", "u_ring.capture_request_q*", "u_ring.update_ack_q*", "u_ring.capture_ack_q*"]
+reason = "update and capture toggles between the ring and the core, each through a two-flop vrf_sync"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring.shadow_q*", "u_ring.snapshot_q*"]
+reason = "shadow and snapshot are held while their toggle is outstanding and loaded only on the synchronized toggle event"

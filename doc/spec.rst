@@ -1,0 +1,436 @@
+.. ============================================================================
+.. spec.rst
+.. Amethyst-VRF slice specification
+.. ============================================================================
+
+===========================
+Amethyst-VRF Specification
+===========================
+
+1 Design
+========
+
+Amethyst-VRF is the vector register file slice of one execution engine of a
+mobile GPU shader core. Each core has four slices and the GPU ten cores, so a
+chip carries forty instances. A slice holds 256 registers of eight 32-bit
+lanes for eight warps, in four banks, and runs at 1.067 GHz (937 ps) on ASAP7.
+
+Register values in SIMT code are often uniform across lanes or affine in the
+lane number (base plus lane times stride). The slice stores such a register as
+a base and a stride in a small side memory, with a two-bit tag, and keeps full
+vectors in a wide main memory. A compressed write never touches the main
+macro, and a compressed read needs no main-macro access.
+
+The block is one flat level, ``amethyst_vrf``, which is also the top module.
+Its ports, their timing and every ordering rule visible at the ports are given
+in the Amethyst-VRF Interface Description. This document gives the internal
+organization, the clocking, the floorplan and the budgets that the
+implementation is held to.
+
+2 Organization
+==============
+
+2.1 Banks and memories
+----------------------
+
+Register ``r`` is stored in bank ``r[1:0]`` at row ``r[7:2]``. Each bank has
+the following storage.
+
+================ ================================ ======================================
+Store            Cell                             Content
+================ ================================ ======================================
+main macro       fakeram7_64x256, single port     eight lanes of a full register
+side macro       fakeregfile_64x64, 1R1W          base (bits 31:0) and stride (63:32)
+tag table        64 x 2 flip-flops                uniform, affine or full
+================ ================================ ======================================
+
+The main macro has no write mask, so a partial write is merged before it is
+written. The side macro's bit mask is tied high, since whole rows are always
+written. A compressed register's main-macro row is stale. Each macro sits
+behind a wrapper (``vrf_main_ram``, ``vrf_side_ram``). The kit ships no model
+with the right ports, so the project's own behavioural models are used in
+simulation, and in them a read of a side row at the edge that writes it
+returns undefined data.
+
+2.2 Units
+---------
+
+The units and their placement are listed below.
+
+==================== ============================================================ =================
+Unit                 Contents                                                     Region
+==================== ============================================================ =================
+read front           one copy of the four read ports' request registers per bank  bank stripes
+bank (4)             arbitration, tag table and lookup, write grants, bypass,     bank stripes and
+                     macro pin and capture registers, full or expanded select     bank channel
+expansion units      EXPANDERS units of two stages (lane products, lane sums)     bank stripes
+crossbar             transport registers, 4x4 select of 256 bit slices, outputs   east strip
+write path (2 ports) two-entry input buffer, old-tag lookup and hazard check,     west strip and
+                     old-value read, merge, affine encoder, commit                between stripes
+ring                 segment on ``clk_ring``, shadow, handshakes, counters        north
+==================== ============================================================ =================
+
+3 Clocks, resets and modes
+==========================
+
+3.1 Clocks
+----------
+
+The block has two clocks, listed below with their periods in each sign-off
+mode.
+
+========== ============ ============ ============ =================================
+Clock      Port         func         shift        Domain
+========== ============ ============ ============ =================================
+clk        ``clk``      0.937 ns     10 ns        everything but the ring segment
+clk_ring   ``clk_ring`` 10 ns        10 ns        ring segment, shadow, ring reset
+========== ============ ============ ============ =================================
+
+The core clock is locked to the LPDDR5X-8533 command clock. The two clocks are
+asynchronous. Each crossing is a two-flop synchronizer (``vrf_sync``) on a
+toggle, or data that is held stable while its toggle is outstanding and is
+loaded only on the synchronized toggle event. Each crossing keeps a
+``set_max_delay`` of one destination period with its hold check removed. No
+clock groups or blanket false paths are used.
+
+Wide registers that load only on an event are clocked through integrated clock
+gates (``vrf_clock_gate``). In test mode every gate is open.
+
+3.2 Resets
+----------
+
+``rst_n`` is synchronous to ``clk`` and ``rst_ring_n`` to ``clk_ring``. Each
+is timed as an ordinary input and registered once (``vrf_reset_reg``) before it
+fans out, and every flip-flop has a synchronous reset or none, because no ASAP7
+scan flop has an asynchronous reset. Control registers are reset, and data
+registers are not. The exact first and last edges of each reset are given in
+the Interface Description, section 8. A reset must be held for at least four
+edges of its clock.
+
+The toggles of the two ring handshakes and their synchronizers are not cleared
+like other registers. The core's acknowledges always follow the synchronized
+requests, and the ring keeps its request toggles through its own reset, so
+that no reset of either side alone, or of both, shows the other side an event
+that was not requested (section 6).
+
+3.3 Modes
+---------
+
+The sign-off modes are ``func`` and ``shift``. In func, ``scan_en`` and
+``test_mode`` are held at 0. In shift both are held at 1, and ``test_mode``
+holds both registered resets inactive and opens every clock gate. The scan
+chains are inserted by the flow after synthesis. There are eight chains,
+balanced within 10% and stitched by placement. ASAP7's scan flop (SDFH) has
+only an inverted output, so the chains invert. The ``clk_ring`` flops lead one
+chain and hand over to ``clk`` flops through a lockup latch.
+
+In func the chain ends still drive ``scan_out``. Each ``scan_out`` is timed
+against ``clk`` in func, with the output budget of the north ports.
+
+4 Read Pipeline
+===============
+
+4.1 Stages
+----------
+
+A read is sampled at edge E0 and its result is set at E7, for every tag and
+every outcome. The work done ahead of each edge is listed below. Stages may
+be rebalanced, never added, because the collectors' fixed schedule sets the
+latency.
+
+====== =============================== ==============================================
+Edge   Registered at                   Work in the cycle before the edge
+====== =============================== ==============================================
+E0     read front, in each bank stripe bank match, winner, candidates, winner's row
+E1     macro pin registers, tag table  tag lookup with commit bypass, grants of the
+                                       main, side read and side write ports, rule 5
+E2     macros, capture enables         macro samples its inputs, expansion-unit
+                                       allocation (rule 4), side bypass data
+E3     capture registers               218 ps macro access and its wire
+E4     lane products, full data        k * stride for k = 0 to 7 (shifts, one add)
+E5     lane sums, full result          base + k * stride
+E6     transport registers (east)      full or expanded select, spread to bit slices
+E7     output registers                4:1 select per bit, drive the east pins
+====== =============================== ==============================================
+
+The request registers are copied into every bank stripe, so that the E1 cycle
+starts inside the stripe and the tag lookup never crosses the macro column.
+Each copy holds the bank's hit and candidate masks and the winner's row, 14
+flops per bank.
+
+4.2 Bank arbitration and grants
+-------------------------------
+
+In the E1 cycle each bank finds its winner's tag with a 64:1 lookup. A
+granted compressed commit to the winner's register replaces the stored tag,
+so that the read sees a write that commits at the same edge. The three macro
+ports are then granted as the Interface Description, section 5.5, states. The
+main data register loads from the oldest full commit that is not held back,
+whenever one targets the bank, so that the grant drives only the enables and
+the address select. A compressed read keeps the side read port even when its
+data comes by bypass.
+
+A side read and a side write of one row at the same edge leave the macro's
+read data undefined. The bank then keeps the write data in a bypass register
+at E2 and the capture takes it at E3.
+
+4.3 Expansion units
+-------------------
+
+With ``EXPANDERS`` below 4 the units are allocated in the E2 cycle from
+registered flags. Unit ``u`` goes to bank ``b`` when ``u`` banks below ``b``
+request a unit, and a bank is refused when at least ``EXPANDERS`` banks below
+it request one. At ``EXPANDERS = 4`` bank ``b`` owns unit ``b``. A uniform
+register forces the stride to 0, so every lane equals base.
+
+5 Write Path
+============
+
+5.1 Stages
+----------
+
+Each write port is in order. Its stages are listed below, with ``a`` the
+acceptance edge and ``G`` the edge at which the old-value read is granted.
+
+===================== ===================================================================
+Step                  Content
+===================== ===================================================================
+input buffer          head and skid entry; ``wbN_ready`` is the skid's empty flag ANDed
+                      with the registered reset, and never depends on a grant
+lookup stage          hazard check against every older write in both ports, re-checked
+                      every cycle while the write waits
+tag lookup            partial writes only, one cycle after the check, from all four
+                      bank stripes; selects the main port (full) or the side read port
+old value             captured from the bank's capture register at ``G+3``; a compressed
+                      old value is expanded by the port's own unit (``G+3``, ``G+4``)
+merge                 lanes whose mask bit is 0 take the old value
+encoding              second differences of the lanes tested for zero with one
+                      carry-save row, giving the form and the stride
+commit queue          two slots; a grant moves only the read pointer, the valid flags,
+                      the done register, the counter events and the refusal count
+===================== ===================================================================
+
+The shortest times from acceptance to commit are listed below. Each port
+sustains one full-mask compressed commit per edge.
+
+=================================== ================
+Write                               Commit edge
+=================================== ================
+full mask                           ``a+3``
+partial, previous value full        ``a+8``
+partial, previous value compressed  ``a+10``
+=================================== ================
+
+5.2 Ordering and age
+--------------------
+
+Every accepted write carries a 6-bit age stamp, numbered in acceptance order
+with port 0 first at one edge. Write ``i`` is older than ``j`` when
+``(seq_j - seq_i) mod 64`` is below 32. A starved write on one port while the
+other streams can stretch the span of stamps in flight, so a write also waits
+while an older write of the other port is 24 to 31 stamps behind it. That
+keeps the span at 30 or less and the comparison exact.
+
+A partial write waits for older writes to its register on both ports. A
+full-mask write waits only for older writes to its register on the other
+port, since its own port commits in order. The hazard check covers both input
+buffers.
+
+5.3 Starvation
+--------------
+
+The old-value read and the commit are separate requests, each with its own
+refusal count. The urgent flag rises at the 16th refusal and clears on the
+grant. The side write port has no refusal count, since no read uses it.
+
+6 Ring
+======
+
+Every slice adds one 228-bit segment to a daisy chain on ``clk_ring``. The
+segment map and the handshake timing at the ports are given in the Interface
+Description, section 7. The enables are applied in the ``clk`` domain, and
+the counters count there.
+
+Two toggle handshakes cross the clock boundary. An update copies segment bits
+2 to 0 into the shadow and flips the update request. The core sees the flip
+through a ``vrf_sync``, loads its applied enables from the shadow and flips
+its acknowledge. A capture flips the capture request, the core copies its
+counters into the snapshot and flips its acknowledge, and the ring loads
+segment bits 227 to 3 from the snapshot at the third ring edge. Both the
+shadow and the snapshot are held stable while their toggle is outstanding.
+
+The reset rules are chosen so that no reset, alone or together, shows either
+side an event that nobody requested.
+
+=============================== =============================================================
+Register                        Behaviour in reset
+=============================== =============================================================
+ring request toggles            held through a ring reset
+core acknowledge toggles        always follow the synchronized request, also in core reset
+edge-detect flops               follow their synchronizer
+capture outstanding flag        cleared by a ring reset, so a late acknowledge loads nothing
+shadow, segment                 cleared by a ring reset
+applied enables                 set to 1 by a core reset; an update in core reset is not applied
+counters                        cleared by a core reset, kept through a ring reset
+snapshot                        written only on a capture, with snapshot_valid = not in reset
+=============================== =============================================================
+
+A rule that lets the ring side copy its synchronized acknowledge into its
+request toggle during reset was tried in the ring protocol model and fails.
+A ring reset just after a request then flips the request back after the core
+has answered it, and the core sees an extra update.
+
+7 Size
+======
+
+``EXPANDERS`` was set from the first synthesis of the full RTL, with
+scan-ready flops and the RTL's clock gates, to the value nearest 50,000 cells.
+The counts are listed below (run record First Synthesis and EXPANDERS).
+
+========== ======== ======== ============
+EXPANDERS  Cells    Flops    Clock gates
+========== ======== ======== ============
+2          51,555   13,161   80
+3          54,056   13,581   82
+4          55,895   13,967   84
+========== ======== ======== ============
+
+The delivered value is 2. Even that is 3% above the planned 50,000, since two
+is the smallest value allowed. The delivered synthesis maps adders as
+Kogge-Stone trees and maps for delay, and gives 60,870 cells at 2, of which
+5,608 are buffers that the floorplan stage removes. No function was cut and nothing was added to
+reach a size. Placement repair, the clock tree and hold buffers add cells
+after this count.
+
+8 Floorplan
+===========
+
+8.1 Outline
+-----------
+
+The core is sized from the synthesized standard-cell area with scan flops and
+the macro area, at 50% starting utilization and a height 1.5 times the width.
+
+=============================== =================
+Item                            Value
+=============================== =================
+standard cells with scan flops  8,884.0 um2
+macros, 4 main and 4 side       7,160.7 um2
+core area at 50%                32,089 um2
+core width and height           146.29 x 219.51 um
+die width and height            159.25 x 232.47 um
+=============================== =================
+
+The four main macros (33.25 x 46.80 um) abut in one column, 187.2 um tall,
+which fits the 219.5 um core with 16 um to spare at each end.
+
+8.2 Columns
+-----------
+
+The columns follow the data flow from west to east. Widths are taken from the
+LEF.
+
+=================== ====================================================================
+From west core edge Content
+=================== ====================================================================
+0 to 10 um          write input buffers and port registers
+10 to 43.25 um      main macros, mirrored (MY) so that their pins face east, bank 0 north
+43.25 to 61.3 um    bank channel of 18 um: pin registers of both macros, hold buffers
+61.3 to 69.7 um     side macros (8.36 x 28.0 um, R0, pins west), each centred on its main
+69.7 um to 146.3 um bank stripes (request copies, tags, arbitration, expanders), write
+                    ports between them, crossbar bit slices and output registers east
+=================== ====================================================================
+
+The write buses and the read requests cross the main-macro column on M6, the
+only horizontal signal layer that the macros leave free. Pins are on M4 on the
+west and east edges and on M5 on the north edge. The operand pins are
+interleaved by bit (``op0_data[j]`` to ``op3_data[j]`` side by side, ``j``
+rising from south to north), so the crossbar is a column of 256 bit slices.
+Port 0's writeback pins take the north half of the west edge, port 1's the
+south half, and the read requests lie between them.
+
+8.3 Power grid
+--------------
+
+Signals use M1 to M7. Power uses M8 (horizontal) and M9 (vertical) straps,
+with followpins on M1 and M2 and via stacks down to the rails and to the
+macros' M4 supply pins. M9 carries the block's supply pins. The static drop
+is limited to 3% of the 0.7 V typical supply, 21 mV on each rail, with 8 mW
+for each main macro and 2 mW for each side macro, 40 mW in all.
+
+9 Timing Budget
+===============
+
+The budgets below are for the slow corner (SS, 0.63 V, 100 C) with 5%
+derates, 28 ps setup uncertainty and the scan flop's figures from the kit's
+Liberty (SDFHx1 clock to QN about 97 ps at 8 fF, setup about 37 ps).
+
+=================================== ===========================================
+Path                                Budget
+=================================== ===========================================
+register to register                (937 - 28 - 97 - 37) / 1.05 = 738 ps
+west input to register              937 - 420 - 28 - 37 = 452 ps, 430 ps derated
+register to ``wbN_ready``, done     937 - 420 - 28 - 97 = 392 ps
+register to east output             937 - 375 - 28 - 97 = 437 ps
+macro access to capture (E2 to E3)  937 - 28 - 240 - 37 = 632 ps of wire
+=================================== ===========================================
+
+The macros have only a typical view, so they take a 10% derate at every
+corner, and their 218 ps access counts as 240 ps. The E1 cycle (about 17
+levels from the winner's row through the tag lookup, the grants and the tag
+table's enables) and the write path's adders are the deepest logic. Each main
+macro input needs about 50 ps of hold at every corner, which buffers in the
+bank channel provide.
+
+10 Verification
+===============
+
+10.1 Testbench
+--------------
+
+The self-checking testbench (``amethyst_vrf_tb``) is written from the
+Interface Description, and its scoreboard uses the reference model
+``vrf_ref_model``, which holds the registers, their forms, the visibility
+rule, the bank arbitration rules and the ring. Every run checks every output
+at every edge. The runs are listed below.
+
+=================== =====================================================================
+Run                 Content
+=================== =====================================================================
+workload            four reads per edge on distinct banks and two compressed writes per
+                    edge on distinct banks; prints the throughput and latency figures
+random, seeds 1-3   full, uniform and affine writes with partial masks, reads everywhere
+collide             every collision of sections 5.3, 5.4 and 6 of the interface, R2
+starve              four reads every edge on every bank with writes alongside (R1)
+core_reset          three core resets in full traffic, accesses at the first edge after
+ring_reset          ring reset with handshakes outstanding and core traffic
+enables             compress, affine and count enables through ring updates
+cases               the review's failing cases and the protocol models' 13 cases
+=================== =====================================================================
+
+The bench cannot override parameters, so it tests the delivered value of
+``EXPANDERS`` (2). The RTL was also run through the bench at 3 and 4.
+
+10.2 Other checks
+-----------------
+
+The Murphi models of the write ordering, the bank write pipeline and the ring
+handshakes are described in Amethyst-VRF Protocol Models. A four-state Icarus
+simulation shows that no control output is unknown after reset, and a scan
+flush simulation shifts a pattern through every chain of the stitched
+netlist.
+
+Mutants that survive the bench are listed below with the reason no port-level
+test reaches them. Each stays a known weakness.
+
+================================================== ==========================================
+Mutant                                             Reason
+================================================== ==========================================
+age comparison threshold 32 changed to 34          stamps in flight span at most 30, so the
+                                                   two thresholds never differ
+clock gate test pin inverted                       test_mode is 0 in every functional run
+side read capture enable stuck at 1                loads a register that no output reads then
+main macro enable stuck on for an idle request     an extra macro access with no output use
+capture outstanding flag not cleared by ring reset the late acknowledge always arrives during
+                                                   the ring reset at the nominal clock ratio
+================================================== ==========================================

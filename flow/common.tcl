@@ -1,0 +1,91 @@
+# ============================================================================
+# common.tcl
+# Shared set-up for the OpenROAD stages
+# ============================================================================
+
+source flow/settings.tcl
+source $::env(TECH_DIR)/setup.tcl
+
+set stage_dir  $::env(STAGE_DIR)
+set report_dir $::env(REPORT_DIR)
+set threads    [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
+set_thread_count $threads
+
+# The kit's Liberty has timing groups on output pins, which only warn.
+suppress_message STA 1212
+
+# ----------------------------------------------------------------------------
+# Libraries: slow corner for setup, fast corner for hold
+# ----------------------------------------------------------------------------
+
+proc read_libraries {} {
+    global tech
+    read_lef $tech(lef)
+    define_corners ss ff
+    foreach corner {ss ff} {
+        set corner_name [string toupper $corner]
+        read_liberty -corner $corner $tech(lib,$corner_name)
+        foreach lib $tech(macro_libs,$corner_name) { read_liberty -corner $corner $lib }
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Stage database in and out
+# ----------------------------------------------------------------------------
+
+proc read_constraints {} {
+    global tech
+    read_sdc constraints/amethyst_vrf.sdc
+    source $tech(layer_rc)
+    set_dont_use $tech(dont_use)
+}
+
+proc open_stage {db} {
+    read_libraries
+    read_db $db
+    read_constraints
+}
+
+# Stages that change only the layout need no constraints.
+proc open_layout {db} {
+    global tech
+    read_libraries
+    read_db $db
+    set_dont_use $tech(dont_use)
+}
+
+proc save_stage {name} {
+    global stage_dir
+    write_db $stage_dir/$name.odb
+}
+
+proc report_stage {name} {
+    global report_dir
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set cells 0
+    set slvt 0
+    set area 0.0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} continue
+        incr cells
+        if {[string match *_SL [$master getName]]} { incr slvt }
+        set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    }
+    set core [$block getCoreArea]
+    set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
+
+    set channel [open $report_dir/$name.summary.txt w]
+    puts $channel [format "cells %d, SLVT %d, cell area %.1f um2, core %.1f um2" $cells $slvt $area $core_area]
+    foreach corner {ss ff} {
+        puts $channel [format "%-3s setup wns %8.1f ps  tns %10.1f ps  hold wns %8.1f ps" $corner \
+            [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner] \
+            [worst_slack -min -corner $corner]]
+    }
+    close $channel
+    report_checks -path_delay max -group_path_count 20 -scenes ss -format full_clock_expanded \
+        -fields {slew cap input_pin fanout} > $report_dir/$name.setup_paths.txt
+    report_checks -path_delay min -group_path_count 10 -scenes ff > $report_dir/$name.hold_paths.txt
+    report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/$name.drv.txt
+}

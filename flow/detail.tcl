@@ -1,0 +1,16 @@
+# ============================================================================
+# detail.tcl
+# Detailed placement, placement checks and reports
+# ============================================================================
+
+source flow/common.tcl
+open_stage $stage_dir/8_repair.odb
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+estimate_parasitics -placement
+report_stage 9_detail
+save_stage 9_detail
+write_verilog $stage_dir/9_detail.v

@@ -1,0 +1,146 @@
+# ============================================================================
+# flow.mk
+# Technology set-up and flow stages, redone on content change
+# ============================================================================
+# Included by the top Makefile, which sets DESIGN, BUILD and THREADS.
+
+FLOW_HOME  ?= /opt/orfs/flow
+KIT        := $(FLOW_HOME)/platforms/asap7
+TECH_DIR   := $(BUILD)/tech
+STAGE_DIR  := $(BUILD)/$(DESIGN)
+REPORT_DIR := $(STAGE_DIR)/reports
+LOG_DIR    := $(STAGE_DIR)/logs
+STAMP_DIR  := $(BUILD)/stamps
+PYTHON     ?= python3
+OPENROAD   := nice openroad -no_init -exit
+YOSYS      := nice yosys
+
+RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SDC_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["flow"]["sdc"]))')
+
+# ----------------------------------------------------------------------------
+# Content stamps
+# ----------------------------------------------------------------------------
+
+# A stamp holds the hash of one file and is rewritten only when the hash
+# changes, so its date moves only with the content. Stages depend on stamps.
+stamps = $(addprefix $(STAMP_DIR)/,$(addsuffix .sha,$(1)))
+
+$(STAMP_DIR)/%.sha: FORCE
+	@mkdir -p $(dir $@)
+	@test -f $* || { echo "flow: missing input $*"; exit 1; }
+	@sha256sum $* | cut -d' ' -f1 > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# Each stage depends only on its own settings section of flow/settings.tcl.
+$(STAMP_DIR)/settings.%.sha: FORCE
+	@mkdir -p $(dir $@)
+	@grep -E '^set ($*|design)\b' flow/settings.tcl | sha256sum | cut -d' ' -f1 > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+.PHONY: FORCE
+FORCE:
+
+# ----------------------------------------------------------------------------
+# Technology set-up
+# ----------------------------------------------------------------------------
+
+TECH_SETUP := $(TECH_DIR)/setup.tcl
+
+$(TECH_SETUP): $(call stamps,flow/tech/make_tech.tcl flow/tech/dont_use.txt)
+	@mkdir -p $(TECH_DIR)
+	tclsh flow/tech/make_tech.tcl $(KIT) $(TECH_DIR) flow/tech/dont_use.txt
+
+.PHONY: tech
+tech: $(TECH_SETUP)
+
+# ----------------------------------------------------------------------------
+# Stages
+# ----------------------------------------------------------------------------
+
+STAGE_ENV  = TECH_DIR=$(TECH_DIR) STAGE_DIR=$(STAGE_DIR) REPORT_DIR=$(REPORT_DIR) THREADS=$(THREADS) TMPDIR=/tmp
+TECH_INPUT = $(call stamps,flow/tech/make_tech.tcl flow/tech/dont_use.txt) $(TECH_SETUP)
+COMMON     = $(call stamps,flow/common.tcl) $(TECH_INPUT)
+TIMED      = $(COMMON) $(call stamps,$(SDC_FILES))
+
+# Stage outputs are stamped too, once they exist.
+STAGE_OUTPUTS := 1_synth.v 2_floorplan.odb 3_scan.odb 4_taps.odb 5_pdn.odb 6_place.odb 7_chains.odb \
+                 8_repair.odb 9_detail.odb 10_cts.odb 11_route.odb
+$(foreach output,$(STAGE_OUTPUTS),$(eval $(STAMP_DIR)/$(STAGE_DIR)/$(output).sha: $(STAGE_DIR)/$(output)))
+
+define run_openroad
+	@mkdir -p $(REPORT_DIR) $(LOG_DIR)
+	$(STAGE_ENV) $(OPENROAD) $(1) > $(LOG_DIR)/$(2).log 2>&1 || { tail -20 $(LOG_DIR)/$(2).log; exit 1; }
+endef
+
+$(STAGE_DIR)/1_synth.v: $(call stamps,$(RTL_FILES) design.json flow/synth.tcl) \
+                        $(STAMP_DIR)/settings.synth.sha $(TECH_INPUT)
+	@mkdir -p $(REPORT_DIR) $(LOG_DIR)
+	$(STAGE_ENV) RTL_FILES="$(RTL_FILES)" $(YOSYS) -c flow/synth.tcl > $(LOG_DIR)/1_synth.log 2>&1 \
+	    || { tail -20 $(LOG_DIR)/1_synth.log; exit 1; }
+
+$(STAGE_DIR)/2_floorplan.odb: $(call stamps,$(STAGE_DIR)/1_synth.v flow/floorplan.tcl flow/macros.tcl flow/pins.tcl) \
+                              $(STAMP_DIR)/settings.floorplan.sha $(STAMP_DIR)/settings.scan.sha $(COMMON)
+	$(call run_openroad,flow/floorplan.tcl,2_floorplan)
+
+$(STAGE_DIR)/3_scan.odb: $(call stamps,$(STAGE_DIR)/2_floorplan.odb flow/scan_swap.tcl) $(COMMON)
+	$(call run_openroad,flow/scan_swap.tcl,3_scan)
+
+$(STAGE_DIR)/4_taps.odb: $(call stamps,$(STAGE_DIR)/3_scan.odb flow/taps.tcl) \
+                         $(STAMP_DIR)/settings.floorplan.sha $(STAMP_DIR)/settings.pdn.sha $(COMMON)
+	$(call run_openroad,flow/taps.tcl,4_taps)
+
+$(STAGE_DIR)/5_pdn.odb: $(call stamps,$(STAGE_DIR)/4_taps.odb flow/pdn.tcl) \
+                        $(STAMP_DIR)/settings.floorplan.sha $(STAMP_DIR)/settings.pdn.sha $(COMMON)
+	$(call run_openroad,flow/pdn.tcl,5_pdn)
+
+$(STAGE_DIR)/6_place.odb: $(call stamps,$(STAGE_DIR)/5_pdn.odb flow/place.tcl) \
+                          $(STAMP_DIR)/settings.place.sha $(TIMED)
+	$(call run_openroad,flow/place.tcl,6_place)
+
+$(STAGE_DIR)/7_chains.odb: $(call stamps,$(STAGE_DIR)/6_place.odb flow/scan_chains.tcl) \
+                           $(STAMP_DIR)/settings.scan.sha $(TIMED)
+	$(call run_openroad,flow/scan_chains.tcl,7_chains)
+
+$(STAGE_DIR)/8_repair.odb: $(call stamps,$(STAGE_DIR)/7_chains.odb flow/repair.tcl) \
+                           $(STAMP_DIR)/settings.place.sha $(TIMED)
+	$(call run_openroad,flow/repair.tcl,8_repair)
+
+$(STAGE_DIR)/9_detail.odb: $(call stamps,$(STAGE_DIR)/8_repair.odb flow/detail.tcl flow/picture.tcl) $(TIMED)
+	$(call run_openroad,flow/detail.tcl,9_detail)
+	PICTURE_DB=$@ PICTURE=$(REPORT_DIR)/9_detail.png TECH_DIR=$(TECH_DIR) QT_QPA_PLATFORM=offscreen \
+	    $(OPENROAD) flow/picture.tcl > $(LOG_DIR)/9_picture.log 2>&1
+
+$(STAGE_DIR)/9_detail.v: $(STAGE_DIR)/9_detail.odb
+
+$(STAGE_DIR)/10_cts.odb: $(call stamps,$(STAGE_DIR)/9_detail.odb flow/cts.tcl) \
+                         $(STAMP_DIR)/settings.cts.sha $(STAMP_DIR)/settings.place.sha $(TIMED)
+	$(call run_openroad,flow/cts.tcl,10_cts)
+
+$(STAGE_DIR)/11_route.odb: $(call stamps,$(STAGE_DIR)/10_cts.odb flow/route.tcl) \
+                           $(STAMP_DIR)/settings.route.sha $(STAMP_DIR)/settings.cts.sha $(TIMED)
+	$(call run_openroad,flow/route.tcl,11_route)
+	PICTURE_DB=$@ PICTURE=$(REPORT_DIR)/11_route.png TECH_DIR=$(TECH_DIR) QT_QPA_PLATFORM=offscreen \
+	    $(OPENROAD) flow/picture.tcl > $(LOG_DIR)/11_picture.log 2>&1
+
+.PHONY: synth floorplan scan taps pdn place chains repair detail cts route
+synth:     $(STAGE_DIR)/1_synth.v
+floorplan: $(STAGE_DIR)/2_floorplan.odb
+scan:      $(STAGE_DIR)/3_scan.odb
+taps:      $(STAGE_DIR)/4_taps.odb
+pdn:       $(STAGE_DIR)/5_pdn.odb
+place:     $(STAGE_DIR)/6_place.odb
+chains:    $(STAGE_DIR)/7_chains.odb
+repair:    $(STAGE_DIR)/8_repair.odb
+detail:    $(STAGE_DIR)/9_detail.odb
+cts:       $(STAGE_DIR)/10_cts.odb
+route:     $(STAGE_DIR)/11_route.odb
+
+# ----------------------------------------------------------------------------
+# CI: the flow through placement, own checks, early sign-off
+# ----------------------------------------------------------------------------
+
+.PHONY: flow-ci
+flow-ci: $(STAGE_DIR)/9_detail.odb
+	$(MAKE) check-floorplan check-slvt check-cases
+	nice signoff run -j $(THREADS) signoff/$(DESIGN).toml --early $(STAGE_DIR)/9_detail.odb --out $(BUILD)/signoff-early

@@ -1,0 +1,77 @@
+# ============================================================================
+# settings.tcl
+# Amethyst-VRF flow settings by stage
+# ============================================================================
+
+set design amethyst_vrf
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+# ABC maps for delay with LVT cells only, so SLVT is left to repair.
+# Its target is the cycle less clock-to-Q, setup and uncertainty.
+set synth(abc_delay_ps)   700
+set synth(other_flavours) *_ASAP7_75t_SL
+set synth(driver)         BUFx2_ASAP7_75t_L
+set synth(load_ff)        3.9
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+set floorplan(utilization)   0.50
+set floorplan(aspect)        1.5
+set floorplan(main_column)   10.0
+set floorplan(bank_channel)  18.0
+set floorplan(row_halo)      {2.0 1.0}
+set floorplan(margin_rows)   24
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+
+set pdn(ring_width)    1.6
+set pdn(ring_spacing)  0.8
+set pdn(ring_offset)   2.0
+set pdn(m9_width)      1.6
+set pdn(m9_spacing)    2.4
+set pdn(m9_pitch)      21.6
+set pdn(tap_distance)  25
+
+# ----------------------------------------------------------------------------
+# Placement and repair
+# ----------------------------------------------------------------------------
+
+set place(density)        0.60
+set place(setup_margin)   0.0
+set place(slew_margin)    20
+set place(cap_margin)     20
+set place(max_util)       0.80
+
+# ----------------------------------------------------------------------------
+# Clock trees
+# ----------------------------------------------------------------------------
+
+set cts(root_buffer)      BUFx12_ASAP7_75t_L
+set cts(buffers)          {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set cts(cluster_size)     20
+set cts(cluster_diameter) 40
+set cts(macro_buffer)     BUFx12_ASAP7_75t_L
+set cts(hold_margin)      10
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+set route(clock_layers)   M4-M7
+set route(adjustments)    {M2 0.50 M3 0.30 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
+set route(end_iteration)  64
+set route(fillers)        {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+set scan(chains)    8
+set scan(lockup)    DLLx1_ASAP7_75t_L

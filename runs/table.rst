@@ -1,0 +1,22 @@
+.. ============================================================================
+.. table.rst
+.. Flow runs and their figures
+.. ============================================================================
+
+=================
+Amethyst-VRF Runs
+=================
+
+Each run of the flow that decided something is listed below, with its record.
+WNS and TNS are setup at SS, hold is at FF, and placement figures use ideal
+clocks. Area is the standard-cell area.
+
+====================== =================== ======== ======== ========= ======== ======= ============ ===================
+Run                    Stage reached       WNS (ps) TNS (ps) Hold (ps) Overflow DRC     Area (um2)   Record
+====================== =================== ======== ======== ========= ======== ======= ============ ===================
+default ABC            repair, stopped     -343.9   -195,256 not run   not run  not run not recorded flow_adders.rst
+Kogge-Stone, delay ABC detailed placement  -4.6     -23.1    -13.9     not run  not run not recorded flow_adders.rst
+M8 straps over rows    power grid          not run  not run  not run   not run  not run not recorded flow_power_grid.rst
+EXPANDERS 2            detailed placement  -7.3     -43.8    -14.1     not run  not run 9,596.7      flow_placement.rst
+EXPANDERS 2, tree      clock tree, stopped not run  not run  -134.7    not run  not run not recorded flow_clock_tree.rst
+====================== =================== ======== ======== ========= ======== ======= ============ ===================

@@ -1,0 +1,88 @@
+# Amethyst-VRF
+
+Amethyst-VRF is the affine-compressed vector register file slice of a mobile
+GPU shader core, for ASAP7 at 1.067 GHz (937 ps). It holds 256 registers of
+eight 32-bit lanes in four banks. Registers whose lanes are uniform, or affine
+in the lane number, are stored as a base and a stride in a small side macro
+with a two-bit tag, and full vectors go to a 64 x 256 main macro. The slice
+serves four read ports with a fixed latency of seven cycles and two
+writeback ports, and carries a daisy-chained ring of enables and counters on
+its own clock. The RTL, its testbench, the constraints and a Yosys and
+OpenROAD Tcl flow driven by make are in this repository.
+
+![Placed layout](runs/flow_placement.png)
+
+## Targets and results
+
+The figures below are measured on the commit named in each row. Figures from
+the flow rest on the typical-only macro views and ideal clocks before the
+clock tree, so they are estimates until the routed, extracted sign-off run.
+
+| Target | Limit | Measured | Source |
+|---|---|---|---|
+| Read operands per cycle (workload) | at least 4 | 4.000 | `signoff --only bench`, commit aa2fdc8 |
+| Compressed writes per cycle (workload) | at least 2 | 2.000 | `signoff --only bench`, commit aa2fdc8 |
+| Read latency | at most 7 cycles | 7 | `signoff --only bench`, commit aa2fdc8 |
+| Line and branch coverage | 90% | 100% and 100% | `signoff --only coverage`, commit 0002cb2 |
+| Mutants caught (all, control) | 85%, 70% | 90%, 95% | `signoff --only mutants`, commit 0002cb2 |
+| Cells at first synthesis | about 50,000 | 51,555 (EXPANDERS 2); 60,870 with the delivered synthesis | runs/sizing.rst |
+| Setup WNS at placement, SS, ideal clocks | no worse than -47 ps | -7.3 ps (TNS -43.8 ps) | runs/flow_placement.rst |
+| Starting utilization | 50% | 50.0% | runs/flow_placement.rst |
+| Core outline, height to width | 1.5 | 146.29 x 219.51 um (1.501) | runs/flow_placement.rst |
+| Scan chains | 8, balanced within 10% | 8, 1,645 to 1,646 flops | runs/flow_placement.rst |
+| SLVT share of cells | at most 25% | 0.04% (26 of 61,807) | runs/flow_placement.rst |
+| Sign-off (routed, extracted, all modes and corners) | SIGNOFF PASS | not run yet | |
+
+## Status
+
+Closed: the interface description and specification (doc/), the design
+review table, the Murphi protocol models, the full-size RTL and its
+self-checking testbench with reference model, the constraints by mode, the
+technology set-up generated from the kit, the flow through detailed placement
+with scan insertion and stitching, and the own checks (floorplan and scan
+targets, SLVT share, four-state reset check, scan flush).
+
+Open: clock tree synthesis, routing, GDS and the full sign-off run have not
+been run to completion, so the design is **not signed off**. The open items
+stand in `signoff/pending` with their figures and causes.
+
+## Test command
+
+    bash .ci/run
+
+It installs what it needs, then runs `make ci`: the sign-off command's lock,
+design, bench, coverage and mutant checks, the flow through placement with
+`signoff run --early` on the placed database, the floorplan and scan target
+check, the SLVT share check, the four-state reset check, and each own check
+on its bad input.
+
+## Required tools
+
+- `signoff`, the project's sign-off command; only SIGNOFF PASS is signed off.
+- Yosys with read_slang, OpenROAD, Verilator and Icarus Verilog 13.
+- The ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME` (default
+  /opt/orfs/flow), used in place; no kit file is copied here.
+- Rumur, for `make model` (outside CI).
+
+## Make targets
+
+| Target | Result |
+|---|---|
+| `make ci` | the CI checks above |
+| `make tech` | merged LEF and Liberty per corner, tracks, pin layers, don't-use list under build/tech |
+| `make synth` ... `make detail` | flow stages, each saving a database under build/amethyst_vrf |
+| `make bench` | every bench run in Verilator |
+| `make model`, `make model-faults` | the Murphi models and their fault switches |
+| `make xcheck`, `make scan-flush`, `make verify-faults` | own checks and their bad inputs |
+| `make check-floorplan`, `make check-slvt`, `make check-cases` | floorplan, scan and SLVT checks |
+
+The build folder `build/` may be a link to a cache folder. Stages are redone
+when the content of their inputs changes.
+
+## Documents
+
+- doc/spec.rst: the specification, with floorplan, clocking and budgets
+- doc/interface.rst: ports, timing and ordering rules at the ports
+- doc/design_review.rst: faults found in the plan and their coverage
+- doc/models.rst: the protocol models and what they found
+- runs/: the run table and a record of each run that decided something
