@@ -27,6 +27,17 @@ ci-function:
 ci-checks:
 	$(MAKE) xcheck verify-faults check-cases
 
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+
+# The flow reaches detailed placement; the clock tree and routing stages are
+# not part of the default build until they complete.
+.PHONY: signoff
+signoff: detail
+	$(MAKE) check-floorplan check-slvt xcheck scan-flush
+	nice signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
+
 include flow/flow.mk
 include model/model.mk
 include tb/bench.mk

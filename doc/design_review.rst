@@ -3,9 +3,9 @@
 .. Faults found in the plan and their coverage
 .. ============================================================================
 
-=========================
+==========================
 Amethyst-VRF Design Review
-=========================
+==========================
 
 1 Result
 ========
@@ -36,20 +36,21 @@ R3   minor    rd0 reads r4, rd1 r8 and rd2 r4. One     The lowest-numbered valid
               rule made rd2 a loser, another served    bank, and every port on the winner's       four ports on one bank and four
               it.                                      register is served. Expansion units go to  compressed reads at EXPANDERS below 4
                                                        banks in bank order.
-R4   serious  With asynchronous resets and two-flop    Both resets are synchronous to their own   bench runs ``test=reset_core`` and
-              synchronizers, a read one or two edges   clocks, timed as inputs and registered     ``test=reset_ring``, with an access at
+R4   serious  With asynchronous resets and two-flop    Both resets are synchronous to their own   bench runs ``test=core_reset`` and
+              synchronizers, a read one or two edges   clocks, timed as inputs and registered     ``test=ring_reset``, with an access at
               after reset release got neither data nor once. The first cycle after each reset is  the first edge after each reset
               a conflict. Ring segments left reset on  fixed in the Interface Description,
               different ring edges.                    section 8.
-R5   serious  A write handshake completed at the edge  ``wbN_ready`` is low from just after the   bench run ``test=reset_core``, which
+R5   serious  A write handshake completed at the edge  ``wbN_ready`` is low from just after the   bench run ``test=core_reset``, which
               at which reset cleared the input buffer, edge that first samples ``rst_n`` low.     checks which writes commit and which are
               so the write was lost without a done     Writes not committed by that edge are      dropped
               pulse.                                   dropped without ``wbN_done``, as stated.
 R6   serious  A core reset alone cleared the capture   Toggles and synchronizers are not cleared  ring handshake model under every order
-              acknowledge while the ring held its      like other registers. During its reset     of resets; bench runs ``test=reset_core``
-              request, so a second snapshot was taken  each side takes "nothing outstanding"      and ``test=reset_ring`` with capture and
-              mid-shift. A ring reset flipped the      from its synchronized view of the other    update during each reset
-              update request.                          side.
+              acknowledge while the ring held its      like other registers. The core's           of resets; bench runs ``test=core_reset``
+              request, so a second snapshot was taken  acknowledges follow the synchronized       and ``test=ring_reset`` with capture and
+              mid-shift. A ring reset flipped the      requests, and the ring keeps its request   update during each reset, and the cases
+              update request.                          toggles through its own reset and ignores  run's ring cases
+                                                       a late acknowledge.
 R7   serious  At 6,100 to 6,500 um2 of cells, 50%      The main macros abut in one column         CI floorplan check (utilization, aspect,
               utilization and aspect 1.5 give a core   (187.2 um). Core size follows the          macro fit)
               about 200 um tall, while four macros     synthesized area, and a short core is met

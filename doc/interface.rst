@@ -107,14 +107,14 @@ port 0's is the earlier. A mask of 0 writes the previous value again.
 The merged value ``v`` is then stored in one of the three forms. The stride is
 ``s = v1 - v0``.
 
-===================================================== ===========
-Condition (applied enables, section 7)                Tag stored
-===================================================== ===========
-compress_enable is 0                                  full
-every lane ``vk = v0 + k*s`` and ``s = 0``            uniform
+============================================================== ===========
+Condition (applied enables, section 7)                         Tag stored
+============================================================== ===========
+compress_enable is 0                                           full
+every lane ``vk = v0 + k*s`` and ``s = 0``                     uniform
 every lane ``vk = v0 + k*s``, ``s != 0``, affine_enable is 1   affine
-otherwise                                             full
-===================================================== ===========
+otherwise                                                      full
+============================================================== ===========
 
 A write that is in flight while the applied enables change is stored in the
 form that either setting gives. The value read back is the same in every form.
@@ -344,21 +344,21 @@ at ``K+1`` or ``K+2`` is applied before the load, and a shift sampled at
 
 These timings hold with ``clk`` running at its nominal period.
 
-================================================== =================================
-Case                                               Outcome
-================================================== =================================
-``ring_update`` at ``K+1`` to ``K+3`` of an update ignored
+=================================================== ==================================
+Case                                                Outcome
+=================================================== ==================================
+``ring_update`` at ``K+1`` to ``K+3`` of an update  ignored
 ``ring_capture`` at ``K+1`` to ``K+3`` of a capture ignored
-update and capture at one edge                     both start
-update during a core reset                         acknowledged, enables not applied
-capture during a core reset                        segment loaded, snapshot_valid 0
-                                                   and every counter 0
-core reset while a handshake is outstanding        handshake completes as above
-ring reset while a handshake is outstanding        the core completes its side (an
-                                                   update is applied, a capture
-                                                   answered), and the ring
-                                                   ignores the acknowledge
-================================================== =================================
+update and capture at one edge                      both start
+update during a core reset                          acknowledged, enables not applied
+capture during a core reset                         segment loaded, snapshot_valid 0
+                                                    and every counter 0
+core reset while a handshake is outstanding         handshake completes as above
+ring reset while a handshake is outstanding         the core completes its side (an
+                                                    update is applied, a capture
+                                                    answered), and the ring
+                                                    ignores the acknowledge
+=================================================== ==================================
 
 The core answers a request within six edges of ``clk``, well inside the four
 ring edges that a ring reset lasts at least, so an abandoned acknowledge always

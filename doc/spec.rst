@@ -434,3 +434,14 @@ main macro enable stuck on for an idle request     an extra macro access with no
 capture outstanding flag not cleared by ring reset the late acknowledge always arrives during
                                                    the ring reset at the nominal clock ratio
 ================================================== ==========================================
+
+11 Status
+=========
+
+The RTL is not frozen. The slice has been taken through detailed placement,
+where setup at SS with ideal clocks misses by 7.3 ps (run record Placement at
+SS). The worst path selects between the two write ports' data for a bank's
+256 main-macro data registers, and registering that select one cycle
+earlier would remove its fan-out from the cycle. The clock tree stage stops
+in hold repair (run record Clock Tree and Hold), so routing, extraction, the layer RC
+correlation, the stage margins and the sign-off run have not been done.
