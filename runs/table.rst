@@ -19,4 +19,5 @@ Kogge-Stone, delay ABC detailed placement  -4.6     -23.1    -13.9     not run  
 M8 straps over rows    power grid          not run  not run  not run   not run  not run not recorded flow_power_grid.rst
 EXPANDERS 2            detailed placement  -7.3     -43.8    -14.1     not run  not run 9,596.7      flow_placement.rst
 EXPANDERS 2, tree      clock tree, stopped not run  not run  -134.7    not run  not run not recorded flow_clock_tree.rst
+CI, clean clone        detailed placement  -7.3     -43.8    -14.1     not run  not run 9,596.7      ci_clone.rst
 ====================== =================== ======== ======== ========= ======== ======= ============ ===================

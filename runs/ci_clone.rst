@@ -1,0 +1,59 @@
+.. ============================================================================
+.. ci_clone.rst
+.. CI flow on a clean clone
+.. ============================================================================
+
+===============================
+Run Record: CI on a Clean Clone
+===============================
+
+1 Result
+========
+
+``bash .ci/run`` was run on a clean clone of commit ``a5d9f61`` with an empty
+home folder, at eight threads, on this machine while other work ran beside
+it. Synthesis to detailed placement reproduced the figures of run record
+Placement at SS exactly, so the flow repeats at a fixed thread count.
+
+The stage times are listed below.
+
+=============================== ========
+Step                            Minutes
+=============================== ========
+lock, design, bench, coverage,  7
+mutants
+synthesis                       6
+floorplan, scan swap, taps      1
+power grid                      3
+global placement                13
+chains, repair, detail          3
+checks and early sign-off       4
+=============================== ========
+
+The floorplan check passed every item, including eight chains of 1,645 and
+1,646 flops. On the netlist of this run the scan flush check shifted its
+pattern through all eight chains with no mismatch:
+
+.. code-block:: text
+
+   scan_flush: 6728 shift cycles, build 100 s, run 0.1 s
+   scan_flush: PASS 8 chains, 13162 flops flushed
+
+The early sign-off run first failed its ``sdc`` check, because the
+configuration gave no budget to the reset and scan ports in func and to any
+port in shift. With those four entries added to ``signoff/amethyst_vrf.toml``
+it gave:
+
+.. code-block:: text
+
+   PASS  placement    2 of 2 items passed, 17 s
+   PASS  exceptions   3 of 3 items passed, 183 s
+   PASS  constrained  19 of 19 items passed, 184 s
+   PASS  sdc          21 of 21 items passed, 186 s
+
+2 Not checked
+=============
+
+Global placement takes most of the run, which is about 30 minutes against an
+aim of 20. The lock check is not applicable outside the project's own
+workspace.

@@ -40,7 +40,8 @@ review table, the Murphi protocol models, the full-size RTL and its
 self-checking testbench with reference model, the constraints by mode, the
 technology set-up generated from the kit, the flow through detailed placement
 with scan insertion and stitching, and the own checks (floorplan and scan
-targets, SLVT share, four-state reset check, scan flush).
+targets, SLVT share, four-state reset check, scan flush). The CI flow
+reproduces the placed figures on a clean clone (runs/ci_clone.rst).
 
 Open: clock tree synthesis, routing, GDS and the full sign-off run have not
 been run to completion, so the design is **not signed off**. The open items
