@@ -10,12 +10,14 @@ Run Record: CI on a Clean Clone
 1 Result
 ========
 
-``bash .ci/run`` was run on a clean clone of commit ``a5d9f61`` with an empty
-home folder, at eight threads, on this machine while other work ran beside
-it. Synthesis to detailed placement reproduced the figures of run record
-Placement at SS exactly, so the flow repeats at a fixed thread count.
+``bash .ci/run`` was run twice on this machine, at eight threads, with an
+empty home folder and other work beside it: first on a copy of the working
+tree before the flow was committed, then on a clean clone of commit
+``a5d9f61``. The second run passed every step in 31 minutes. Synthesis to
+detailed placement reproduced the figures of run record Placement at SS
+exactly in both runs, so the flow repeats at a fixed thread count.
 
-The stage times are listed below.
+The stage times of the first run are listed below.
 
 =============================== ========
 Step                            Minutes
@@ -31,7 +33,7 @@ checks and early sign-off       4
 =============================== ========
 
 The floorplan check passed every item, including eight chains of 1,645 and
-1,646 flops. On the netlist of this run the scan flush check shifted its
+1,646 flops. On the netlist of the first run the scan flush check shifted its
 pattern through all eight chains with no mismatch:
 
 .. code-block:: text
@@ -39,17 +41,21 @@ pattern through all eight chains with no mismatch:
    scan_flush: 6728 shift cycles, build 100 s, run 0.1 s
    scan_flush: PASS 8 chains, 13162 flops flushed
 
-The early sign-off run first failed its ``sdc`` check, because the
+In the first run the early sign-off failed its ``sdc`` check, because the
 configuration gave no budget to the reset and scan ports in func and to any
-port in shift. With those four entries added to ``signoff/amethyst_vrf.toml``
-it gave:
+port in shift. The committed configuration has those four entries, and the
+clean clone's run gave:
 
 .. code-block:: text
 
-   PASS  placement    2 of 2 items passed, 17 s
-   PASS  exceptions   3 of 3 items passed, 183 s
-   PASS  constrained  19 of 19 items passed, 184 s
-   PASS  sdc          21 of 21 items passed, 186 s
+   PASS  placement    2 of 2 items passed, 16 s
+   PASS  exceptions   3 of 3 items passed, 139 s
+   PASS  constrained  19 of 19 items passed, 140 s
+   PASS  sdc          21 of 21 items passed, 142 s
+   xcheck: PASS 17 control outputs known at every edge from core edge 3 (7.4 s)
+   verify-faults: xcheck fails without the operand valid reset
+   verify-faults: scan_flush fails with two scan inputs of chain 3 swapped
+   check-cases: both checks fail on their bad cases
 
 2 Not checked
 =============
