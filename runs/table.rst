@@ -9,11 +9,15 @@ Amethyst-VRF Runs
 
 Each run of the flow that decided something is listed below, with its record.
 WNS and TNS are setup at SS, hold is at FF, and placement figures use ideal
-clocks. Area is the standard-cell area.
+clocks. Area is the standard-cell area. Synthesis rows give their cell count
+in parentheses.
 
 ====================== =================== ======== ======== ========= ======== ======= ============ ===================
 Run                    Stage reached       WNS (ps) TNS (ps) Hold (ps) Overflow DRC     Area (um2)   Record
 ====================== =================== ======== ======== ========= ======== ======= ============ ===================
+EXPANDERS 2 (51,555)   synthesis           not run  not run  not run   not run  not run not recorded sizing.rst
+EXPANDERS 3 (54,056)   synthesis           not run  not run  not run   not run  not run not recorded sizing.rst
+EXPANDERS 4 (55,895)   synthesis           not run  not run  not run   not run  not run not recorded sizing.rst
 default ABC            repair, stopped     -343.9   -195,256 not run   not run  not run not recorded flow_adders.rst
 Kogge-Stone, delay ABC detailed placement  -4.6     -23.1    -13.9     not run  not run not recorded flow_adders.rst
 M8 straps over rows    power grid          not run  not run  not run   not run  not run not recorded flow_power_grid.rst

@@ -25,13 +25,14 @@ clock tree, so they are estimates until the routed, extracted sign-off run.
 | Read latency | at most 7 cycles | 7 | `signoff --only bench`, commit aa2fdc8 |
 | Line and branch coverage | 90% | 100% and 100% | `signoff --only coverage`, commit 0002cb2 |
 | Mutants caught (all, control) | 85%, 70% | 90%, 95% | `signoff --only mutants`, commit 0002cb2 |
-| Cells at first synthesis | about 50,000 | 51,555 (EXPANDERS 2); 60,870 with the delivered synthesis | runs/sizing.rst |
-| Setup WNS at placement, SS, ideal clocks | no worse than -47 ps | -7.3 ps (TNS -43.8 ps) | runs/flow_placement.rst |
-| Starting utilization | 50% | 50.0% | runs/flow_placement.rst |
-| Core outline, height to width | 1.5 | 146.29 x 219.51 um (1.501) | runs/flow_placement.rst |
-| Scan chains | 8, balanced within 10% | 8, 1,645 to 1,646 flops | runs/flow_placement.rst |
-| SLVT share of cells | at most 25% | 0.04% (26 of 61,807) | runs/flow_placement.rst |
-| Sign-off (routed, extracted, all modes and corners) | SIGNOFF PASS | not run yet | |
+| Cells at first synthesis | about 50,000 | 51,555 (EXPANDERS 2); 60,870 with the delivered synthesis | runs/sizing.rst; 60,870 from commit a5d9f61 |
+| Setup WNS at placement, SS, ideal clocks | no worse than -47 ps | -7.3 ps (TNS -43.8 ps) | runs/flow_placement.rst, commit a5d9f61, reproduced by CI on a clean clone (runs/ci_clone.rst) |
+| Starting utilization | 50% | 50.0% | runs/flow_placement.rst, commit a5d9f61 |
+| Core outline, height to width | 1.5 | 146.29 x 219.51 um (1.501) | runs/flow_placement.rst, commit a5d9f61 |
+| Scan chains | 8, balanced within 10% | 8, 1,645 to 1,646 flops; scan flush passes on all 8 | check-floorplan and scan-flush, commit a5d9f61 (runs/ci_clone.rst) |
+| SLVT share of cells | at most 25% | 0.04% (26 of 61,807) | check-slvt, commit a5d9f61 (runs/ci_clone.rst) |
+| Hold WNS after the clock tree, FF | 0 ps or better | -134.7 ps, tree stage stops in repair | runs/flow_clock_tree.rst |
+| Sign-off (routed, extracted, all modes and corners) | SIGNOFF PASS | not run: no routed database | signoff/pending |
 
 ## Status
 
