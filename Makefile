@@ -25,18 +25,23 @@ ci-function:
 	nice signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff-ci
 
 ci-checks:
-	$(MAKE) xcheck verify-faults check-cases
+	$(MAKE) xcheck scan-flush verify-faults check-cases
 
 # ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
 
-# The flow reaches detailed placement; the clock tree and routing stages are
-# not part of the default build until they complete.
-.PHONY: signoff
-signoff: detail
+# Every result from the committed files: the flow to GDS and the views, the
+# project's own checks, then the whole sign-off run. The own checks run
+# first and all of them, so that one miss does not hide another.
+.PHONY: signoff own-checks
+signoff: gds views
+	$(MAKE) -k own-checks; own=$$?; \
+	nice signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(BUILD)/signoff; run=$$?; \
+	test $$own -eq 0 -a $$run -eq 0
+
+own-checks:
 	$(MAKE) check-floorplan check-slvt xcheck scan-flush
-	nice signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
 
 include flow/flow.mk
 include model/model.mk

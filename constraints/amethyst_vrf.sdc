@@ -134,18 +134,18 @@ set_output_delay {*}$core -min 0             [get_ports {scan_out[*]}]
 # below and keeps one period of its destination clock as a bound, measured
 # without clock latency; its hold check is removed.
 set to_core [get_cells {u_ring.update_request_q_reg u_ring.capture_request_q_reg u_ring.shadow_q*_reg}]
-set to_ring [get_cells {u_ring.update_ack_q_reg u_ring.capture_ack_q_reg u_ring.snapshot_q*_reg}]
+set to_ring [get_cells {u_ring.update_ack_q_reg u_ring.capture_ack_q_reg u_ring.reload_request_q_reg u_ring.snapshot_q*_reg}]
 
-# Ring to core: the request toggles into their two-flop synchronizers, and
-# the shadowed enables, which the core loads only after the update toggle
-# has passed its synchronizer.
+# Ring to core: the request levels into their two-flop synchronizers, and
+# the shadowed enables, which the core loads only after the rising update
+# request has passed its synchronizer.
 set_max_delay -ignore_clock_latency $core_period -from $to_core -to [get_clocks clk]
 # Ring to core: no hold check on the same paths, since the clocks have no phase relation.
 set_false_path -hold -from $to_core -to [get_clocks clk]
 
-# Core to ring: the acknowledge toggles into their synchronizers, and the
-# counter snapshot, which the segment loads only after the capture
-# acknowledge has passed its synchronizer.
+# Core to ring: the acknowledge levels and the reload request into their
+# synchronizers, and the counter snapshot, which the segment loads only
+# after the rising capture acknowledge has passed its synchronizer.
 set_max_delay -ignore_clock_latency $ring_period -from $to_ring -to [get_clocks clk_ring]
 # Core to ring: no hold check on the same paths, since the clocks have no phase relation.
 set_false_path -hold -from $to_ring -to [get_clocks clk_ring]

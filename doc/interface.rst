@@ -322,53 +322,147 @@ The counters are 32 bits wide and wrap. Each adds every event of the edge, so
 ``count_enable`` is 1. The counts are exact when no read or write has been in
 flight for 16 edges of ``clk`` before the capture starts.
 
-7.2 Update
+7.2 Handshakes
+--------------
+
+Two handshakes carry requests from ``clk_ring`` to ``clk``, one for updates
+and one for captures. Each has a request level on the ring side and an
+acknowledge level on the core side, and each level reaches the other side
+through a two-flop synchronizer. The core acknowledges by copying its
+synchronized request, and it acts only where that request rises. The ring
+lowers its request once it sees the acknowledge high.
+
+A handshake is *idle* at a ring edge when its request is low and the
+acknowledge, as the ring sees it, is low. A request sampled high at an edge at
+which its handshake is not idle, or which is in ring reset, is ignored.
+
+The timings in this section hold with both clocks at their nominal periods.
+For a handshake started at ring edge ``K``, ``k`` is the first edge of ``clk``
+after ``K``. The events of one handshake are listed below.
+
+=========================== ==================== ========================================
+Edge                        Clock                Event
+=========================== ==================== ========================================
+``K``                       ``clk_ring``         request sampled, request level set
+``k+2`` or ``k+3``          ``clk``              core acts (section 7.3 or 7.4) and sets
+                                                 its acknowledge
+``K+3``                     ``clk_ring``         request level cleared, segment loaded
+                                                 by a capture
+``K+1`` to ``K+5``          ``clk_ring``         handshake not idle
+``K+6``                     ``clk_ring``         first edge at which a new request of
+                                                 the same kind can start
+=========================== ==================== ========================================
+
+Whether the core acts at ``k+2`` or ``k+3`` depends on the phase of the two
+clocks. The acknowledge is low again before ``K+4``.
+
+7.3 Update
 ----------
 
-``ring_update`` sampled high at ring edge ``K`` copies bits 2 to 0 of the
-segment, as they were before any shift at ``K``, to the shadow, and starts an
-update handshake. The core applies the shadow's three bits within six edges of
-``clk`` after ``K``. The applied enables after a core reset are all 1.
+The shadow, on ``clk_ring``, holds three enable bits and a valid bit. When
+``ring_update`` starts an update at ring edge ``K``, the shadow takes bits 2 to
+0 of the segment, as they were before any shift at ``K``, and its valid bit is
+set at the same edge.
 
-7.3 Capture
+The core *applies* the shadow at every ``clk`` edge at which it sees its
+synchronized update request rise, unless that edge is one of ``R+1`` to ``X``
+of a core reset (section 8.1). This holds whether the ring started the update
+for ``ring_update`` or for a reload (section 7.5). The applied enables take
+the shadow's three bits if its valid bit is set, and all 1 otherwise, and
+change just after that edge. A rise seen at ``R+1`` to ``X`` is acknowledged
+and nothing is applied.
+
+7.4 Capture
 -----------
 
-``ring_capture`` sampled high at ring edge ``K`` starts a capture handshake.
-The core copies its counters into a snapshot, and the segment's bits 227 to 3
-take the snapshot at ring edge ``K+3``. Bits 2 to 0 are not loaded. A shift
-at ``K+1`` or ``K+2`` is applied before the load, and a shift sampled at
-``K+3`` is lost. The ring controller leaves ``ring_shift`` low at ``K+3``.
+``ring_capture`` sampled high at ring edge ``K`` starts a capture. At the
+``clk`` edge at which the core sees its synchronized capture request rise
+(``k+2`` or ``k+3``), the snapshot takes the values that the counters take at
+that edge. ``snapshot_valid`` is 1, unless that edge is one of ``R+1`` to
+``X`` of a core reset, where it is 0 and every counter in the snapshot is 0.
 
-7.4 Handshake rules
+The segment's bits 227 to 3 take the snapshot at ring edge ``K+3``. Bits 2 to
+0 are not loaded. A shift at ``K+1`` or ``K+2`` is applied before the load,
+and a shift sampled at ``K+3`` is lost. The ring controller leaves
+``ring_shift`` low at ``K+3``. The snapshot changes only when the core sees a
+capture request rise, so a core reset alone does not clear it.
+
+7.5 Reload after a core reset
+-----------------------------
+
+After every core reset the applied enables are reloaded from the shadow
+through the update handshake. The core raises a reload request at edge
+``R+1`` of the reset and holds it until the reload is applied. The ring side
+synchronizes the request. At each ring edge at which it sees the request
+high, the update handshake is idle and the ring is out of ring reset, the
+ring starts an update without loading the shadow. A ``ring_update`` sampled
+at the same edge starts an ordinary update, which loads the shadow and also
+serves as the reload.
+
+The reload is applied at edge ``A``, the first ``clk`` edge after ``X`` at
+which the core applies the shadow (section 7.3), and the reload request is
+cleared at ``A``. Updates that the core sees during the reset are not applied,
+and the ring repeats the reload until one reaches the core after ``X``. The
+enables after ``A`` are given below.
+
+======================================================= =========================
+Shadow at ``A``                                         Applied enables from A
+======================================================= =========================
+valid: updated since the last ring reset                the shadow's three bits,
+                                                        which are the last update
+not valid: no update since the last ring reset          all 1
+======================================================= =========================
+
+From just after ``R+1`` until ``A`` the applied enables are all 1, so the
+counters count in that time. ``wbN_ready`` stays low until just after ``A``
+(section 8.1), and reads are served from ``X+1`` as usual.
+
+Let ``Q`` be the later of edge ``X`` of the core reset and edge ``X`` of any
+ring reset in progress or begun before ``A``. With both clocks at their
+nominal periods, ``A`` is no later than edge ``k+3`` for the sixth
+``clk_ring`` edge after ``Q``, which is at most 68 edges of ``clk`` after a
+core reset that the ring does not delay. Writes after a core reset therefore
+wait until ``clk_ring`` has run out of ring reset long enough for the reload,
+and for as long as ``clk_ring`` is stopped or ``rst_ring_n`` is held low.
+
+7.6 Handshake rules
 -------------------
 
-These timings hold with ``clk`` running at its nominal period.
+The cases below follow from sections 7.2 to 7.5 and hold with both clocks at
+their nominal periods.
 
-=================================================== ==================================
-Case                                                Outcome
-=================================================== ==================================
-``ring_update`` at ``K+1`` to ``K+3`` of an update  ignored
-``ring_capture`` at ``K+1`` to ``K+3`` of a capture ignored
-update and capture at one edge                      both start
-update during a core reset                          acknowledged, enables not applied
-capture during a core reset                         segment loaded, snapshot_valid 0
-                                                    and every counter 0
-core reset while a handshake is outstanding         handshake completes as above
-ring reset while a handshake is outstanding         the core completes its side (an
-                                                    update is applied, a capture
-                                                    answered), and the ring
-                                                    ignores the acknowledge
-=================================================== ==================================
+==================================================== =====================================
+Case                                                 Outcome
+==================================================== =====================================
+``ring_update`` at ``K+1`` to ``K+5`` of an update   ignored
+``ring_capture`` at ``K+1`` to ``K+5`` of a capture  ignored
+update and capture at one edge                       both start
+update seen by the core in a core reset              shadow loaded and valid, the update
+                                                     applied by the reload at ``A``
+capture seen by the core in a core reset             segment loaded at ``K+3`` with
+                                                     snapshot_valid 0 and every counter 0
+core reset while a handshake is outstanding          handshake completes as above
+ring reset while a handshake is outstanding          request cleared at ``R+1``. The core
+                                                     still completes its side (an update
+                                                     is applied, a capture answered), the
+                                                     segment is not loaded, and the
+                                                     handshake is idle by ``X+1``
+ring reset before the reload is applied              reload starts at ``X+1`` at the
+                                                     earliest, with the cleared shadow,
+                                                     so the enables become all 1
+==================================================== =====================================
 
-The core answers a request within six edges of ``clk``, well inside the four
-ring edges that a ring reset lasts at least, so an abandoned acknowledge always
-arrives during the ring reset. The snapshot changes only when the core answers
-a capture, so a core reset alone does not clear it. A capture outstanding when
-a core reset starts is answered either with the counters before the reset or
-with the zeros of section 8.1, depending on the phase of the two clocks.
+A request level set at ``K`` stays high for at least one ring period, even
+when a ring reset clears it at ``K+1``, so the core always sees it. The core
+takes the shadow and the snapshot within four ``clk`` edges of ``K``, before
+either can change again. A ring reset lasts at least four ring edges, long
+enough for the acknowledge of an abandoned request to return low before
+``X+1``. A capture outstanding when a core reset starts is answered either
+with the counters before the reset or with the zeros of section 8.1,
+depending on the phase of the two clocks.
 
 No reset of either side, alone or together, makes the other side see an event
-that was not requested.
+that was not requested. The reload is requested by the core itself.
 
 8 Resets
 ========
@@ -378,12 +472,15 @@ that was not requested.
 
 ``rst_n`` is sampled on ``clk``. Let ``R`` be the first edge at which it is
 sampled low and ``X`` the first later edge at which it is sampled high. It must
-stay low for at least four edges.
+stay low for at least four edges. Edge ``A`` is the reload edge of section
+7.5.
+
+The behaviour around a core reset is listed below.
 
 ==================================== ============================================
 Item                                 Behaviour
 ==================================== ============================================
-``wbN_ready``                        low from just after ``R`` until just after ``X+1``
+``wbN_ready``                        low from just after ``R`` until just after ``A``
 writes committed at ``R`` or earlier done pulses delivered
 writes not committed at ``R``        dropped, no ``wbN_done``
 ``wbN_done``                         low from just after ``R+1``
@@ -394,24 +491,36 @@ reads sampled at ``R-6`` to ``X``    dropped, no ``opM_valid``
 ``opM_data``                         keeps its value
 tags                                 uniform at ``R+1``
 register contents                    undefined until written
-applied enables                      all 1
-counters                             0
-ring                                 keeps running, section 7.4
+applied enables                      all 1 from just after ``R+1`` until ``A``,
+                                     then reloaded (section 7.5)
+counters                             0 at ``R+1`` to ``X``, counting from ``X+1``
+ring                                 keeps running, section 7.6
 ==================================== ============================================
 
 After the reset the first read that is served is sampled at ``X+1``, and the
-first write can be accepted at ``X+2``.
+first write can be accepted at ``A+1``.
 
 8.2 Ring reset
 --------------
 
 ``rst_ring_n`` is sampled on ``clk_ring``, with ``R`` and ``X`` defined in the
-same way. The segment and the shadow are 0 from ring edge ``R+1``, and
+same way, and must stay low for at least four edges. The segment, the shadow
+with its valid bit and both request levels are 0 from ring edge ``R+1``, and
 ``ring_out`` is 0 from just after ``R+1``. ``ring_shift``, ``ring_capture``
-and ``ring_update`` are ignored at edges ``R+1`` to ``X``. A shift sampled at
-``X+1`` is applied. The core keeps its applied enables and counters.
+and ``ring_update`` are ignored at edges ``R+1`` to ``X``, and no reload
+starts there. A shift sampled at ``X+1`` is applied, and a request sampled
+at ``X+1`` starts. The core keeps its applied enables and counters.
 
-8.3 Test mode
+8.3 Power-up
+------------
+
+The request and acknowledge levels and their synchronizers have no reset of
+their own, so they are undefined after power-up until a ring reset clears the
+request levels. ``rst_n`` must therefore be held low until ``rst_ring_n`` has
+been sampled low at four edges of ``clk_ring``. The first reload then runs as
+section 7.5 states, with the shadow not valid, and the applied enables stay all 1.
+
+8.4 Test mode
 -------------
 
 With ``test_mode`` at 1 both registered resets are held inactive and every

@@ -25,7 +25,8 @@ write_order.m       message       two write ports, two registers, one read
 write_pipe.m        clock edge    one bank with r0 and r4, two write ports, one
                                   read port, tags, the three bank ports, rule 5,
                                   bypass and hold-back
-ring_handshake.m    message       update and capture handshakes, both resets
+ring_handshake.m    clock edge    update, capture and reload handshakes, both
+                                  clocks, both resets, power-up
 =================== ============= ==============================================
 
 ``make model`` generates each verifier, compiles it with ``cc -O2 -mcx16``
@@ -178,56 +179,83 @@ unchanged until the write commits, so their latency changes no outcome.
 4.1 Content
 -----------
 
-Both handshakes have a request toggle on the ring side and an acknowledge
-toggle on the core side. Each synchronizer is one view register that
-catches up with its source after a delay of any length, which covers every
-ratio of the two clocks. Either reset can be asserted or released at any
-step, and a reset lasts at least one edge of its own clock. The capture
-snapshot and its valid bit are modelled, the segment and the counters are
-not.
+One rule firing is a rising edge of ``clk`` or of ``clk_ring``, and at least
+four ``clk`` edges come between two ``clk_ring`` edges (10.67 at the nominal
+periods). Every handshake register of the design is modelled: the request
+levels and the shadow with its valid bit on the ring side, the acknowledges,
+the reload request and the applied enables on the core side, and the
+two-flop synchronizers between them. A level that has changed since the last
+edge of the receiving clock may be sampled there as either value, which
+covers a metastable first stage.
 
-The model implements the design below. Section 6 gives the reasons.
+Either reset can start between any two edges. A ring reset is seen by the
+ring's flops at four edges or more, and a core reset at one edge or more,
+which is less than the Interface Description asks. The registers without
+reset start with any value and both resets asserted, and the first core
+reset ends only after the ring's flops have seen three edges of ring reset,
+which is what four samples of ``rst_ring_n`` low give (Interface
+Description, section 8.3). An update carries one of two enable settings,
+one of them all 1, and each capture carries a number modulo 2.
 
-* The ring keeps its request toggles through a ring reset. The reset clears
-  the ring's outstanding flag, so the ring ignores the acknowledge of an
-  abandoned request.
-* In a core reset the core copies each synchronized request toggle to its
-  acknowledge toggle. A capture answered in reset writes a snapshot with
-  the valid bit clear.
-* The ring ignores a request of one kind while the synchronized acknowledge
-  differs from its request toggle.
-* The snapshot changes only when the core answers a capture. A core reset
-  does not clear it.
+The model implements the design of the Amethyst-VRF Specification, section 6.
+
+* The ring starts a request only on an idle handshake (request low,
+  synchronized acknowledge low) and out of ring reset. It lowers the request
+  where it sees the synchronized acknowledge high, and a capture loads the
+  segment at that edge.
+* A ring reset clears both request levels and the shadow with its valid bit.
+* The core's acknowledges copy the synchronized requests and have no reset.
+  The core acts where the synchronized request is high and the acknowledge
+  low, and does nothing there in core reset.
+* A core reset sets the enables to all 1 and raises the reload request. The
+  ring starts an update without loading the shadow at every idle edge at
+  which it sees that request high. The core applies the shadow, or all 1
+  when it is not valid, and clears the reload request.
 
 4.2 Checks
 ----------
 
-Every request carries a number in the model, and the properties are listed
-below.
+The properties are listed below.
 
 =============================================== ============================================
 Property                                        Form
 =============================================== ============================================
-no phantom event at the core                    the core answers only a toggle set by a
-                                                ring request, and each request once
-no phantom event at the ring                    the ring completes a handshake only with
-                                                the answer to its own live request
-snapshot                                        the segment loads the snapshot taken for
-                                                its request, unchanged since
-every request acknowledged                      once resets and requests stop, every
-                                                request made outside ring reset completes
-                                                (liveness)
-deadlock                                        no stuck state
+no update that was not requested                the core acts only on the rise of a request
+                                                that the ring raised, and applies the value
+                                                the shadow held when it was raised
+no missed request                               the ring raises no request while the core has
+                                                not yet seen its last one, ring resets
+                                                included
+stable data                                     the shadow and the snapshot have not changed
+                                                since the previous edge of the clock that
+                                                samples them
+no false acknowledge                            the ring lowers a request or loads the
+                                                segment only after the core has answered
+                                                that request, with the snapshot taken for it
+last update holds across a core reset           with the core out of reset, its reload done
+                                                and no update in flight, the enables are the
+                                                last update, or all 1 when a ring reset came
+                                                between that update and the reload
+ring reset keeps the enables                    the same invariant, across ring resets with
+                                                no core reset
+idle after a ring reset                         both handshakes are idle at ``X+1``
+no deadlock                                     once requests and resets stop, with both
+                                                clocks running, every handshake finishes
+                                                and the reload is applied (liveness), and no
+                                                state is stuck
 =============================================== ============================================
 
 4.3 Left Out
 ------------
 
-The shadow and the snapshot are 3 and 225 bits qualified by the toggles.
-The model checks the toggles and that the snapshot does not change in
-flight. It leaves out segment shifting, the load at ring edge ``K+3`` and
-the stability of the shadow while an update is in flight, which rests on
-the clock ratio (section 6).
+The model has no time within a clock period and no fixed ratio, so the
+timings at ``K+3`` and ``K+6`` and the reload bound of the Interface
+Description, section 7.5, rest on the derivation in the Specification,
+section 6.2, and on the bench, which runs at the nominal periods. The segment,
+its shifting, the counters and the ``wbN_ready`` hold are left out, and the
+hold is represented by the reload request that drives it. Ratios below four
+``clk`` edges per ``clk_ring`` edge are outside the design's rules, and only
+a ratio of two is run, as fault 5.
 
 5 Results
 =========
@@ -243,12 +271,15 @@ Run                 States        Rules fired     Time     Result
 =================== ============= =============== ======== =========
 write_order         2,009,746     9,629,620       77 s     no error
 write_pipe          1,240,288     3,898,960       8 s      no error
-ring_handshake      38,604        152,734         < 1 s    no error
+ring_handshake      446,994       4,979,554       59 s     no error
 write_pipe, full    65,308,176    212,602,480     456 s    no error
 =================== ============= =============== ======== =========
 
-The write order model spends most of its time proving the liveness
-property. The full pipeline run (``make model-full``) takes 4.3 GB of
+The ring handshake row is from ``make model MODEL_THREADS=3``, run after the
+handshakes became four-phase levels, and the other rows are from earlier
+runs. That run gave the same state counts for write_order and write_pipe. The
+write order and ring handshake models spend most of their time proving the
+liveness property. The full pipeline run (``make model-full``) takes 4.3 GB of
 memory.
 
 5.2 Fault Switches
@@ -284,15 +315,35 @@ write_pipe     4     tag bypass from a compressed commit     r0 is full. wb0 (r4
                      that was not granted                    commit compressed, wb0 wins the side write
                                                              port, and a read of r0 in that cycle
                                                              returns a compressed tag.
-ring_handshake 1     toggles and synchronizers cleared by    An update is applied, a ring reset clears
-                     reset like other registers              the request toggle, and the core sees the
-                                                             change as a second update.
-ring_handshake 2     the ring takes its request toggle       An update is applied, a ring reset copies
-                     from its synchronized acknowledge in    the stale acknowledge to the request, and
-                     reset                                   the core applies a second update.
-ring_handshake 3     core reset clears the snapshot          A capture is answered, a core reset clears
-                                                             the snapshot before the ring loads it, and
-                                                             the segment loads a changed snapshot.
+ring_handshake 1     ring reset seen at one edge only        The undefined start gives the core's
+                                                             acknowledge one pulse. A one-edge ring
+                                                             reset ends while that pulse is still
+                                                             crossing, so the handshake is busy at
+                                                             ``X+1``.
+ring_handshake 2     acknowledges cleared by core reset      The core sees the reload's request rise
+                                                             in reset and acknowledges it. The reset
+                                                             clears the acknowledge, and after the
+                                                             reset the core sees the same request
+                                                             rise again.
+ring_handshake 3     no reload                               An update to a setting other than all 1
+                                                             reaches the core in reset. The enables
+                                                             leave the reset all 1 while the shadow
+                                                             holds the update.
+ring_handshake 4     a request starts without waiting for    A second capture starts at the edge after
+                     the acknowledge to fall                 the first completes. The ring takes the
+                                                             first acknowledge as its answer and loads
+                                                             the snapshot at the edge at which the core
+                                                             rewrites it.
+ring_handshake 5     two ``clk`` edges between               An acknowledge pulse from the undefined
+                     ``clk_ring`` edges                      start is still crossing at ``X+1`` of the
+                                                             first ring reset.
+ring_handshake 6     core reset clears the snapshot          A capture is answered, and a core reset
+                                                             clears the snapshot before the ring loads
+                                                             it.
+ring_handshake 7     the ring starts the reload only where   A core reset raises the reload request,
+                     the synchronized reload request rises   and its rise reaches the ring in a ring
+                                                             reset. The reload never starts, and the
+                                                             writes stay held.
 ============== ===== ======================================= =========================================
 
 6 Findings
@@ -317,26 +368,32 @@ bench cases of section 8.
   whenever a write is pending. If a held-back full commit passes the main
   port to a younger full commit, the younger commit writes the older one's
   data (fault 3 of write_pipe).
-* During a ring reset the ring must not take its request toggle from its
-  synchronized view of the acknowledge. After an answered request that
-  view is stale for two ring edges, so the toggle moves back and the core
-  sees a new request (fault 2 of ring_handshake). Only the core, which
-  answers, can take the state that means nothing outstanding from its view
-  of the other side.
-* The Interface Description, section 7.4, says that a ring reset during a
-  handshake leaves no event on either side. The core takes a request
-  within a few ``clk`` cycles, so it has normally applied the update or
-  taken the snapshot before the ring reset, and the model also finds it
-  answering an abandoned request after the reset. Only the ring side can
-  abandon the handshake.
+* A toggle handshake without reset has no defined level after power-up,
+  and a four-state simulation keeps it unknown through the first update.
+  With level handshakes the ring reset clears the requests. The model
+  starts from any value of the registers without reset and finds every
+  check met once the core waits for the ring reset after power-up.
+* Clearing a request level in a ring reset is safe only while a
+  ``clk_ring`` period spans enough ``clk`` edges. The core must see every
+  raised request before the shadow can be cleared, and the acknowledge
+  must return low within the four-edge ring reset. At two ``clk`` edges per
+  ``clk_ring`` edge the handshake is still busy at ``X+1`` (fault 5), and
+  at four or more every check passes.
+* The acknowledges must keep following the synchronized requests in core
+  reset. Cleared by the reset, they let the core take one request twice
+  (fault 2).
+* Without a reload, an update that reaches the core in reset is lost and
+  the enables leave the reset all 1 while the shadow holds the update
+  (fault 3).
+* The reload must be started from the level of the synchronized reload
+  request, at every idle edge, until one update reaches the core outside
+  reset. A reload started only where that request rises is lost when the
+  rise falls in a ring reset or a busy handshake, and the writes then stay
+  held (fault 7).
 * A core reset that clears the snapshot while its acknowledge is crossing
-  changes data that the ring is about to load (fault 3 of ring_handshake).
-  Unlike the shadow, this is not excluded by the clock ratio, because the
-  core reset can start at any time.
-* The shadow is cleared at ring edge ``R+1`` (Interface Description,
-  section 8.2), which is safe only because the core takes an update within
-  a few ``clk`` cycles, well before ``R+1``. With a stopped or very slow
-  ``clk`` the core could load a cleared shadow.
+  changes data that the ring is about to load (fault 6). Unlike the
+  shadow, this is not excluded by the clock ratio, because the core reset
+  can start at any time.
 
 7 Decisions
 ===========
@@ -367,19 +424,22 @@ does not state.
   data comes by the bypass.
 * A write accepted at edge ``R`` of a core reset (``wbN_ready`` sampled
   high there) is accepted and then dropped without ``wbN_done``.
-* The ring keeps its request toggles through a ring reset and clears only
-  its outstanding flags. It ignores the acknowledge of an abandoned
-  request.
-* The ring ignores ``ring_update`` and ``ring_capture`` while the
-  synchronized acknowledge of that kind differs from its request toggle,
-  an abandoned request included. At nominal ``clk`` the acknowledge is back
-  before ``X+1``.
-* In a core reset the core copies each synchronized request toggle to its
-  acknowledge toggle at every edge. Updates are then not applied, and
-  captures are answered with a snapshot whose valid bit is clear.
+* A ring reset clears both request levels and the shadow with its valid
+  bit. An acknowledge that arrives while the request is low loads nothing.
+* The ring starts a request only on an idle handshake, with its request and
+  the synchronized acknowledge both low. An abandoned request keeps the
+  handshake busy until its acknowledge is back low, before ``X+1`` at the
+  nominal ratio.
+* In a core reset the core copies each synchronized request to its
+  acknowledge at every edge. Updates are then not applied, and captures
+  are answered with a snapshot whose valid bit is clear.
 * The snapshot register changes only when the core answers a capture. A
   snapshot taken before a core reset keeps its valid bit and counts, and
   the ring loads it.
+* The enables are all 1 from a core reset until the reload, which applies
+  the shadow as it is then, or all 1 when the shadow is not valid. The
+  cycle that ``ring_update`` starts serves as the reload when it reaches
+  the core first.
 
 8 Bench Cases
 =============
@@ -430,7 +490,8 @@ switches, gives one directed test below. Registers r0 and r4 are in bank 0,
     update follows after the reset.
 11. ``ring_update`` at ring edge ``K`` with ``rst_ring_n`` and ``rst_n``
     asserted together at ``K+1`` and released in either order. The core
-    applies the enables at most once.
+    applies the update at most once, and the reload after the core reset
+    leaves the enables all 1, since the ring reset has cleared the shadow.
 12. ``ring_capture`` at ring edge ``K`` and ``rst_n`` low between the
     core's answer and ring edge ``K+3``. The segment loads the snapshot
     taken for the request, with ``snapshot_valid`` 1.
@@ -438,3 +499,16 @@ switches, gives one directed test below. Registers r0 and r4 are in bank 0,
     four ring edges, and ``ring_capture`` again at ``X+1``. The second
     capture loads a new snapshot, not the one answered for the abandoned
     request.
+14. ``rst_n`` held low with the ring running, ``compress_enable`` 0
+    shifted in and ``ring_update`` at ring edge ``K``. The enables are all
+    1 until the reload at ``A``, ``wbN_ready`` rises just after ``A``, and a
+    uniform write accepted at ``A+1`` is stored full.
+15. ``rst_n`` held low for long enough that the ring starts the reload more
+    than once while the core is in reset. After ``X`` the enables are
+    applied once, at ``A``, and no later update is applied.
+16. ``ring_capture`` at ring edge ``K`` and again at ``K+6``, with counts
+    changing between. The second capture loads the counts of its own
+    answer.
+17. ``rst_n`` low at ``clk`` edges ``R`` to ``X`` while ``rst_ring_n`` is low
+    from before ``R`` until after ``X``. The reload starts at ring edge
+    ``X+1`` of the ring reset, and the first write is accepted at ``A+1``.

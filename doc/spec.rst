@@ -88,10 +88,10 @@ clk_ring   ``clk_ring`` 10 ns        10 ns        ring segment, shadow, ring res
 
 The core clock is locked to the LPDDR5X-8533 command clock. The two clocks are
 asynchronous. Each crossing is a two-flop synchronizer (``vrf_sync``) on a
-toggle, or data that is held stable while its toggle is outstanding and is
-loaded only on the synchronized toggle event. Each crossing keeps a
-``set_max_delay`` of one destination period with its hold check removed. No
-clock groups or blanket false paths are used.
+level, or data that is held stable while the level that qualifies it is high
+and is loaded only where the synchronized level rises (section 6). Each
+crossing keeps a ``set_max_delay`` of one destination period with its hold
+check removed. No clock groups or blanket false paths are used.
 
 Wide registers that load only on an event are clocked through integrated clock
 gates (``vrf_clock_gate``). In test mode every gate is open.
@@ -107,11 +107,13 @@ registers are not. The exact first and last edges of each reset are given in
 the Interface Description, section 8. A reset must be held for at least four
 edges of its clock.
 
-The toggles of the two ring handshakes and their synchronizers are not cleared
-like other registers. The core's acknowledges always follow the synchronized
-requests, and the ring keeps its request toggles through its own reset, so
-that no reset of either side alone, or of both, shows the other side an event
-that was not requested (section 6).
+The ring reset clears the handshake request levels, which the core then sees
+fall, and it never acts on a falling level. The core's acknowledges and every
+``vrf_sync`` have no reset, and the acknowledges copy the synchronized
+requests in and out of core reset, so a core reset never shows the ring an
+edge. In a four-state simulation these registers are unknown until the first
+ring reset, which is why ``rst_n`` must wait for it after power-up (Interface
+Description, section 8.3).
 
 3.3 Modes
 ---------
@@ -246,39 +248,108 @@ grant. The side write port has no refusal count, since no read uses it.
 6 Ring
 ======
 
+6.1 Handshakes
+--------------
+
 Every slice adds one 228-bit segment to a daisy chain on ``clk_ring``. The
 segment map and the handshake timing at the ports are given in the Interface
 Description, section 7. The enables are applied in the ``clk`` domain, and
 the counters count there.
 
-Two toggle handshakes cross the clock boundary. An update copies segment bits
-2 to 0 into the shadow and flips the update request. The core sees the flip
-through a ``vrf_sync``, loads its applied enables from the shadow and flips
-its acknowledge. A capture flips the capture request, the core copies its
-counters into the snapshot and flips its acknowledge, and the ring loads
-segment bits 227 to 3 from the snapshot at the third ring edge. Both the
-shadow and the snapshot are held stable while their toggle is outstanding.
+Two four-phase handshakes cross from the ring to the core, one for updates and
+one for captures, and the core's reload request crosses back. The registers
+of ``vrf_ring`` outside the segment and the counters are listed below.
+
+======================== ========== ============================== ==========================================
+Register                 Clock      Reset                          Function
+======================== ========== ============================== ==========================================
+update_request_q         clk_ring   0 in ring reset                set on an idle handshake by ring_update
+                                                                   or the reload, cleared when the
+                                                                   synchronized acknowledge is high
+capture_request_q        clk_ring   0 in ring reset                the same for ring_capture
+shadow_q (4 bits)        clk_ring   0 in ring reset                enable bits 2 to 0 and a valid bit,
+                                                                   loaded by ring_update only
+update_ack_q             clk        none                           synchronized update request, one edge late
+capture_ack_q            clk        none                           synchronized capture request, one edge late
+enables_q (3 bits)       clk        all 1 in core reset            applied enables, loaded where the
+                                                                   synchronized update request rises
+reload_request_q         clk        1 in core reset                cleared where the enables are loaded,
+                                                                   holds ``wbN_ready`` low while set
+hold_stall_q (2 bits)    clk        0 in core reset                stall events of writes held for the reload
+snapshot_q (225 bits)    clk, gated none                           counters and snapshot_valid, loaded where
+                                                                   the synchronized capture request rises
+======================== ========== ============================== ==========================================
+
+Five ``vrf_sync`` instances carry the two requests to ``clk`` and the two
+acknowledges and the reload request to ``clk_ring``. The core acts on the
+rise of a synchronized request, detected against its own acknowledge, so it
+needs no other edge register. The ring side needs none either. It lowers a
+request once the synchronized acknowledge is high, and the segment loads the
+snapshot at that same edge (request and acknowledge both high). An
+acknowledge that arrives while the request is low belongs to a request that a
+ring reset cleared, and loads nothing.
+
+The write ports see the reload request at the top level. ``wbN_ready`` and the
+``wbN_valid`` given to the write path are both gated with it, so nothing is
+accepted before the reload. The write path's own stall flag sees the gated
+valid, and ``hold_stall_q`` supplies the stall events of that time to the
+counters.
+
+6.2 Timing
+----------
+
+The timings of the Interface Description, section 7.2, follow from the
+synchronizer depth. A request set at ring edge ``K`` is sampled by the first
+stage at ``k`` (``k+1`` if that sample is metastable and resolves low), so the
+core acts at ``k+2`` or ``k+3``, at most four ``clk`` periods (3.75 ns) after
+``K``. The acknowledge therefore settles more than 6 ns before ``K+1``,
+passes the ring's two stages at ``K+1`` and ``K+2``, and is seen at ``K+3``.
+The falling request and acknowledge take the same path, so the acknowledge is
+seen low at ``K+6``.
+
+Every safety rule rests on the core acting within one ring period. The
+shadow and the snapshot change at the earliest one ring edge after the
+request that the core answers with them, and a request that a ring reset
+clears at ``K+1`` is still high for a whole ring period, so the core always
+sees it. A ring reset of four edges then lets the acknowledge of that request
+return low before ``X+1``. These rules hold while a ``clk_ring`` period spans
+at least four ``clk`` edges, against 10.67 at the nominal periods.
+
+A core reset starts the reload, and the ring runs it at the first idle edge.
+An update whose rise the core sees at ``X`` or earlier is taken without
+effect, and the next cycle starts six ring edges after it at the latest. The
+reload is therefore applied no later than ``k+3`` for the sixth ring edge
+after ``X``, which is 60 ns plus 3.75 ns, or 68 ``clk`` edges.
+
+6.3 Resets
+----------
 
 The reset rules are chosen so that no reset, alone or together, shows either
-side an event that nobody requested.
+side an event that nobody requested, and so that the enables set through the
+ring survive a core reset.
 
 =============================== =============================================================
 Register                        Behaviour in reset
 =============================== =============================================================
-ring request toggles            held through a ring reset
-core acknowledge toggles        always follow the synchronized request, also in core reset
-edge-detect flops               follow their synchronizer
-capture outstanding flag        cleared by a ring reset, so a late acknowledge loads nothing
-shadow, segment                 cleared by a ring reset
-applied enables                 set to 1 by a core reset; an update in core reset is not applied
+request levels                  cleared by a ring reset, which the core sees as a fall only
+core acknowledges               always follow the synchronized request, also in core reset
+synchronizers                   no reset
+shadow and its valid bit        cleared by a ring reset, kept through a core reset
+applied enables                 all 1 in core reset, reloaded from the shadow after it
+reload request                  set by a core reset, kept through a ring reset
+segment                         cleared by a ring reset
 counters                        cleared by a core reset, kept through a ring reset
 snapshot                        written only on a capture, with snapshot_valid = not in reset
 =============================== =============================================================
 
-A rule that lets the ring side copy its synchronized acknowledge into its
-request toggle during reset was tried in the ring protocol model and fails.
-A ring reset just after a request then flips the request back after the core
-has answered it, and the core sees an extra update.
+The ring protocol model (Amethyst-VRF Protocol Models, section 4) checks these
+rules at every ratio of four ``clk`` edges or more to one ``clk_ring`` edge,
+with both resets at any time and from an undefined start. It finds that an
+acknowledge cleared by a core reset gives the core a second rise of a
+request it has already taken, that a ring reset of one edge or a ratio of two
+leaves the handshake busy at ``X+1``, and that a reload started only on the
+rise of the synchronized reload request is lost when that rise falls in a
+ring reset. The design starts the reload on the level, at every idle edge.
 
 7 Size
 ======
@@ -431,8 +502,6 @@ age comparison threshold 32 changed to 34          stamps in flight span at most
 clock gate test pin inverted                       test_mode is 0 in every functional run
 side read capture enable stuck at 1                loads a register that no output reads then
 main macro enable stuck on for an idle request     an extra macro access with no output use
-capture outstanding flag not cleared by ring reset the late acknowledge always arrives during
-                                                   the ring reset at the nominal clock ratio
 ================================================== ==========================================
 
 11 Status

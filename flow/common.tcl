@@ -89,3 +89,12 @@ proc report_stage {name} {
     report_checks -path_delay min -group_path_count 10 -scenes ff > $report_dir/$name.hold_paths.txt
     report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/$name.drv.txt
 }
+
+# Setup WNS at SS for the stage margin check, one line a stage
+proc report_stage_wns {stage} {
+    global report_dir
+    set channel [open $report_dir/$stage.wns w]
+    puts $channel [format "setup_wns_ns %.4f" [expr {[worst_slack -max -corner ss] / 1000.0}]]
+    close $channel
+}
+

@@ -41,24 +41,13 @@ clock_tree_synthesis -root_buf $cts(root_buffer) -buf_list $cts(buffers) \
 # Macro clock pins onto the register tree
 # ----------------------------------------------------------------------------
 
-# Each macro's pin registers (main_addr_q for the main macro,
-# side_read_addr_q for the side macro) sit on one leaf of the register tree.
-# The macro gets a clock buffer of its own beside its clock pin, driven from
-# the net that feeds that leaf's buffer, so its clock arrives with its pin
-# registers' and the 25 fF clock pins do not load the leaf.
-proc leaf_of {bank register} {
-    set count [dict create]
-    foreach inst [[ord::get_db_block] getInsts] {
-        set name [string map {\\ {}} [$inst getName]]
-        if {![string match "g_bank\\\[$bank\\\].u_bank.${register}\\\[*" $name]} continue
-        set net [[$inst findITerm CLK] getNet]
-        if {$net ne "NULL"} { dict incr count [$net getName] }
-    }
-    if {![dict size $count]} { error "cts.tcl: no $register registers in bank $bank" }
-    set best [lindex [lsort -stride 2 -index 1 -integer -decreasing $count] 0]
-    return [[ord::get_db_block] findNet $best]
-}
-
+# Each macro gets a clock buffer of its own beside its clock pin, driven from
+# the ungated net that feeds its write data gate (u_main_data_gate or
+# u_side_data_gate). That tap lies one gate and a gated subtree above the
+# data registers, so the macro clock leads them by about 100 ps at SS. The
+# lead covers the macro's 50 ps hold on its inputs and is gained by the read
+# path out of the macro; the macro's 218 ps access keeps its outputs clear
+# of hold.
 proc driver_of {net} {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} { return [$iterm getInst] }
@@ -71,15 +60,16 @@ set channel [open $report_dir/10_cts.macro_clocks.txt w]
 foreach inst [lsort -unique [lmap entry $macro_clocks {lindex $entry 0}]] {
     if {![regexp {g_bank\\?\[([0-9]+)\\?\]} [$inst getName] -> bank]} { error "cts.tcl: [$inst getName] has no bank" }
     set main [expr {[[$inst getMaster] getName] eq "fakeram7_64x256"}]
-    set register [expr {$main ? "main_addr_q" : "side_read_addr_q"}]
-    set leaf [leaf_of $bank $register]
-    set parent [[[driver_of $leaf] findITerm A] getNet]
+    set kind [expr {$main ? "main" : "side"}]
+    set gate [$block findInst "g_bank\\\[$bank\\\].u_bank.u_${kind}_data_gate.u_icg"]
+    if {$gate eq "NULL"} { error "cts.tcl: bank $bank has no $kind data gate" }
+    set tap [[$gate findITerm CLK] getNet]
 
-    set name clkbuf_macro_${bank}_[expr {$main ? "main" : "side"}]
+    set name clkbuf_macro_${bank}_$kind
     set buffer [odb::dbInst_create $block $buffer_master $name]
     set net [odb::dbNet_create $block ${name}_net]
     $net setSigType CLOCK
-    [$buffer findITerm A] connect $parent
+    [$buffer findITerm A] connect $tap
     [$buffer findITerm Y] connect $net
 
     set pins [lmap entry $macro_clocks {expr {[lindex $entry 0] eq $inst ? [lindex $entry 1] : [continue]}}]
@@ -87,7 +77,7 @@ foreach inst [lsort -unique [lmap entry $macro_clocks {lindex $entry 0}]] {
     set pin_box [[$inst findITerm [lindex $pins 0]] getBBox]
     $buffer setLocation [expr {$main ? [$pin_box xMax] + 1000 : [$pin_box xMin] - 2000}] [$pin_box yMin]
     $buffer setPlacementStatus PLACED
-    puts $channel [format "%-40s %-10s from %-36s leaf %s" [$inst getName] $pins [$parent getName] [$leaf getName]]
+    puts $channel [format "%-40s %-10s from %s" [$inst getName] $pins [$tap getName]]
 }
 close $channel
 
@@ -105,11 +95,12 @@ detailed_placement
 estimate_parasitics -placement
 
 repair_timing -setup -setup_margin $place(setup_margin) -max_utilization [expr {100 * $place(max_util)}]
-repair_timing -hold -hold_margin $cts(hold_margin) -max_utilization [expr {100 * $place(max_util)}]
+repair_timing -hold -hold_margin $cts(hold_margin) -max_buffer_percent $cts(hold_buffer_percent) -max_utilization [expr {100 * $place(max_util)}]
 detailed_placement
 check_placement -verbose
 
 estimate_parasitics -placement
 report_clock_skew > $report_dir/10_cts.skew.txt
 report_stage 10_cts
+report_stage_wns cts
 save_stage 10_cts

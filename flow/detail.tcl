@@ -12,5 +12,6 @@ check_placement -verbose
 
 estimate_parasitics -placement
 report_stage 9_detail
+report_stage_wns place
 save_stage 9_detail
 write_verilog $stage_dir/9_detail.v

@@ -70,4 +70,8 @@ close $channel
 source flow/macros.tcl
 source flow/pins.tcl
 
+# Timing before placement, with the wire load left out
+read_sdc constraints/amethyst_vrf.sdc
+report_stage_wns floorplan
+
 save_stage 2_floorplan

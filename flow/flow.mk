@@ -65,7 +65,7 @@ TIMED      = $(COMMON) $(call stamps,$(SDC_FILES))
 
 # Stage outputs are stamped too, once they exist.
 STAGE_OUTPUTS := 1_synth.v 2_floorplan.odb 3_scan.odb 4_taps.odb 5_pdn.odb 6_place.odb 7_chains.odb \
-                 8_repair.odb 9_detail.odb 10_cts.odb 11_route.odb
+                 8_repair.odb 9_detail.odb 10_cts.odb 11_groute.odb 12_route.odb 13_final.odb
 $(foreach output,$(STAGE_OUTPUTS),$(eval $(STAMP_DIR)/$(STAGE_DIR)/$(output).sha: $(STAGE_DIR)/$(output)))
 
 define run_openroad
@@ -117,13 +117,37 @@ $(STAGE_DIR)/10_cts.odb: $(call stamps,$(STAGE_DIR)/9_detail.odb flow/cts.tcl) \
                          $(STAMP_DIR)/settings.cts.sha $(STAMP_DIR)/settings.place.sha $(TIMED)
 	$(call run_openroad,flow/cts.tcl,10_cts)
 
-$(STAGE_DIR)/11_route.odb: $(call stamps,$(STAGE_DIR)/10_cts.odb flow/route.tcl) \
-                           $(STAMP_DIR)/settings.route.sha $(STAMP_DIR)/settings.cts.sha $(TIMED)
-	$(call run_openroad,flow/route.tcl,11_route)
-	PICTURE_DB=$@ PICTURE=$(REPORT_DIR)/11_route.png TECH_DIR=$(TECH_DIR) QT_QPA_PLATFORM=offscreen \
-	    $(OPENROAD) flow/picture.tcl > $(LOG_DIR)/11_picture.log 2>&1
+$(STAGE_DIR)/11_groute.odb: $(call stamps,$(STAGE_DIR)/10_cts.odb flow/groute.tcl) \
+                            $(STAMP_DIR)/settings.route.sha $(STAMP_DIR)/settings.cts.sha $(STAMP_DIR)/settings.place.sha $(TIMED)
+	$(call run_openroad,flow/groute.tcl,11_groute)
 
-.PHONY: synth floorplan scan taps pdn place chains repair detail cts route
+$(STAGE_DIR)/12_route.odb: $(call stamps,$(STAGE_DIR)/11_groute.odb flow/route.tcl) \
+                           $(STAMP_DIR)/settings.route.sha $(TIMED)
+	$(call run_openroad,flow/route.tcl,12_route)
+
+$(STAGE_DIR)/13_final.odb: $(call stamps,$(STAGE_DIR)/12_route.odb flow/eco.tcl) \
+                           $(STAMP_DIR)/settings.eco.sha $(STAMP_DIR)/settings.route.sha $(STAMP_DIR)/settings.cts.sha $(TIMED)
+	$(call run_openroad,flow/eco.tcl,13_final)
+	PICTURE_DB=$@ PICTURE=$(REPORT_DIR)/13_final.png TECH_DIR=$(TECH_DIR) QT_QPA_PLATFORM=offscreen \
+	    $(OPENROAD) flow/picture.tcl > $(LOG_DIR)/13_picture.log 2>&1
+
+# Hand-off views: layout views first, then one session a corner
+VIEW_DIR := $(STAGE_DIR)/views
+
+$(VIEW_DIR)/$(DESIGN).def: $(call stamps,$(STAGE_DIR)/13_final.odb flow/views.tcl) $(TIMED)
+	$(call run_openroad,flow/views.tcl,14_views)
+	for corner in ss tt ff; do \
+	    VIEW_CORNER=$$corner $(STAGE_ENV) $(OPENROAD) flow/views.tcl > $(LOG_DIR)/14_views_$$corner.log 2>&1 \
+	        || { tail -20 $(LOG_DIR)/14_views_$$corner.log; exit 1; }; \
+	done
+
+$(STAGE_DIR)/13_final.gds: $(call stamps,flow/gds.py) $(VIEW_DIR)/$(DESIGN).def
+	$${PYTHON_EXE:-python3} flow/gds.py $(KIT)/KLayout/asap7.lyt $(CURDIR)/$(TECH_DIR)/asap7_merged.lef \
+	    $(VIEW_DIR)/$(DESIGN).def $@ $$(echo 'source $(TECH_SETUP); puts $$tech(gds)' | tclsh) > $(LOG_DIR)/14_gds.log 2>&1 \
+	    || { tail -20 $(LOG_DIR)/14_gds.log; exit 1; }
+	cp $@ $(VIEW_DIR)/$(DESIGN).gds
+
+.PHONY: synth floorplan scan taps pdn place chains repair detail cts groute route final views gds
 synth:     $(STAGE_DIR)/1_synth.v
 floorplan: $(STAGE_DIR)/2_floorplan.odb
 scan:      $(STAGE_DIR)/3_scan.odb
@@ -134,7 +158,11 @@ chains:    $(STAGE_DIR)/7_chains.odb
 repair:    $(STAGE_DIR)/8_repair.odb
 detail:    $(STAGE_DIR)/9_detail.odb
 cts:       $(STAGE_DIR)/10_cts.odb
-route:     $(STAGE_DIR)/11_route.odb
+groute:    $(STAGE_DIR)/11_groute.odb
+route:     $(STAGE_DIR)/12_route.odb
+final:     $(STAGE_DIR)/13_final.odb
+views:     $(VIEW_DIR)/$(DESIGN).def
+gds:       $(STAGE_DIR)/13_final.gds
 
 # ----------------------------------------------------------------------------
 # CI: the flow through placement, own checks, early sign-off

@@ -60,6 +60,17 @@ set total [expr {[llength $ring_flops] + [llength $core_flops]}]
 set share [expr {double($total) / $chains}]
 set by_x [lsort -integer -index 1 [lmap inst $core_flops {list $inst [lindex [centre $inst] 0]}]]
 
+# Within a strip the flops of one clock gate follow each other, in strip
+# order, so that a shift path mostly stays inside one gated subtree and
+# shares its clock down to the lower levels of that subtree.
+proc clock_groups {flops} {
+    set members [dict create]
+    foreach inst $flops { dict lappend members [[[$inst findITerm CLK] getNet] getName] $inst }
+    set ordered {}
+    foreach clock [dict keys $members] { lappend ordered {*}[dict get $members $clock] }
+    return $ordered
+}
+
 set start 0
 for {set chain 0} {$chain < $chains} {incr chain} {
     set stop [expr {int(round(($chain + 1) * $share)) - [llength $ring_flops]}]
@@ -70,7 +81,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     set half [expr {[llength $strip] / 2}]
     set west [lsort -integer -decreasing -index 1 [lmap inst [lrange $strip 0 [expr {$half - 1}]] {list $inst [lindex [centre $inst] 1]}]]
     set east [lsort -integer -index 1 [lmap inst [lrange $strip $half end] {list $inst [lindex [centre $inst] 1]}]]
-    set order($chain) [lmap pair [concat $west $east] {lindex $pair 0}]
+    set order($chain) [clock_groups [lmap pair [concat $west $east] {lindex $pair 0}]]
 }
 
 # The ring flops lead chain 0, ordered from the ring pins outwards.
@@ -176,6 +187,46 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 
     set length($chain) [expr {[llength $elements] - ($chain == 0 ? 1 : 0)}]
 }
+
+# ----------------------------------------------------------------------------
+# Each chain traced from its scan_in to its scan_out
+# ----------------------------------------------------------------------------
+
+proc scan_loads {net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        set pin [[$iterm getMTerm] getName]
+        if {([string match SDFH* $master] && $pin eq "SI") || ($master eq $::scan(lockup) && $pin eq "D")} {
+            lappend loads $inst
+        } elseif {[string match BUF* $master]} {
+            lappend loads {*}[scan_loads [[$inst findITerm Y] getNet]]
+        }
+    }
+    return $loads
+}
+
+set traced 0
+for {set chain 0} {$chain < $chains} {incr chain} {
+    set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    set count 0
+    while {[llength [set loads [scan_loads $net]]] == 1} {
+        set inst [lindex $loads 0]
+        set net [[$inst findITerm [expr {$inst eq $lockup ? "Q" : "QN"}]] getNet]
+        incr count
+    }
+    if {[llength $loads] > 1} { error "scan_chains.tcl: chain $chain forks at [$net getName]" }
+    if {[lsearch -exact [lmap bterm [$net getBTerms] {$bterm getName}] "scan_out\[$chain\]"] < 0} {
+        error "scan_chains.tcl: chain $chain ends at [$net getName] after $count elements, not at scan_out"
+    }
+    if {$count != [llength $order($chain)] + ($chain == 0 ? [llength $ring_order] + 1 : 0)} {
+        error "scan_chains.tcl: chain $chain traced $count elements"
+    }
+    incr traced $count
+}
+if {$traced != $scan_flops + 1} { error "scan_chains.tcl: chains hold $traced of [expr {$scan_flops + 1}] elements" }
 
 # ----------------------------------------------------------------------------
 # Report

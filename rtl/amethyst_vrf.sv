@@ -102,6 +102,8 @@ module amethyst_vrf #(
   logic [1:0]    commit_uniform;
   logic [1:0]    commit_affine;
   logic [1:0]    stall;
+  logic          write_hold;
+  logic [1:0]    port_ready;
 
   logic [3:0]    capture_uniform;
   logic [3:0]    expand_request;
@@ -139,19 +141,22 @@ module amethyst_vrf #(
     .winner_row     (winner_row)
   );
 
-  // Write ports
+  // Write ports, held after a core reset until the enables are reloaded
+  assign wb0_ready = port_ready[0] & ~write_hold;
+  assign wb1_ready = port_ready[1] & ~write_hold;
+
   vrf_write_path u_write_path (
     .clk             (clk),
     .reset           (reset),
     .test_mode       (test_mode),
-    .wb0_valid       (wb0_valid),
-    .wb0_ready       (wb0_ready),
+    .wb0_valid       (wb0_valid & ~write_hold),
+    .wb0_ready       (port_ready[0]),
     .wb0_addr        (wb0_addr),
     .wb0_mask        (wb0_mask),
     .wb0_data        (wb0_data),
     .wb0_done        (wb0_done),
-    .wb1_valid       (wb1_valid),
-    .wb1_ready       (wb1_ready),
+    .wb1_valid       (wb1_valid & ~write_hold),
+    .wb1_ready       (port_ready[1]),
     .wb1_addr        (wb1_addr),
     .wb1_mask        (wb1_mask),
     .wb1_data        (wb1_data),
@@ -292,7 +297,8 @@ module amethyst_vrf #(
     .ring_out          (ring_out),
     .compress_enable   (compress_enable),
     .affine_enable     (affine_enable),
-    .count_enable      (),
+    .write_hold        (write_hold),
+    .write_valid       ({wb1_valid, wb0_valid}),
     .served_full       (served_full),
     .served_compressed (served_compressed),
     .read_conflict     (op_conflict),

@@ -16,7 +16,8 @@ module vrf_ring (
   output logic       ring_out,
   output logic       compress_enable,
   output logic       affine_enable,
-  output logic       count_enable,
+  output logic       write_hold,
+  input  logic [1:0] write_valid,
   input  logic [3:0] served_full,
   input  logic [3:0] served_compressed,
   input  logic [3:0] read_conflict,
@@ -28,30 +29,31 @@ module vrf_ring (
 
   logic         ring_reset;
   logic [2:0]   enable_bits;
+  logic         update_idle;
+  logic         update_load;
   logic         update_start;
-  logic         update_busy;
   logic         update_ack_synced;
   logic         update_request_synced;
   logic         update_arrived;
+  logic         capture_idle;
   logic         capture_start;
-  logic         capture_busy;
   logic         capture_ack_synced;
   logic         capture_request_synced;
   logic         capture_arrived;
-  logic         capture_returned;
   logic         capture_load;
+  logic         reload_synced;
   logic         snapshot_clk;
+  logic [1:0]   stall_events;
   logic [223:0] next_counts;
 
   logic         update_request_q;
-  logic         update_seen_q;
   logic         update_ack_q;
   logic         capture_request_q;
-  logic         capture_live_q;
-  logic         capture_seen_q;
   logic         capture_ack_q;
-  logic [2:0]   shadow_q;
+  logic         reload_request_q;
+  logic [3:0]   shadow_q;
   logic [2:0]   enables_q;
+  logic [1:0]   hold_stall_q;
   logic [224:0] snapshot_q;
 
   // ==========================================================================
@@ -78,38 +80,6 @@ module vrf_ring (
 
   assign ring_out = enable_bits[0];
 
-  // Requests, ignored while their handshake is outstanding
-  assign update_busy   = update_request_q ^ update_seen_q;
-  assign capture_busy  = capture_request_q ^ capture_seen_q;
-  assign update_start  = ring_update & ~update_busy & ~ring_reset;
-  assign capture_start = ring_capture & ~capture_busy & ~ring_reset;
-
-  always_ff @(posedge clk_ring) begin
-    if (ring_reset) begin
-      shadow_q <= 3'd0;
-    end else if (update_start) begin
-      shadow_q <= enable_bits;
-    end
-  end
-
-  // The toggles and their synchronizers have no reset. A ring reset leaves
-  // the request toggles alone, since any change would reach the core as a
-  // request, and the acknowledges below follow the synchronized requests in
-  // and out of core reset. No reset can therefore show an event to either
-  // side, and an acknowledge that returns during a ring reset is taken
-  // without a load.
-  always_ff @(posedge clk_ring) begin
-    if (update_start) begin
-      update_request_q <= ~update_request_q;
-    end
-  end
-
-  always_ff @(posedge clk_ring) begin
-    if (capture_start) begin
-      capture_request_q <= ~capture_request_q;
-    end
-  end
-
   vrf_sync u_update_ack_sync (
     .clk (clk_ring),
     .d   (update_ack_q),
@@ -122,27 +92,56 @@ module vrf_ring (
     .q   (capture_ack_synced)
   );
 
-  // Acknowledge edges, the segment load at K+3
-  always_ff @(posedge clk_ring) begin
-    update_seen_q  <= update_ack_synced;
-    capture_seen_q <= capture_ack_synced;
-  end
+  vrf_sync u_reload_sync (
+    .clk (clk_ring),
+    .d   (reload_request_q),
+    .q   (reload_synced)
+  );
 
-  assign capture_returned = capture_ack_synced ^ capture_seen_q;
+  // New requests, only on an idle handshake. The reload runs an update that
+  // leaves the shadow alone.
+  assign update_idle   = ~update_request_q & ~update_ack_synced & ~ring_reset;
+  assign capture_idle  = ~capture_request_q & ~capture_ack_synced & ~ring_reset;
+  assign update_load   = ring_update & update_idle;
+  assign update_start  = (ring_update | reload_synced) & update_idle;
+  assign capture_start = ring_capture & capture_idle;
 
-  // A capture abandoned by a ring reset loads nothing, even when its
-  // acknowledge returns after the reset has ended.
+  // Shadow, bit 3 valid
   always_ff @(posedge clk_ring) begin
     if (ring_reset) begin
-      capture_live_q <= 1'b0;
-    end else if (capture_start) begin
-      capture_live_q <= 1'b1;
-    end else if (capture_returned) begin
-      capture_live_q <= 1'b0;
+      shadow_q <= 4'd0;
+    end else if (update_load) begin
+      shadow_q <= {1'b1, enable_bits};
     end
   end
 
-  assign capture_load = capture_returned & capture_live_q;
+  // Request levels, lowered once the acknowledge is seen. A ring reset can
+  // clear a request that the core has not acted on yet. The core still takes
+  // it, because the level was high for a whole ring period and the core acts
+  // within four clk edges.
+  always_ff @(posedge clk_ring) begin
+    if (ring_reset) begin
+      update_request_q <= 1'b0;
+    end else if (update_request_q & update_ack_synced) begin
+      update_request_q <= 1'b0;
+    end else if (update_start) begin
+      update_request_q <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk_ring) begin
+    if (ring_reset) begin
+      capture_request_q <= 1'b0;
+    end else if (capture_request_q & capture_ack_synced) begin
+      capture_request_q <= 1'b0;
+    end else if (capture_start) begin
+      capture_request_q <= 1'b1;
+    end
+  end
+
+  // An acknowledge seen while the request is low belongs to a request that a
+  // ring reset cleared, and loads nothing.
+  assign capture_load = capture_request_q & capture_ack_synced;
 
   // ==========================================================================
   // Core clock side
@@ -160,27 +159,47 @@ module vrf_ring (
     .q   (capture_request_synced)
   );
 
-  // Request edges, each answered at once
+  // The acknowledges have no reset and copy the synchronized requests in and
+  // out of core reset, so a core reset never shows the ring a false edge.
   always_ff @(posedge clk) begin
     update_ack_q  <= update_request_synced;
     capture_ack_q <= capture_request_synced;
   end
 
-  assign update_arrived  = update_request_synced ^ update_ack_q;
-  assign capture_arrived = capture_request_synced ^ capture_ack_q;
+  assign update_arrived  = update_request_synced & ~update_ack_q;
+  assign capture_arrived = capture_request_synced & ~capture_ack_q;
 
-  // Applied enables, all 1 after a core reset
+  // Applied enables, reloaded after every core reset
   always_ff @(posedge clk) begin
     if (reset) begin
       enables_q <= 3'b111;
     end else if (update_arrived) begin
-      enables_q <= shadow_q;
+      enables_q <= shadow_q[3] ? shadow_q[2:0] : 3'b111;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      reload_request_q <= 1'b1;
+    end else if (update_arrived) begin
+      reload_request_q <= 1'b0;
     end
   end
 
   assign compress_enable = enables_q[0];
   assign affine_enable   = enables_q[1];
-  assign count_enable    = enables_q[2];
+  assign write_hold      = reload_request_q;
+
+  // Write stalls while held for the reload, which the write path cannot see
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      hold_stall_q <= 2'b00;
+    end else begin
+      hold_stall_q <= write_valid & {2{reload_request_q}};
+    end
+  end
+
+  assign stall_events = stall | hold_stall_q;
 
   // Counters
   vrf_counters u_counters (
@@ -194,7 +213,7 @@ module vrf_ring (
     .served_full       (served_full),
     .served_compressed (served_compressed),
     .read_conflict     (read_conflict),
-    .stall             (stall),
+    .stall             (stall_events),
     .next_counts       (next_counts)
   );
 

@@ -9,8 +9,8 @@ patience = 3
 
 [files]
 synth = "build/amethyst_vrf/1_synth.v"
-odb   = "build/amethyst_vrf/11_route.odb"
-gds   = "build/amethyst_vrf/11_route.gds"
+odb   = "build/amethyst_vrf/13_final.odb"
+gds   = "build/amethyst_vrf/13_final.gds"
 
 # ----------------------------------------------------------------------------
 # Macros
@@ -85,10 +85,10 @@ reason = "lockup latch between the clk_ring flops that lead chain 0 and the clk 
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_ring.update_request_q*", "u_ring.capture_request_q*", "u_ring.update_ack_q*", "u_ring.capture_ack_q*"]
-reason = "update and capture toggles between the ring and the core, each through a two-flop vrf_sync"
+from   = ["u_ring.update_request_q*", "u_ring.capture_request_q*", "u_ring.update_ack_q*", "u_ring.capture_ack_q*", "u_ring.reload_request_q*"]
+reason = "update and capture request and acknowledge levels and the core's reload request, each through a two-flop vrf_sync"
 
 [[crossing]]
 scheme = "qualified"
 from   = ["u_ring.shadow_q*", "u_ring.snapshot_q*"]
-reason = "shadow and snapshot are held while their toggle is outstanding and loaded only on the synchronized toggle event"
+reason = "shadow and snapshot are held while their request is high and loaded only where the synchronized request or acknowledge rises"
