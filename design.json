@@ -72,7 +72,9 @@
       "+test=core_reset",
       "+test=ring_reset",
       "+test=enables",
-      "+test=cases"
+      "+test=cases",
+      "+test=review",
+      "+test=ring_cases"
     ]
   },
   "spec": "doc/spec.rst",

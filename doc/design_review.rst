@@ -71,3 +71,101 @@ R11  minor    Drawn columns were narrower than the     Column widths come from t
               registers and about 1,700 hold buffers
               at about 68% density.
 ==== ======== ======================================== ========================================== ==========================================
+
+2 Findings After the RTL
+========================
+
+Five further cases were worked through against the RTL, the bench and the
+flow. The status column gives the state at the bench runs named in the last
+column: fixed (the design was changed), already handled (the design met the
+case as it stood), not built yet, or still open.
+
+The findings are listed below.
+
+==== ======== =============== ======================================== ========================================== ==========================================
+Item Severity Status          Failing case                             Fix or reason                              Covered by
+==== ======== =============== ======================================== ========================================== ==========================================
+R12  serious  already handled r4 is uniform, a full-mask write of a    None needed. A full commit waits while the bench run ``test=review``, item R12: one
+                              full value to r4 is ready to commit, and bank's winner reads its register, and only read at ``a+2`` and reads at every edge,
+                              rd0 reads r4 with its tag lookup in the  compressed commits are bypassed. When rule old value uniform, affine and full; ``make
+                              same cycle. If the write took the main   5 grants the commit, the read returns      bench-fault-commit-not-held``
+                              port and the bypass gave the read the    ``opM_conflict``.
+                              new tag, the read would use the macro
+                              while it is written and return stale
+                              data without a conflict.
+R13  serious  fixed           A core reset set the applied enables to  The shadow has a valid bit, and after      bench run ``test=ring_cases``, items R13a
+                              all 1 while the ring still held its last every core reset the core asks for a       to R13d: update and capture in core reset
+                              update, so compression and counting came reload through the update handshake.       at four phases, capture in reset, core
+                              back on after every core reset, and an   ``wbN_ready`` stays low until the reload   reset after an update to 010 with the
+                              update seen during the reset was lost.   is applied. A shadow cleared by a ring     counters between ``X+1`` and ``A``, ring
+                                                                       reset reloads all 1.                       reset then core reset; run ``test=cases``,
+                                                                                                                  cases 14 and 15
+R14  serious  fixed           A ring reset one to four ring edges      Four-phase level handshakes replace the    bench run ``test=ring_cases``, items R14a
+                              after an update and a capture at ``K``,  toggles of R6. A ring reset clears both    and R14b; runs ``test=ring_reset`` and
+                              and a core reset inside a ring reset.    request levels and the shadow, a request   ``test=cases``, cases 10 to 13, 16 and 17
+                              The update must still apply, no second   starts only on an idle handshake, and no
+                              request may reach the core, the          reload starts inside a ring reset.
+                              abandoned capture must not load the
+                              segment, and the reload must wait for
+                              the ring reset to end.
+R15  serious  not built yet   Timing up to placement rests on the      Layer RC of the routed nets is compared    layer RC correlation and stage margin
+                              flow's per-layer resistance and          with extraction, and each stage's slack    checks (scripts/layer_rc and
+                              capacitance and on the margin each stage with its margin. Neither check has run on  scripts/stage_margins)
+                              leaves for the next. If either is off,   the routed block yet.
+                              the placed margins do not hold after
+                              routing and extraction.
+R16  serious  already handled Both ports hold ``wbN_valid`` high       None needed beyond R5. ``wbN_ready`` is    assertion in every bench run: no handshake
+                              across the first edge ``R`` of a core    the buffer's flag ANDed with the           at edges ``R+1`` to ``X``; bench run
+                              reset. A ``wbN_ready`` register falling  registered reset, so it is low from just   ``test=review``, item R16; ``make
+                              one edge after the internal reset would  after ``R``. Writes accepted up to ``R``   bench-fault-late-ready``
+                              complete a handshake at the edge that    and not committed there are dropped
+                              clears the input buffer, and the write   without ``wbN_done``.
+                              would be counted but never stored.
+R17  minor    still open      A core reset ends and the ring starts    None yet. The rule is stated (interface    bench run ``test=core_reset``, ring edge
+                              the reload update at ring edge ``K``.    section 7.6), but a ring controller cannot 60, where the reference model agrees that
+                              A ``ring_update`` sampled at ``K+1`` to  see a core reset and cannot tell that its  the update is ignored
+                              ``K+5`` is ignored as for any update in  update was dropped. Holding a request that
+                              progress, so that update is lost without arrives while the handshake is busy and
+                              notice to the ring side.                 starting it once idle would close it.
+==== ======== =============== ======================================== ========================================== ==========================================
+
+3 Runs
+======
+
+Every bench run passes on the RTL of commit 5dcac8c, which has the four-phase
+ring handshakes, and the sign-off bench and coverage check passes with 100%
+of lines and branches (``signoff run --only bench,coverage``). The results
+below are from the runs ``test=review``, ``test=ring_cases`` and
+``test=cases`` with seed 1.
+
+============================================ ====================================================
+Case                                         Result
+============================================ ====================================================
+R12, one read at ``a+2``                     commit held to ``a+4``, read returns the previous
+                                             value for every old form
+R12, reads at every edge                     commit at ``a+19``, one ``opM_conflict`` for the
+                                             read sampled at ``a+18``
+R13a, update in core reset                   reload applies 110 at ``A`` in all four rounds,
+                                             first write at ``A+1`` stored full
+R13c, core reset after an update to 010      four compressed reads counted between ``X+1`` and
+                                             ``A``, none after
+R14b and case 17, core reset in a ring reset reload starts at ring edge ``X+1`` of the ring reset
+case 15, core reset of 300 edges             six reloads started in the reset, one applied at
+                                             ``A``, and an update seven ring edges after the
+                                             reload's start is taken
+R16, both rounds                             writes accepted at ``R-2`` to ``R`` dropped, first
+                                             write accepted at ``A+1``
+============================================ ====================================================
+
+Each bench check written for these cases was also run on a bad input kept in
+tests/cases. ``make bench-faults`` applies each patch to a copy of the RTL and
+expects the named failure, which both targets see.
+
+=============================== ============================================== ========================================
+Target                          Bad input                                      Failure expected and seen
+=============================== ============================================== ========================================
+``bench-fault-late-ready``      ``wbN_ready`` taken from the buffer register   assertion at ``R+1`` in item R16
+                                alone, so it falls one edge late
+``bench-fault-commit-not-held`` full commit to the winner's register granted   rule violation on rd0's read of r4 in
+                                without waiting                                item R12
+=============================== ============================================== ========================================

@@ -90,9 +90,10 @@ north  test_mode          in        test mode
 A write on port N is *accepted* at edge ``a`` when ``wbN_valid`` and
 ``wbN_ready`` are both sampled high at ``a``. ``wbN_addr``, ``wbN_mask`` and
 ``wbN_data`` are sampled at the same edge. ``wbN_ready`` is set from the state
-of the port's two-entry input buffer alone. It is high while the buffer has a
-free entry, and it never depends on ``wbN_valid`` of the same cycle. With no
-contention a port accepts one write at every edge.
+of the port's two-entry input buffer and from the reload that follows a core
+reset (section 7.5). It is high while the buffer has a free entry and no
+reload is pending, and it never depends on ``wbN_valid`` of the same cycle.
+With no contention a port accepts one write at every edge.
 
 4.2 Value written
 -----------------

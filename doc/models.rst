@@ -457,9 +457,10 @@ switches, gives one directed test below. Registers r0 and r4 are in bank 0,
    partial write to r0, and wb0 accepts a full-mask write to r0 one edge
    later. wb1's write to r0 commits first, and r0 reads back wb0's data.
 3. ``rst_n`` low in mid-traffic with ``wb0_valid`` held high through the
-   reset. ``wb0_ready`` is low from just after ``R`` until just after
-   ``X+1``, writes not committed at ``R`` get no done pulse, and the first
-   write after the reset is accepted at ``X+2`` and gets its done pulse.
+   reset. ``wb0_ready`` is low from just after ``R`` until just after the
+   reload edge ``A``, writes not committed at ``R`` get no done pulse, and
+   the first write after the reset is accepted at ``A+1`` and gets its done
+   pulse.
 4. wb0 and wb1 accept compressible writes to r0 and r4 at one edge. The
    two ``wbN_done`` pulses come at different edges, wb0's first, and both
    registers read back their own values.

@@ -198,7 +198,8 @@ acceptance edge and ``G`` the edge at which the old-value read is granted.
 Step                  Content
 ===================== ===================================================================
 input buffer          head and skid entry; ``wbN_ready`` is the skid's empty flag ANDed
-                      with the registered reset, and never depends on a grant
+                      with the registered reset and the reload hold, and never
+                      depends on a grant
 lookup stage          hazard check against every older write in both ports, re-checked
                       every cycle while the write waits
 tag lookup            partial writes only, one cycle after the check, from all four
@@ -476,7 +477,9 @@ starve              four reads every edge on every bank with writes alongside (R
 core_reset          three core resets in full traffic, accesses at the first edge after
 ring_reset          ring reset with handshakes outstanding and core traffic
 enables             compress, affine and count enables through ring updates
-cases               the review's failing cases and the protocol models' 13 cases
+cases               the review's failing cases and the protocol models' 17 cases
+review              the second review's cases R12 and R16, one case a run with ``+item``
+ring_cases          the second review's ring cases R13 and R14, one a run with ``+item``
 =================== =====================================================================
 
 The bench cannot override parameters, so it tests the delivered value of
@@ -499,7 +502,9 @@ Mutant                                             Reason
 ================================================== ==========================================
 age comparison threshold 32 changed to 34          stamps in flight span at most 30, so the
                                                    two thresholds never differ
-clock gate test pin inverted                       test_mode is 0 in every functional run
+clock gate test pin inverted (bank 3 side          test_mode is 0 in every functional run,
+capture gate)                                      and the gate then only loads a register
+                                                   that no output reads in that cycle
 side read capture enable stuck at 1                loads a register that no output reads then
 main macro enable stuck on for an idle request     an extra macro access with no output use
 ================================================== ==========================================

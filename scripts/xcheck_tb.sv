@@ -261,9 +261,8 @@ module xcheck_tb;
     ring_update  = update;
   endtask
 
-  // The handshake toggles start unknown in a four-state simulation, so
-  // requests are issued but no capture loads the segment. Enough shifts go
-  // through for the bits shifted in to reach ring_out.
+  // Requests are issued while the shifts go on, enough of them for the
+  // bits shifted in to reach ring_out.
   task automatic ring_traffic();
     ring_step(1'b0, 1'b0, 1'b1, 1'b0);
     repeat (3) ring_step(1'b0, 1'b0, 1'b0, 1'b0);

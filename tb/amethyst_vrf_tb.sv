@@ -15,8 +15,9 @@ module amethyst_vrf_tb;
   localparam int  WRITE_BOUND     = 256;
   localparam real RING_PERIOD_NS  = 10.0;
   localparam real RING_OFFSET_NS  = 3.217;
-  localparam real WATCHDOG_NS     = 60000.0;
+  localparam real WATCHDOG_NS     = 200000.0;
   localparam int  QUIET_EDGES     = 20;
+  localparam int  RELOAD_EDGES    = 200;
 
   string test_name;
   int    seed;
@@ -148,6 +149,7 @@ module amethyst_vrf_tb;
   traffic_t     traffic;
   bit           failed;
   logic [1:0]   sampled_ready;
+  logic         rst_n_before;
   int           pool [$];
   int           write_chance;
   int           read_chance;
@@ -230,6 +232,7 @@ module amethyst_vrf_tb;
       s.op_data[port]     = op_data[port];
     end
     sampled_ready = wb_ready;
+    rst_n_before  = rst_n;
 
     generate_traffic();
 
@@ -254,6 +257,7 @@ module amethyst_vrf_tb;
     end
 
     s.rst_n    = rst_n;
+    s.time_ns  = $realtime + clock_low_ns;
     s.wb_valid = wb_valid;
     s.rd_valid = rd_valid;
     for (int port = 0; port < 2; port++) begin
@@ -263,6 +267,13 @@ module amethyst_vrf_tb;
     end
     for (int port = 0; port < 4; port++) begin
       s.rd_addr[port] = rd_addr[port];
+    end
+
+    // A port in reset takes no write, from just after R to X (R5, R16).
+    for (int port = 0; port < 2; port++) begin
+      assert (rst_n_before || !(wb_valid[port] && wb_ready[port]))
+        else fail($sformatf("wb%0d_valid and wb%0d_ready both high at edge %0d, with rst_n sampled low at edge %0d",
+                            port, port, model.core_edge_index, model.core_edge_index - 1));
     end
 
     if (edge_logging) begin
@@ -301,6 +312,24 @@ module amethyst_vrf_tb;
   task automatic run_edges(int count);
     repeat (count) step();
   endtask
+
+  // Returns once the model has seen the reload edge A of the reset released at x
+  task automatic wait_reload(longint x);
+    while (model.reload_hold || model.core_edge_index <= x + 1) begin
+      step();
+      if (model.core_edge_index > x + RELOAD_EDGES) begin
+        fail($sformatf("bench: no reload seen within %0d edges of X at %0d", RELOAD_EDGES, x));
+        return;
+      end
+    end
+  endtask
+
+  function automatic bit write_accepted_at(longint n);
+    foreach (model.writes[id]) begin
+      if (model.writes[id].accepted == n) return 1'b1;
+    end
+    return 1'b0;
+  endfunction
 
   // No new requests until every write has committed and every read returned
   task automatic quiesce(int extra);
@@ -353,6 +382,7 @@ module amethyst_vrf_tb;
     rs.data_in   = ring_in;
     rs.capture   = vector.capture;
     rs.update    = vector.update;
+    rs.time_ns   = $realtime + RING_PERIOD_NS / 2.0;
     error = model.ring_edge(rs);
     if (error != "") begin
       fail(error);
@@ -378,9 +408,10 @@ module amethyst_vrf_tb;
     ring_push(1'b1, 1'b0, 1'b0, 1'b0, 1'b0);
   endfunction
 
+  // The next update can start six ring edges after this one.
   function automatic void ring_update_command();
     ring_push(1'b1, 1'b0, 1'b0, 1'b0, 1'b1);
-    repeat (3) ring_push(1'b1, 1'b0, 1'b0, 1'b0, 1'b0);
+    repeat (5) ring_push(1'b1, 1'b0, 1'b0, 1'b0, 1'b0);
   endfunction
 
   // Core edges until the ring queue is empty and its last edge has passed
@@ -448,9 +479,19 @@ module amethyst_vrf_tb;
       2: begin
         logic [255:0] value;
         int           k;
-        value = affine_vector(base, stride);
-        k     = rng.below(8);
-        value[32*k +: 32] = value[32*k +: 32] + 32'(rng.below(1000)) + 32'd1;
+        logic [31:0]  offset;
+        value  = affine_vector(base, stride);
+        k      = rng.below(8);
+        offset = 32'(rng.below(1000)) + 32'd1;
+        if (rng.percent(50)) begin
+          // Lanes after k take another stride, so only one second difference is not 0.
+          k = 1 + k % 6;
+          for (int j = k + 1; j < 8; j++) begin
+            value[32*j +: 32] = value[32*j +: 32] + offset * 32'(j - k);
+          end
+        end else begin
+          value[32*k +: 32] = value[32*k +: 32] + offset;
+        end
         return value;
       end
       default: return rng.vector();
@@ -1027,7 +1068,7 @@ module amethyst_vrf_tb;
   // ==========================================================================
 
   task automatic core_reset_in_traffic(int length, bit with_ring);
-    longint reset_edge;
+    longint release_edge;
     longint first_edge;
 
     traffic = TRAFFIC_BURST;
@@ -1048,13 +1089,13 @@ module amethyst_vrf_tb;
       step();
     end
     reset_request = 1'b1;
-    reset_edge    = model.core_edge_index;
+    release_edge  = model.core_edge_index;
 
-    // Edges X, X+1 and X+2 with every port requesting
-    run_edges(3);
+    // Every port requests from X until the reload lets writes in at A+1.
+    wait_reload(release_edge);
     traffic = TRAFFIC_RANDOM;
-    if (model.outstanding_all() == 0) begin
-      fail($sformatf("no write accepted at edge %0d, the second after the core reset", reset_edge + 2));
+    if (!write_accepted_at(model.reload_edge + 1)) begin
+      fail($sformatf("no write accepted at edge %0d, A+1 of the core reset with X at %0d", model.reload_edge + 1, release_edge));
     end
   endtask
 
@@ -1083,7 +1124,8 @@ module amethyst_vrf_tb;
     core_reset_in_traffic(5, 1'b0);
     ring_wait();
 
-    // Enables after the core reset: the update in reset did not apply
+    // An update during the first reset is ignored when it meets the
+    // reload's handshake. This one applies 101.
     update_enables();
     traffic = TRAFFIC_RANDOM;
     run_edges(400);
@@ -1433,12 +1475,12 @@ module amethyst_vrf_tb;
     return model.ring_edge_index + ring_queue.size();
   endfunction
 
-  // Returns just after ring edge k
+  // Returns once the core has seen a request of ring edge k (k+3 at the latest)
   task automatic wait_ring_edge(longint k);
     while (model.ring_edge_index <= k) begin
       step();
     end
-    run_edges(6);
+    run_edges(10);
   endtask
 
   // ------------------------------------------------------------------------
@@ -1505,6 +1547,7 @@ module amethyst_vrf_tb;
   task automatic case_reset_with_write_offered();
     longint reset_edge;
     longint release_edge;
+    longint reload_edge;
     int     first;
     int     resumed;
     int     dropped;
@@ -1537,29 +1580,31 @@ module amethyst_vrf_tb;
     end
     release_edge  = model.core_edge_index;
     reset_request = 1'b1;
+    wait_reload(release_edge);
+    reload_edge = model.reload_edge;
     run_edges(4);
     quiesce(2);
     if (failed) return;
 
-    for (longint n = reset_edge; n <= release_edge + 2; n++) begin
+    for (longint n = reset_edge; n <= reload_edge + 1; n++) begin
       if (!valid_log[n][0]) begin
         case_fail($sformatf("bench: wb0_valid was not held high at edge %0d", n));
         return;
       end
     end
-    for (longint n = reset_edge + 1; n <= release_edge + 1; n++) begin
+    for (longint n = reset_edge + 1; n <= reload_edge; n++) begin
       if (ready_log[n][0]) begin
-        case_fail($sformatf("wb0_ready sampled high at edge %0d, with R at %0d and X at %0d", n, reset_edge, release_edge));
+        case_fail($sformatf("wb0_ready sampled high at edge %0d, with R at %0d, X at %0d and A at %0d", n, reset_edge, release_edge, reload_edge));
         return;
       end
     end
-    if (!ready_log[release_edge + 2][0]) begin
-      case_fail($sformatf("wb0_ready sampled low at edge %0d, X+2 of the reset", release_edge + 2));
+    if (!ready_log[reload_edge + 1][0]) begin
+      case_fail($sformatf("wb0_ready sampled low at edge %0d, A+1 of the reset", reload_edge + 1));
       return;
     end
 
     // Done pulses after R+1 belong only to writes accepted after the reset.
-    for (longint n = reset_edge + 2; n <= release_edge + 3; n++) begin
+    for (longint n = reset_edge + 2; n <= reload_edge + 3; n++) begin
       if (done_log[n] != 2'b00) begin
         case_fail($sformatf("wb_done sampled %b at edge %0d, with R at %0d and no write accepted since", done_log[n], n, reset_edge));
         return;
@@ -1583,13 +1628,13 @@ module amethyst_vrf_tb;
       case_fail("bench: every write had committed by R, so none could be dropped");
       return;
     end
-    if (resumed < 0 || model.writes[resumed].accepted != release_edge + 2) begin
-      case_fail($sformatf("first write of wb0 after the reset accepted at edge %0d, expected X+2 at %0d",
-                          (resumed < 0) ? -1 : model.writes[resumed].accepted, release_edge + 2));
+    if (resumed < 0 || model.writes[resumed].accepted != reload_edge + 1) begin
+      case_fail($sformatf("first write of wb0 after the reset accepted at edge %0d, expected A+1 at %0d",
+                          (resumed < 0) ? -1 : model.writes[resumed].accepted, reload_edge + 1));
       return;
     end
     if (model.writes[resumed].committed < 0) begin
-      case_fail($sformatf("write of wb0 accepted at edge %0d got no wb0_done", release_edge + 2));
+      case_fail($sformatf("write of wb0 accepted at edge %0d got no wb0_done", reload_edge + 1));
     end
   endtask
 
@@ -2217,6 +2262,688 @@ module amethyst_vrf_tb;
     end
   endtask
 
+  // ==========================================================================
+  // Review cases R12 to R16
+  // ==========================================================================
+
+  function automatic logic [255:0] form_value(int form);
+    case (form)
+      0:       return uniform_value();
+      1:       return affine_value();
+      default: return full_value();
+    endcase
+  endfunction
+
+  function automatic string form_word(int form);
+    return (form == 0) ? "uniform" : (form == 1) ? "affine" : "full";
+  endfunction
+
+  // ------------------------------------------------------------------------
+  // R12: a read of r4 meets a full-mask full commit to r4
+  // ------------------------------------------------------------------------
+
+  // Rounds 0 to 2 read once, at a+2, so that the read's tag lookup shares the
+  // cycle of the commit that no contention would place at a+3. Rounds 3 to 5
+  // read at every edge until rule 5 grants the commit.
+  task automatic review_read_meets_full_commit();
+    for (int round = 0; round < 6; round++) begin
+      int           form;
+      bit           starved;
+      string        label;
+      logic [255:0] previous;
+      logic [255:0] value;
+      int           first;
+      int           id;
+      int           index;
+      longint       start;
+      longint       accepted;
+      longint       committed;
+      edge_list_t   conflicts;
+
+      form     = round % 3;
+      starved  = round >= 3;
+      label    = $sformatf("%0s old value, %0s", form_word(form), starved ? "reads at every edge" : "one read at a+2");
+      previous = form_value(form);
+      value    = full_value();
+      write_and_settle(0, R4, 8'hff, previous);
+      model.results = {};
+      first = model.writes.size();
+
+      if (starved) begin
+        read_every_edge(R4, 4);
+        start = model.core_edge_index;
+        push_write(1, R4, 8'hff, value);
+        read_while_writing(R4, first, 6);
+      end else begin
+        start = model.core_edge_index;
+        push_write(1, R4, 8'hff, value);
+        run_edges(2);
+        plan_read(0, R4);
+        step();
+      end
+      quiesce(2);
+      if (failed) return;
+
+      id = find_write(1, R4, first);
+      if (id < 0 || model.writes[id].accepted != start) begin
+        case_fail($sformatf("bench: %0s: wb1's write to r4 was not accepted at edge %0d", label, start));
+        return;
+      end
+      accepted  = model.writes[id].accepted;
+      committed = model.writes[id].committed;
+      conflicts = conflict_edges(0, accepted - 4, committed + 6);
+      $display("INFO R12 %0s: wb1 full write to r4 accepted at edge %0d, committed at edge %0d, rd0 conflicts at%0s",
+               label, accepted, committed, edge_text(conflicts));
+
+      if (!starved) begin
+        index = find_result(0, accepted + 2);
+        if (committed <= accepted + 3) begin
+          case_fail($sformatf("%0s: full commit to r4 at edge %0d was not held back by rd0's read of r4 sampled at edge %0d",
+                              label, committed, accepted + 2));
+          return;
+        end
+        if (index < 0) begin
+          case_fail($sformatf("bench: %0s: no result for rd0's read sampled at edge %0d", label, accepted + 2));
+          return;
+        end
+        if (model.results[index].conflict || model.results[index].data != previous
+            || model.results[index].uniform != (form == 0)) begin
+          case_fail($sformatf("%0s: rd0 read of r4 sampled at edge %0d returned conflict %0d op0_uniform %0d data %h, expected the previous value %h with op0_uniform %0d",
+                              label, accepted + 2, model.results[index].conflict, model.results[index].uniform,
+                              model.results[index].data, previous, form == 0));
+          return;
+        end
+      end else begin
+        if (committed - accepted > 3 + STARVE_EDGES + 2) begin
+          case_fail($sformatf("%0s: full commit to r4 accepted at edge %0d committed at edge %0d, after more than 18 refusals",
+                              label, accepted, committed));
+          return;
+        end
+        if (conflicts.size() != 1 || conflicts[0] != committed - 1) begin
+          case_fail($sformatf("%0s: rd0 conflicts at sampling edges%0s around the commit to r4 at edge %0d, expected exactly %0d",
+                              label, edge_text(conflicts), committed, committed - 1));
+          return;
+        end
+        foreach (model.results[i]) begin
+          longint n;
+          bit     earlier;
+          n       = model.results[i].sampled;
+          earlier = n <= committed - 2;
+          if (model.results[i].port != 0 || n < accepted - 4 || n == committed - 1) continue;
+          if (model.results[i].conflict
+              || model.results[i].data != (earlier ? previous : value)
+              || model.results[i].uniform != (earlier && form == 0)) begin
+            case_fail($sformatf("%0s: rd0 read of r4 sampled at edge %0d, commit at edge %0d, returned conflict %0d op0_uniform %0d data %h, expected the %0s value %h",
+                                label, n, committed, model.results[i].conflict, model.results[i].uniform,
+                                model.results[i].data, earlier ? "previous" : "new", earlier ? previous : value));
+            return;
+          end
+        end
+      end
+      expect_register(R4, value, 1'b0, "wb1's full value");
+      if (failed) return;
+    end
+  endtask
+
+  // ------------------------------------------------------------------------
+  // R16: both write ports offering writes across the first edge of a reset
+  // ------------------------------------------------------------------------
+
+  // Each port writes its own two banks with full masks, so both accept at
+  // every edge up to R and their writes commit at a+3. After the reset the
+  // ports wait for the reload at A.
+  task automatic review_write_across_reset();
+    for (int round = 0; round < 2; round++) begin
+      int     length;
+      int     first;
+      int     index;
+      longint reset_edge;
+      longint release_edge;
+      longint reload_edge;
+      int     after [2];
+
+      length = 4 + 2 * round;
+      for (int b = 0; b < 4; b++) begin
+        write_and_settle(b % 2, 4 + b, 8'hff, fresh_value(b % 2));
+      end
+      for (int i = 0; i < 24; i++) begin
+        push_write(0, (40 + i) * 4 + i % 2, 8'hff, fresh_value(i % 4));
+        push_write(1, (40 + i) * 4 + 2 + i % 2, 8'hff, fresh_value((i + 1) % 4));
+      end
+      first = model.writes.size();
+
+      // Compressed reads alongside, delivered up to R-7 and dropped after
+      for (int i = 0; i < 8; i++) begin
+        plan_read(2, 4);
+        plan_read(3, 6);
+        step();
+      end
+      reset_edge    = model.core_edge_index;
+      reset_request = 1'b0;
+      for (int i = 0; i < length; i++) begin
+        plan_read(2, 4);
+        plan_read(3, 6);
+        step();
+      end
+      release_edge  = model.core_edge_index;
+      reset_request = 1'b1;
+
+      // A read at X is dropped, and one at X+1 is served.
+      plan_read(0, 5);
+      step();
+      plan_read(0, 5);
+      plan_read(1, 7);
+      step();
+      wait_reload(release_edge);
+      reload_edge = model.reload_edge;
+      quiesce(2);
+      if (failed) return;
+
+      for (longint n = reset_edge - 3; n <= reload_edge + 1; n++) begin
+        if (valid_log[n] != 2'b11) begin
+          case_fail($sformatf("bench: wb_valid sampled %b at edge %0d, not held high on both ports", valid_log[n], n));
+          return;
+        end
+      end
+      if (ready_log[reset_edge] != 2'b11) begin
+        case_fail($sformatf("bench: wb_ready sampled %b at R (edge %0d), so no write was accepted there", ready_log[reset_edge], reset_edge));
+        return;
+      end
+      for (longint n = reset_edge + 1; n <= reload_edge; n++) begin
+        if (ready_log[n] != 2'b00) begin
+          case_fail($sformatf("wb_ready sampled %b at edge %0d, with R at %0d, X at %0d and A at %0d",
+                              ready_log[n], n, reset_edge, release_edge, reload_edge));
+          return;
+        end
+      end
+      if (ready_log[reload_edge + 1] != 2'b11) begin
+        case_fail($sformatf("wb_ready sampled %b at edge %0d, A+1 of the reset", ready_log[reload_edge + 1], reload_edge + 1));
+        return;
+      end
+      if (done_log[reset_edge + 1] != 2'b11) begin
+        case_fail($sformatf("wb_done sampled %b at edge %0d, expected both pulses for the writes committed at R", done_log[reset_edge + 1], reset_edge + 1));
+        return;
+      end
+      for (longint n = reset_edge + 2; n <= reload_edge + 4; n++) begin
+        if (done_log[n] != 2'b00) begin
+          case_fail($sformatf("wb_done sampled %b at edge %0d, with R at %0d and X at %0d", done_log[n], n, reset_edge, release_edge));
+          return;
+        end
+      end
+
+      // Writes from a = R-3 commit at R, and those from R-2 to R are dropped.
+      after = '{-1, -1};
+      for (int id = first; id < model.writes.size(); id++) begin
+        longint a;
+        a = model.writes[id].accepted;
+        if (a == reset_edge - 3 && model.writes[id].committed != reset_edge) begin
+          case_fail($sformatf("wb%0d's write accepted at R-3 (edge %0d) committed at edge %0d, expected R at %0d",
+                              model.writes[id].port, a, model.writes[id].committed, reset_edge));
+          return;
+        end
+        if (a >= reset_edge - 2 && a <= reset_edge && (!model.writes[id].dropped || model.writes[id].committed >= 0)) begin
+          case_fail($sformatf("wb%0d's write accepted at edge %0d, R at %0d, committed at edge %0d instead of being dropped",
+                              model.writes[id].port, a, reset_edge, model.writes[id].committed));
+          return;
+        end
+        if (a > reset_edge && after[model.writes[id].port] < 0) begin
+          after[model.writes[id].port] = id;
+        end
+      end
+      for (int port = 0; port < 2; port++) begin
+        if (after[port] < 0 || model.writes[after[port]].accepted != reload_edge + 1 || model.writes[after[port]].committed < 0) begin
+          case_fail($sformatf("first write of wb%0d after the reset accepted at edge %0d and committed at edge %0d, expected acceptance at A+1 (edge %0d) and a commit",
+                              port, (after[port] < 0) ? -1 : model.writes[after[port]].accepted,
+                              (after[port] < 0) ? -1 : model.writes[after[port]].committed, reload_edge + 1));
+          return;
+        end
+      end
+
+      if (find_result(0, release_edge) >= 0) begin
+        case_fail($sformatf("rd0's read sampled at X (edge %0d) returned a result", release_edge));
+        return;
+      end
+      for (int port = 0; port < 2; port++) begin
+        index = find_result(port, release_edge + 1);
+        if (index < 0 || model.results[index].conflict || !model.results[index].uniform) begin
+          case_fail($sformatf("rd%0d's read sampled at X+1 (edge %0d) of a register not written since the reset was not served with op%0d_uniform 1",
+                              port, release_edge + 1, port));
+          return;
+        end
+      end
+      $display("INFO R16 round %0d: R at edge %0d, X at edge %0d, A at edge %0d; writes accepted at R dropped on both ports, first writes accepted at A+1, read at X+1 served",
+               round, reset_edge, release_edge, reload_edge);
+    end
+  endtask
+
+  // ------------------------------------------------------------------------
+  // R13 and R14: the ring handshakes, the reload and the resets
+  // ------------------------------------------------------------------------
+
+  longint counters_read [COUNTERS];
+
+  task automatic set_enables(bit [2:0] enables);
+    quiesce(QUIET_EDGES);
+    ring_transfer(ring_pattern(enables));
+    ring_update_command();
+    ring_wait();
+  endtask
+
+  // Counters captured on a quiet core, as read out of the ring
+  task automatic read_counters();
+    longint checked;
+    checked = model.snapshots_checked;
+    capture_counters(1'b0, ring_pattern(3'b000));
+    ring_wait();
+    if (failed) return;
+    if (model.snapshots_checked != checked + 1) begin
+      case_fail("bench: the snapshot was not read out of the ring");
+      return;
+    end
+    for (int c = 0; c < COUNTERS; c++) begin
+      counters_read[c] = longint'(model.snapshot_bits[COUNTER_BASE + 32*c +: 32]);
+    end
+  endtask
+
+  function automatic string counter_text();
+    return $sformatf("full_writes %0d, uniform_writes %0d, affine_writes %0d, full_reads %0d, compressed_reads %0d, read_conflicts %0d, write_stall_cycles %0d",
+                     counters_read[FULL_WRITES], counters_read[UNIFORM_WRITES], counters_read[AFFINE_WRITES],
+                     counters_read[FULL_READS], counters_read[COMPRESSED_READS], counters_read[READ_CONFLICTS],
+                     counters_read[WRITE_STALL_CYCLES]);
+  endfunction
+
+  // Core reset of the given length with a uniform write to the probe
+  // register offered from R+1 on. Returns after the reload.
+  task automatic core_reset_with_write(int length, logic [255:0] value, output longint reset_edge,
+                                       output longint release_edge, output longint reload_edge);
+    reset_request = 1'b0;
+    reset_edge    = model.core_edge_index;
+    step();
+    push_write(0, PROBE_REGISTER, 8'hff, value);
+    run_edges(length - 1);
+    reset_request = 1'b1;
+    release_edge  = model.core_edge_index;
+    wait_reload(release_edge);
+    reload_edge = model.reload_edge;
+  endtask
+
+  // The first write after a reset is accepted at A+1 and reads back with
+  // op3_uniform equal to the applied compress_enable.
+  task automatic expect_reload_write(int first, longint reload_edge, logic [255:0] value, bit compressed, string when);
+    int           id;
+    read_result_t result;
+    quiesce(2);
+    if (failed) return;
+    id = find_write(0, PROBE_REGISTER, first);
+    if (id < 0 || model.writes[id].accepted != reload_edge + 1) begin
+      case_fail($sformatf("%0s: the write offered through the reset was accepted at edge %0d, expected A+1 at %0d",
+                          when, (id < 0) ? -1 : model.writes[id].accepted, reload_edge + 1));
+      return;
+    end
+    read_register(PROBE_REGISTER, result);
+    if (failed) return;
+    if (result.conflict || result.data != value || result.uniform != compressed) begin
+      case_fail($sformatf("%0s: uniform write accepted at edge %0d read back with conflict %0d op3_uniform %0d, expected op3_uniform %0d",
+                          when, reload_edge + 1, result.conflict, result.uniform, compressed));
+    end
+  endtask
+
+  // An update, with a capture at the same ring edge, seen by the core inside
+  // its reset. Rounds release the reset ever closer to the update, the last
+  // one after the core has seen it.
+  task automatic ring_update_in_core_reset(int rounds);
+    int delays [4];
+    delays = '{12, 7, 6, 4};
+    for (int round = 0; round < rounds; round++) begin
+      longint       reset_edge;
+      longint       release_edge;
+      longint       reload_edge;
+      longint       update_edge;
+      logic [255:0] value;
+      int           first;
+
+      set_enables(3'b111);
+      quiesce(QUIET_EDGES);
+      ring_transfer(ring_pattern(3'b110));
+      ring_wait();
+      expect_compression(1'b1, "with 110 shifted in and no update");
+      if (failed) return;
+
+      quiesce(QUIET_EDGES);
+      first         = model.writes.size();
+      value         = uniform_value();
+      reset_request = 1'b0;
+      reset_edge    = model.core_edge_index;
+      step();
+      push_write(0, PROBE_REGISTER, 8'hff, value);
+      run_edges(3);
+      update_edge = next_ring_edge();
+      ring_push(1'b1, 1'b0, 1'b0, 1'b1, 1'b1);
+      repeat (5) ring_push(1'b1, 1'b0, 1'b0, 1'b0, 1'b0);
+      while (model.ring_edge_index <= update_edge) begin
+        step();
+      end
+      run_edges(delays[round]);
+      reset_request = 1'b1;
+      release_edge  = model.core_edge_index;
+      wait_reload(release_edge);
+      reload_edge = model.reload_edge;
+      $display("INFO %0s update in core reset, round %0d: R at edge %0d, update at ring edge %0d, X at edge %0d, A at edge %0d from ring edge %0d",
+               case_name, round, reset_edge, update_edge, release_edge, reload_edge, model.reload_ring_edge);
+      expect_reload_write(first, reload_edge, value, 1'b0, $sformatf("update at ring edge %0d in the core reset", update_edge));
+      if (failed) return;
+
+      read_counters();
+      if (failed) return;
+      if (counters_read[UNIFORM_WRITES] != 0 || counters_read[FULL_WRITES] != 1) begin
+        case_fail($sformatf("counters after the reload read %0s, expected one full write and no uniform write with compress_enable 0",
+                            counter_text()));
+        return;
+      end
+    end
+    set_enables(3'b111);
+  endtask
+
+  // The capture in reset is checked on its own: snapshot_valid 0, counters 0.
+  task automatic capture_in_core_reset();
+    longint capture_edge;
+    longint checked;
+    quiesce(QUIET_EDGES);
+    reset_request = 1'b0;
+    run_edges(2);
+    capture_edge = next_ring_edge();
+    ring_capture_command(1'b0, 1'b0);
+    wait_ring_edge(capture_edge);
+    reset_request = 1'b1;
+    checked = model.snapshots_checked;
+    ring_transfer(ring_pattern(3'b111));
+    ring_wait();
+    if (model.snapshots_checked != checked + 1) begin
+      case_fail("bench: the snapshot of the capture in reset was not read out");
+      return;
+    end
+    if (model.snapshot_bits[SNAPSHOT_VALID] || model.snapshot_bits[227:COUNTER_BASE] != '0) begin
+      case_fail($sformatf("capture at ring edge %0d, seen by the core in reset, read out with snapshot_valid %0d and counters not all 0",
+                          capture_edge, model.snapshot_bits[SNAPSHOT_VALID]));
+      return;
+    end
+    $display("INFO R13 capture at ring edge %0d in core reset: snapshot_valid 0, counters 0", capture_edge);
+  endtask
+
+  // After an update to 010 the counters stop. They count again from X+1
+  // until A, and the update holds after the reload.
+  task automatic core_reset_after_update();
+    longint       reset_edge;
+    longint       release_edge;
+    longint       reload_edge;
+
+    set_enables(3'b010);
+    expect_compression(1'b0, "after an update to 010");
+    if (failed) return;
+    quiesce(QUIET_EDGES);
+    reset_request = 1'b0;
+    reset_edge    = model.core_edge_index;
+    run_edges(4);
+    reset_request = 1'b1;
+    release_edge  = model.core_edge_index;
+    step();
+    for (int i = 0; i < 4; i++) begin
+      plan_read(0, 4 * (i + 1));
+      step();
+    end
+    wait_reload(release_edge);
+    reload_edge = model.reload_edge;
+    if (reload_edge <= release_edge + 4 + READ_LATENCY + 1) begin
+      case_fail($sformatf("bench: A at edge %0d comes before the four reads from X+1 (X at %0d) have returned", reload_edge, release_edge));
+      return;
+    end
+    push_write(0, PROBE_REGISTER, 8'hff, uniform_value());
+    for (int i = 0; i < 4; i++) begin
+      plan_read(1, 4 * (i + 1) + 1);
+      step();
+    end
+    quiesce(2);
+    read_counters();
+    if (failed) return;
+    $display("INFO R13 core reset after an update to 010: R at edge %0d, X at edge %0d, A at edge %0d; counters %0s",
+             reset_edge, release_edge, reload_edge, counter_text());
+    if (counters_read[COMPRESSED_READS] != 4 || counters_read[FULL_READS] != 0
+        || counters_read[FULL_WRITES] != 0 || counters_read[UNIFORM_WRITES] != 0) begin
+      case_fail($sformatf("counters read %0s, expected only the four reads served between X+1 and A", counter_text()));
+      return;
+    end
+    expect_compression(1'b0, "after a core reset that followed an update to 010");
+    if (failed) return;
+    set_enables(3'b111);
+  endtask
+
+  // A ring reset clears the shadow, and the core keeps its enables until a
+  // core reset reloads the defaults.
+  task automatic ring_reset_then_core_reset();
+    longint       reset_edge;
+    longint       release_edge;
+    longint       reload_edge;
+    logic [255:0] value;
+    int           first;
+
+    set_enables(3'b110);
+    expect_compression(1'b0, "after an update to 110");
+    if (failed) return;
+    repeat (4) ring_push(1'b0, 1'b0, 1'b0, 1'b0, 1'b0);
+    ring_push(1'b1, 1'b0, 1'b0, 1'b0, 1'b0);
+    ring_wait();
+    expect_compression(1'b0, "after a ring reset that followed an update to 110");
+    if (failed) return;
+    quiesce(QUIET_EDGES);
+    first = model.writes.size();
+    value = uniform_value();
+    core_reset_with_write(6, value, reset_edge, release_edge, reload_edge);
+    $display("INFO R13 ring reset then core reset: R at edge %0d, X at edge %0d, A at edge %0d from ring edge %0d",
+             reset_edge, release_edge, reload_edge, model.reload_ring_edge);
+    expect_reload_write(first, reload_edge, value, 1'b1, "after a ring reset and then a core reset");
+  endtask
+
+  // A ring reset from K+j after an update and a capture at K
+  task automatic ring_reset_in_update();
+    for (int delay = 1; delay <= 4; delay++) begin
+      longint update_edge;
+
+      set_enables(3'b111);
+      quiesce(QUIET_EDGES);
+      ring_transfer(ring_pattern(3'b110));
+      ring_wait();
+      update_edge = next_ring_edge();
+      ring_push(1'b1, 1'b0, 1'b0, 1'b1, 1'b1);
+      repeat (delay - 1) ring_push(1'b1, 1'b0, 1'b0, 1'b0, 1'b0);
+      repeat (4) ring_push(1'b0, 1'b0, 1'b0, 1'b0, 1'b0);
+      ring_push(1'b1, 1'b0, 1'b0, 1'b0, 1'b0);
+      ring_wait();
+      expect_compression(1'b0, $sformatf("after an update to 110 at ring edge %0d and a ring reset from K+%0d", update_edge, delay));
+      if (failed) return;
+
+      // A false request would now apply the cleared shadow, all 1.
+      repeat (20) ring_push(1'b1, 1'b0, 1'b0, 1'b0, 1'b0);
+      ring_wait();
+      expect_compression(1'b0, $sformatf("twenty ring edges after the ring reset from K+%0d", delay));
+      if (failed) return;
+
+      // The segment shifts out zeros, and an update is taken again.
+      ring_transfer(ring_pattern(3'b111));
+      ring_update_command();
+      ring_wait();
+      expect_compression(1'b1, $sformatf("after an update to 111 following the ring reset from K+%0d", delay));
+      if (failed) return;
+      $display("INFO R14 update and capture at ring edge %0d, ring reset from K+%0d: update applied, no later request, segment zero after the reset",
+               update_edge, delay);
+    end
+  endtask
+
+  // A core reset inside a long ring reset. No reload starts until the ring
+  // reset ends, and the cleared shadow gives the defaults.
+  task automatic core_reset_in_ring_reset();
+    longint       reset_edge;
+    longint       release_edge;
+    longint       reload_edge;
+    longint       ring_release;
+    logic [255:0] value;
+    int           first;
+
+    set_enables(3'b110);
+    expect_compression(1'b0, "after an update to 110");
+    if (failed) return;
+    quiesce(QUIET_EDGES);
+    ring_release = next_ring_edge() + 12;
+    repeat (12) ring_push(1'b0, 1'b0, 1'b0, 1'b1, 1'b1);
+    ring_push(1'b1, 1'b0, 1'b0, 1'b0, 1'b0);
+    while (model.ring_edge_index <= ring_release - 10) begin
+      step();
+    end
+    first = model.writes.size();
+    value = uniform_value();
+    core_reset_with_write(6, value, reset_edge, release_edge, reload_edge);
+    $display("INFO %0s core reset in a ring reset released at ring edge %0d: R at edge %0d, X at edge %0d, A at edge %0d from ring edge %0d",
+             case_name, ring_release, reset_edge, release_edge, reload_edge, model.reload_ring_edge);
+    if (model.reload_ring_edge != ring_release + 1) begin
+      case_fail($sformatf("reload from ring edge %0d, expected X+1 (%0d) of the ring reset", model.reload_ring_edge, ring_release + 1));
+      return;
+    end
+    expect_reload_write(first, reload_edge, value, 1'b1, "after a core reset inside a ring reset");
+    ring_wait();
+  endtask
+
+  // Review cases one after another, +item=R12 for one alone
+  function automatic bit review_chosen(string item);
+    case_name     = item;
+    model.results = {};
+    if (failed || (only_item != "" && only_item != item)) begin
+      return 1'b0;
+    end
+    cases_run = {cases_run, " ", item};
+    return 1'b1;
+  endfunction
+
+  task automatic test_review();
+    start_resets();
+    edge_logging       = 1'b1;
+    model.keep_results = 1'b1;
+    if (review_chosen("R12")) review_read_meets_full_commit();
+    if (review_chosen("R16")) review_write_across_reset();
+    capture_counters(1'b0, ring_pattern(3'b111));
+    ring_wait();
+    if (!failed) begin
+      $display("INFO review cases passed:%0s", cases_run);
+    end
+  endtask
+
+  task automatic test_ring_cases();
+    start_resets();
+    edge_logging       = 1'b1;
+    model.keep_results = 1'b1;
+    if (review_chosen("R13a")) ring_update_in_core_reset(4);
+    if (review_chosen("R13b")) capture_in_core_reset();
+    if (review_chosen("R13c")) core_reset_after_update();
+    if (review_chosen("R13d")) ring_reset_then_core_reset();
+    if (review_chosen("R14a")) ring_reset_in_update();
+    if (review_chosen("R14b")) core_reset_in_ring_reset();
+    capture_counters(1'b0, ring_pattern(3'b111));
+    ring_wait();
+    if (!failed) begin
+      $display("INFO ring cases passed:%0s", cases_run);
+    end
+  endtask
+
+  // ------------------------------------------------------------------------
+  // Case 15: the ring repeats the reload through a long core reset
+  // ------------------------------------------------------------------------
+
+  // A second reload after A would keep the handshake busy, so an update at
+  // seven ring edges after the reload's start would be ignored.
+  task automatic case_reload_repeated();
+    longint       reset_edge;
+    longint       release_edge;
+    longint       reload_edge;
+    longint       starts;
+    longint       update_edge;
+    logic [255:0] value;
+    int           first;
+
+    set_enables(3'b110);
+    quiesce(QUIET_EDGES);
+    ring_transfer(ring_pattern(3'b111));
+    ring_wait();
+    starts = model.reload_starts;
+    first  = model.writes.size();
+    value  = uniform_value();
+    core_reset_with_write(300, value, reset_edge, release_edge, reload_edge);
+    if (failed) return;
+    if (model.reload_starts - starts < 3) begin
+      case_fail($sformatf("bench: the ring started %0d reloads for the reset from edge %0d to %0d, expected several in the reset",
+                          model.reload_starts - starts, reset_edge, release_edge));
+      return;
+    end
+    update_edge = model.reload_ring_edge + 7;
+    while (next_ring_edge() < update_edge) begin
+      ring_push(1'b1, 1'b0, 1'b0, 1'b0, 1'b0);
+    end
+    if (next_ring_edge() != update_edge) begin
+      case_fail("bench: the reload's ring edge had passed before the update was queued");
+      return;
+    end
+    ring_update_command();
+    ring_wait();
+    expect_reload_write(first, reload_edge, value, 1'b0, "after a reload repeated through a long core reset");
+    if (failed) return;
+    expect_compression(1'b1, $sformatf("after an update at ring edge %0d, seven after the reload's start", update_edge));
+    if (failed) return;
+    $display("INFO case 15: %0d reloads started for the reset from edge %0d to %0d, A at edge %0d from ring edge %0d, update at ring edge %0d taken",
+             model.reload_starts - starts, reset_edge, release_edge, reload_edge, model.reload_ring_edge, update_edge);
+  endtask
+
+  // ------------------------------------------------------------------------
+  // Case 16: two captures six ring edges apart
+  // ------------------------------------------------------------------------
+
+  task automatic case_capture_again();
+    longint first_capture;
+    longint earlier [COUNTERS];
+    longint checked;
+    bit     same;
+
+    quiesce(QUIET_EDGES);
+    first_capture = next_ring_edge();
+    ring_push(1'b1, 1'b0, 1'b0, 1'b1, 1'b0);
+    repeat (5) ring_push(1'b1, 1'b0, 1'b0, 1'b0, 1'b0);
+    ring_capture_command(1'b0, 1'b0);
+    ring_transfer(ring_pattern(3'b111));
+
+    // Counts move after the first answer and settle before the second.
+    wait_ring_edge(first_capture);
+    for (int c = 0; c < COUNTERS; c++) begin
+      earlier[c] = model.snapshot_low[c];
+    end
+    push_write(1, 61, 8'hff, full_value());
+    for (int port = 0; port < 4; port++) begin
+      plan_read(port, 61 + port);
+    end
+    step();
+    quiesce(0);
+    checked = model.snapshots_checked;
+    ring_wait();
+
+    if (model.snapshots_checked != checked + 1 || !model.snapshot_counts_checked) begin
+      case_fail("bench: the second snapshot was not read out from a quiet core");
+      return;
+    end
+    same = 1'b1;
+    for (int c = 0; c < COUNTERS; c++) begin
+      if (longint'(model.snapshot_bits[COUNTER_BASE + 32*c +: 32]) != earlier[c]) same = 1'b0;
+    end
+    if (same) begin
+      case_fail($sformatf("capture at ring edge %0d loaded the counts answered for the capture at ring edge %0d",
+                          first_capture + 6, first_capture));
+    end
+  endtask
+
   // Names the case and tells whether this run includes it
   function automatic bit case_chosen(int number);
     case_name     = $sformatf("case %0d", number);
@@ -2256,12 +2983,15 @@ module amethyst_vrf_tb;
     STAGE_RING_RESET,
     STAGE_ENABLES,
     STAGE_CASES,
+    STAGE_REVIEW,
+    STAGE_RING_CASES,
     STAGE_DONE
   } stage_t;
 
   stage_t stage     = STAGE_SETUP;
   int     case_turn = 0;
   int     only_case = 0;
+  string  only_item = "";
 
   // Each test runs in a process of its own. With every test inlined into one
   // process, the compiler spends minutes on a single generated function.
@@ -2272,6 +3002,8 @@ module amethyst_vrf_tb;
   initial begin wait (stage == STAGE_CORE_RESET); test_core_reset(); stage = STAGE_DONE; end
   initial begin wait (stage == STAGE_RING_RESET); test_ring_reset(); stage = STAGE_DONE; end
   initial begin wait (stage == STAGE_ENABLES);    test_enables();    stage = STAGE_DONE; end
+  initial begin wait (stage == STAGE_REVIEW);     test_review();     stage = STAGE_DONE; end
+  initial begin wait (stage == STAGE_RING_CASES); test_ring_cases(); stage = STAGE_DONE; end
 
   // Model cases one after another, +case=N for case N alone
   initial begin
@@ -2293,9 +3025,13 @@ module amethyst_vrf_tb;
   initial begin wait (case_turn == 11); if (case_chosen(11)) case_update_with_both_resets();     case_turn = 12; end
   initial begin wait (case_turn == 12); if (case_chosen(12)) case_core_reset_after_answer();     case_turn = 13; end
   initial begin wait (case_turn == 13); if (case_chosen(13)) case_capture_after_abandoned();     case_turn = 14; end
+  initial begin wait (case_turn == 14); if (case_chosen(14)) ring_update_in_core_reset(1);       case_turn = 15; end
+  initial begin wait (case_turn == 15); if (case_chosen(15)) case_reload_repeated();             case_turn = 16; end
+  initial begin wait (case_turn == 16); if (case_chosen(16)) case_capture_again();               case_turn = 17; end
+  initial begin wait (case_turn == 17); if (case_chosen(17)) core_reset_in_ring_reset();         case_turn = 18; end
 
   initial begin
-    wait (case_turn == 14);
+    wait (case_turn == 18);
     capture_counters(1'b0, ring_pattern(3'b111));
     ring_wait();
     if (!failed) begin
@@ -2332,6 +3068,7 @@ module amethyst_vrf_tb;
     reset_request     = 1'b0;
     failed            = 1'b0;
     sampled_ready     = '0;
+    rst_n_before      = 1'b0;
     ring_queue        = {};
     traffic           = TRAFFIC_IDLE;
     traffic_edge      = 0;
@@ -2359,6 +3096,9 @@ module amethyst_vrf_tb;
     if (!$value$plusargs("case=%d", only_case)) begin
       only_case = 0;
     end
+    if (!$value$plusargs("item=%s", only_item)) begin
+      only_item = "";
+    end
 
     case (test_name)
       "workload":   stage = STAGE_WORKLOAD;
@@ -2369,14 +3109,16 @@ module amethyst_vrf_tb;
       "ring_reset": stage = STAGE_RING_RESET;
       "enables":    stage = STAGE_ENABLES;
       "cases":      stage = STAGE_CASES;
+      "review":     stage = STAGE_REVIEW;
+      "ring_cases": stage = STAGE_RING_CASES;
       default:      fail($sformatf("unknown test %0s", test_name));
     endcase
     wait (stage == STAGE_DONE);
 
-    $display("INFO test=%0s seed=%0d edges %0d, reads served %0d, conflicts %0d, commits %0d, longest commit %0d edges, stall edges %0d, core resets %0d dropping %0d writes, snapshots %0d, updates %0d applied and %0d in reset",
+    $display("INFO test=%0s seed=%0d edges %0d, reads served %0d, conflicts %0d, commits %0d, longest commit %0d edges, stall edges %0d, core resets %0d dropping %0d writes, snapshots %0d, updates %0d applied and %0d in reset, reloads %0d",
              test_name, seed, model.core_edge_index, model.served_reads, model.conflicted_reads, model.commits,
              model.max_write_latency, model.stall_edges, model.reset_count, model.dropped_writes, model.snapshots_checked,
-             model.updates_applied, model.updates_ignored);
+             model.updates_applied, model.updates_ignored, model.reloads);
     if (!failed) begin
       $display("BENCH PASS");
     end

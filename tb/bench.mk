@@ -3,10 +3,10 @@
 # Testbench build and runs outside sign-off
 # ============================================================================
 
-BENCH_DIR     := $(BUILD)/bench
+BENCH_DIR     := $(BUILD)/tb
 BENCH_PERIOD  := 0.937
 BENCH_MODELS  := tb/models/fakeram7_64x256.sv tb/models/fakeregfile_64x64.sv tb/models/asap7_icg.sv
-BENCH_QUICK   := +test=workload|+test=collide|+test=random +seed=1
+BENCH_QUICK   := +test=workload|+test=collide|+test=random +seed=1|+test=review
 
 design_list = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))$(1)))')
 
@@ -62,3 +62,41 @@ bench: $(BENCH_DIR)/obj/bench
 bench-quick: $(BENCH_DIR)/obj/bench
 	@echo '$(BENCH_QUICK)' | tr '|' '\n' > $(BENCH_DIR)/runs_quick.txt
 	$(call bench_runs,$(BENCH_DIR)/runs_quick.txt)
+
+# ----------------------------------------------------------------------------
+# Bench checks on their bad inputs
+# ----------------------------------------------------------------------------
+
+.PHONY: bench-faults bench-fault-late-ready bench-fault-commit-not-held
+
+bench-faults: bench-fault-late-ready bench-fault-commit-not-held
+
+# The bench rebuilt on a patched copy of rtl/, then one run
+define bench_fault_run
+	@rm -rf $(BENCH_DIR)/fault_$(1) && mkdir -p $(BENCH_DIR)/fault_$(1)
+	@cp -r rtl $(BENCH_DIR)/fault_$(1)/rtl
+	@patch -s -p1 -d $(BENCH_DIR)/fault_$(1) < tests/cases/bench_$(1).patch
+	@nice verilator $(BENCH_FLAGS) --Mdir $(BENCH_DIR)/fault_$(1)/obj -MAKEFLAGS 'OPT_FAST=-O1 OPT_GLOBAL=-O1' \
+	  $(addprefix $(BENCH_DIR)/fault_$(1)/,$(BENCH_RTL)) $(BENCH_MODELS) $(BENCH_FILES) \
+	  > $(BENCH_DIR)/fault_$(1)/build.log 2>&1 \
+	  || { grep -m 5 '%Error' $(BENCH_DIR)/fault_$(1)/build.log; exit 1; }
+	@if nice $(BENCH_DIR)/fault_$(1)/obj/bench +verilator+seed+1 $(2) +period_ns=$(BENCH_PERIOD) \
+	    > $(BENCH_DIR)/fault_$(1)/run.log 2>&1 && grep -qx 'BENCH PASS' $(BENCH_DIR)/fault_$(1)/run.log; then \
+	    echo "bench-faults: $(2) passed with tests/cases/bench_$(1).patch applied"; exit 1; fi
+endef
+
+# wbN_ready falling one edge after the internal reset
+bench-fault-late-ready:
+	$(call bench_fault_run,late_ready,+test=review +item=R16)
+	@grep -Eq '^BENCH FAIL test=review .*: wb[01]_valid and wb[01]_ready both high at edge [0-9]+, with rst_n sampled low' \
+	    $(BENCH_DIR)/fault_late_ready/run.log \
+	    || { tail -5 $(BENCH_DIR)/fault_late_ready/run.log; echo "bench-faults: R16 failed for another reason"; exit 1; }
+	@echo "bench-faults: the reset handshake assertion fails when wbN_ready falls one edge late"
+
+# A full commit granted while the winner reads its register
+bench-fault-commit-not-held:
+	$(call bench_fault_run,commit_not_held,+test=review +item=R12)
+	@grep -Eq '^BENCH FAIL test=review .*: read conflicts of edge [0-9]+ break rules 4 and 5 .*bank 0: rd0 r4 ' \
+	    $(BENCH_DIR)/fault_commit_not_held/run.log \
+	    || { tail -5 $(BENCH_DIR)/fault_commit_not_held/run.log; echo "bench-faults: R12 failed for another reason"; exit 1; }
+	@echo "bench-faults: R12 fails when a full commit is granted while the winner reads its register"

@@ -18,7 +18,16 @@ package vrf_ref_model;
   localparam int STARVE_EDGES   = 16;
   localparam int SEGMENT_BITS   = 228;
   localparam int COUNTERS       = 7;
-  localparam int APPLY_EDGES    = 6;
+
+  // Ring handshakes, in ring edges after K and core edges after k
+  localparam int FREE_EDGES     = 6;
+  localparam int LOAD_EDGES     = 3;
+  localparam int SEEN_FIRST     = 2;
+  localparam int SEEN_LAST      = 3;
+  localparam int CHANGE_EDGES   = 8;
+
+  // Edges of the two clocks closer than this are one instant
+  localparam real SAME_TIME_NS  = 0.0005;
 
   // Form sets, one bit for each tag
   localparam bit [2:0] FORM_UNIFORM = 3'b001;
@@ -75,6 +84,7 @@ package vrf_ref_model;
     bit   [3:0]        op_uniform;
     bit   [3:0]        op_conflict;
     logic [3:0][255:0] op_data;
+    real               time_ns;
   } core_sample_t;
 
   // Pins of one ring edge
@@ -84,13 +94,25 @@ package vrf_ref_model;
     bit data_in;
     bit capture;
     bit update;
-    bit data_out;
+    bit  data_out;
+    real time_ns;
   } ring_sample_t;
 
   typedef struct {
     bit   [3:0]      valid;
     logic [3:0][7:0] addr;
   } read_slot_t;
+
+  // A handshake started at ring edge K, and the core edge k that first
+  // follows it. The core acts at k+2 or k+3.
+  typedef struct {
+    bit       capture;
+    longint   ring_edge;
+    real      time_ns;
+    longint   first_core_edge;
+    bit [2:0] value;
+    bit       value_known;
+  } handshake_t;
 
   // One read result as the port returned it
   typedef struct {
@@ -225,11 +247,10 @@ package vrf_ref_model;
     // Reads by sampling edge
     read_slot_t read_slots[16];
 
-    // Core edge and reset history (rst_n sampled at the last three edges)
+    // Core edge and reset history (rst_n sampled at the last two edges)
     longint core_edge_index;
     bit     rst_n_1;
     bit     rst_n_2;
-    bit     rst_n_3;
     bit     judge_ready;
     bit     judge_outputs;
     longint reset_count;
@@ -238,8 +259,24 @@ package vrf_ref_model;
     // Applied enables and a change in progress
     bit [2:0] enables;
     bit [2:0] enables_before;
+    bit       enables_known;
+    bit       before_known;
     bit       change_open;
     longint   change_until;
+
+    // Reload after a core reset, edges X and A, and the request's level changes
+    bit       reload_hold;
+    longint   release_edge;
+    longint   reload_edge;
+    longint   reload_ring_edge;
+    longint   reloads;
+    longint   reload_starts;
+    real      reload_change_time  [$];
+    bit       reload_change_level [$];
+
+    // Core edge times and reset by edge
+    real      core_time;
+    bit       acting_history [16];
 
     // Counters as bounds, low and high
     longint count_low  [COUNTERS];
@@ -271,17 +308,26 @@ package vrf_ref_model;
     bit [227:0] segment;
     bit [227:0] segment_known;
     int         segment_origin [SEGMENT_BITS];
+    real        ring_times [16];
     longint     update_edge;
     longint     capture_edge;
     bit         capture_pending;
     longint     updates_applied;
     longint     updates_ignored;
 
+    // Shadow with its valid bit
+    bit [2:0]   shadow_bits;
+    bit         shadow_valid;
+    bit         shadow_known;
+
+    // Handshakes not yet settled on the core side
+    handshake_t handshakes [$];
+
     // Snapshot expected by the capture in progress and the bits read out
     bit         snapshot_open;
     bit         snapshot_valid_expected;
     bit         snapshot_either;
-    longint     capture_core_edge;
+    bit         snapshot_decided;
     bit         snapshot_counts_checked;
     longint     snapshot_low  [COUNTERS];
     longint     snapshot_high [COUNTERS];
@@ -310,15 +356,29 @@ package vrf_ref_model;
       core_edge_index    = 0;
       rst_n_1            = 1'b1;
       rst_n_2            = 1'b1;
-      rst_n_3            = 1'b1;
       judge_ready        = 1'b0;
       judge_outputs      = 1'b0;
       reset_count        = 0;
       last_activity      = 0;
       enables            = 3'b111;
       enables_before     = 3'b111;
+      enables_known      = 1'b1;
+      before_known       = 1'b1;
       change_open        = 1'b0;
       change_until       = 0;
+      reload_hold        = 1'b0;
+      release_edge       = -1;
+      reload_edge        = -1;
+      reload_ring_edge   = -1;
+      reloads            = 0;
+      reload_starts      = 0;
+      reload_change_time  = {};
+      reload_change_level = {};
+      core_time          = 0.0;
+      for (int slot = 0; slot < 16; slot++) begin
+        acting_history[slot] = 1'b0;
+        ring_times[slot]     = 0.0;
+      end
       for (int c = 0; c < COUNTERS; c++) begin
         count_low[c]     = 0;
         count_high[c]    = 0;
@@ -342,7 +402,7 @@ package vrf_ref_model;
       dropped_writes     = 0;
       ring_edge_index    = 0;
       ring_started       = 1'b0;
-      ring_rst_n_1       = 1'b1;
+      ring_rst_n_1       = 1'b0;
       segment            = '0;
       segment_known      = '0;
       for (int i = 0; i < SEGMENT_BITS; i++) begin
@@ -353,10 +413,14 @@ package vrf_ref_model;
       capture_pending         = 1'b0;
       updates_applied         = 0;
       updates_ignored         = 0;
+      shadow_bits             = 3'b000;
+      shadow_valid            = 1'b0;
+      shadow_known            = 1'b0;
+      handshakes              = {};
       snapshot_open           = 1'b0;
       snapshot_valid_expected = 1'b0;
       snapshot_either         = 1'b0;
-      capture_core_edge       = -100;
+      snapshot_decided        = 1'b1;
       snapshot_counts_checked = 1'b0;
       snapshot_bits           = '0;
       snapshot_seen           = '0;
@@ -429,14 +493,15 @@ package vrf_ref_model;
       return outstanding_all() == 0 && core_edge_index - last_activity >= edges;
     endfunction
 
-    function bit core_in_reset();
-      return !rst_n_1 || !rst_n_2;
+    // Core reset at edge n, from R+1 to X
+    function bit acting_at(longint n);
+      return acting_history[slot_of(n)];
     endfunction
 
     // Forms that a write may take while the enables may be changing
     function bit [2:0] forms_of(logic [255:0] value, logic [7:0] known);
       bit [2:0] forms;
-      if (known != 8'hff) begin
+      if (known != 8'hff || !enables_known || (change_open && !before_known)) begin
         return FORM_ANY;
       end
       forms = encode(value, enables);
@@ -453,8 +518,9 @@ package vrf_ref_model;
     function void count(int index, bit certain);
       bit counting_now;
       bit counting_before;
-      counting_now    = enables[COUNT_ENABLE];
-      counting_before = change_open ? enables_before[COUNT_ENABLE] : counting_now;
+      counting_now    = enables[COUNT_ENABLE] || !enables_known;
+      counting_before = change_open ? (enables_before[COUNT_ENABLE] || !before_known) : counting_now;
+      certain         = certain && enables_known && (!change_open || before_known);
       if (counting_now && counting_before && certain) begin
         count_low[index]++;
       end
@@ -607,15 +673,14 @@ package vrf_ref_model;
     // Enables from a ring update
     // ------------------------------------------------------------------------
 
-    function void apply_enables(bit [2:0] value);
-      if (core_in_reset()) begin
-        updates_ignored++;
-        return;
-      end
+    // An update seen at edge k+2 or k+3
+    function void apply_enables(bit [2:0] value, bit known, longint last_edge);
       enables_before = enables;
+      before_known   = enables_known;
       enables        = value;
+      enables_known  = known;
       change_open    = 1'b1;
-      change_until   = core_edge_index + 2 * APPLY_EDGES + 2;
+      change_until   = last_edge + CHANGE_EDGES;
       updates_applied++;
 
       // Writes in flight may take either setting.
@@ -841,6 +906,135 @@ package vrf_ref_model;
     endfunction
 
     // ------------------------------------------------------------------------
+    // Ring handshakes on the core side
+    // ------------------------------------------------------------------------
+
+    function void reload_level_change(real time_ns, bit level);
+      reload_change_time.push_back(time_ns);
+      reload_change_level.push_back(level);
+      while (reload_change_time.size() > 8) begin
+        void'(reload_change_time.pop_front());
+        void'(reload_change_level.pop_front());
+      end
+    endfunction
+
+    // Reload request as a ring edge at time_ns samples it, 2 when it changes
+    // at that very instant
+    function int reload_level_at(real time_ns);
+      int level;
+      level = 0;
+      foreach (reload_change_time[i]) begin
+        if (reload_change_time[i] < time_ns - SAME_TIME_NS) begin
+          level = reload_change_level[i];
+        end else if (reload_change_time[i] <= time_ns + SAME_TIME_NS) begin
+          return 2;
+        end
+      end
+      return level;
+    endfunction
+
+    // The snapshot is taken at k+2 or k+3, in or out of core reset.
+    function void decide_snapshot(longint k);
+      bit first_in_reset;
+      bit last_in_reset;
+      first_in_reset          = acting_at(k + SEEN_FIRST);
+      last_in_reset           = acting_at(k + SEEN_LAST);
+      snapshot_decided        = 1'b1;
+      snapshot_either         = first_in_reset != last_in_reset;
+      snapshot_valid_expected = !(first_in_reset && last_in_reset);
+      snapshot_counts_checked = quiet(STARVE_EDGES) || !snapshot_valid_expected;
+      for (int c = 0; c < COUNTERS; c++) begin
+        snapshot_low[c]  = snapshot_valid_expected ? count_low[c]  : 0;
+        snapshot_high[c] = snapshot_valid_expected ? count_high[c] : 0;
+      end
+      if (trace) begin
+        $display("TRACE %0d snapshot at edge %0d or %0d, valid %0s", core_edge_index, k + SEEN_FIRST, k + SEEN_LAST,
+                 snapshot_either ? "either" : snapshot_valid_expected ? "1" : "0");
+      end
+    endfunction
+
+    // An update outside the reload is applied where the core first sees it.
+    function void settle_handshakes(longint n, real time_ns, bit acting);
+      handshake_t kept [$];
+      kept = {};
+      foreach (handshakes[i]) begin
+        handshake_t h;
+        longint     k;
+        h = handshakes[i];
+        if (h.first_core_edge < 0 && time_ns >= h.time_ns - SAME_TIME_NS) begin
+          h.first_core_edge = n;
+        end
+        k = h.first_core_edge;
+        if (k >= 0 && h.capture && n == k + SEEN_LAST) begin
+          decide_snapshot(k);
+          continue;
+        end
+        if (k >= 0 && !h.capture && n == k + SEEN_FIRST && (acting || !reload_hold)) begin
+          if (acting) begin
+            updates_ignored++;
+          end else begin
+            apply_enables(h.value, h.value_known, k + SEEN_LAST);
+            if (trace) begin
+              $display("TRACE %0d update of ring edge %0d applied, enables %b%0s", n, h.ring_edge, h.value,
+                       h.value_known ? "" : " (unknown)");
+            end
+          end
+        end
+        if (k >= 0 && !h.capture && n > k + SEEN_LAST + 1) begin
+          continue;
+        end
+        kept.push_back(h);
+      end
+      handshakes = kept;
+    endfunction
+
+    // After X, wbN_ready rises just after the reload edge A.
+    function string judge_reload(longint n, bit [1:0] ready);
+      int found;
+      if (ready == 2'b00) begin
+        foreach (handshakes[i]) begin
+          longint k;
+          k = handshakes[i].first_core_edge;
+          if (!handshakes[i].capture && k >= 0 && k + SEEN_FIRST > release_edge && k + SEEN_LAST < n) begin
+            return $sformatf("wb_ready sampled low at edge %0d, but the update of ring edge %0d reached the core at edge %0d or %0d, after X at %0d, and should have been the reload",
+                             n, handshakes[i].ring_edge, k + SEEN_FIRST, k + SEEN_LAST, release_edge);
+          end
+        end
+        return "";
+      end
+      if (ready != 2'b11) begin
+        return $sformatf("wb_ready sampled %b at edge %0d, while both ports wait for the reload", ready, n);
+      end
+      found = -1;
+      foreach (handshakes[i]) begin
+        longint k;
+        k = handshakes[i].first_core_edge;
+        if (!handshakes[i].capture && k >= 0 && n - 1 >= k + SEEN_FIRST && n - 1 <= k + SEEN_LAST) begin
+          found = i;
+        end
+      end
+      if (found < 0) begin
+        return $sformatf("wb_ready sampled high at edge %0d, but no update reached the core at edge %0d to be the reload (X at %0d)",
+                         n, n - 1, release_edge);
+      end
+      reload_hold      = 1'b0;
+      reload_edge      = n - 1;
+      reload_ring_edge = handshakes[found].ring_edge;
+      reloads++;
+      updates_applied++;
+      reload_level_change(core_time, 1'b0);
+      enables       = handshakes[found].value;
+      enables_known = handshakes[found].value_known;
+      before_known  = 1'b1;
+      change_open   = 1'b0;
+      if (trace) begin
+        $display("TRACE %0d reload applied at A = %0d from ring edge %0d, enables %b%0s", n, n - 1,
+                 handshakes[found].ring_edge, enables, enables_known ? "" : " (unknown)");
+      end
+      return "";
+    endfunction
+
+    // ------------------------------------------------------------------------
     // One core edge
     // ------------------------------------------------------------------------
 
@@ -848,15 +1042,20 @@ package vrf_ref_model;
       longint     n;
       bit         acting;
       bit         ready_forced_low;
-      bit         ready_forced_high;
       bit         record_reads;
       read_slot_t slot;
       string      error;
 
-      n                 = core_edge_index;
-      acting            = !rst_n_1;
-      ready_forced_low  = !rst_n_1 || !rst_n_2;
-      ready_forced_high = rst_n_1 && rst_n_2 && !rst_n_3;
+      n                = core_edge_index;
+      acting           = !rst_n_1;
+      ready_forced_low = !rst_n_1 || !rst_n_2;
+      acting_history[slot_of(n)] = acting;
+      if (s.rst_n && !rst_n_1) begin
+        release_edge = n;
+      end
+
+      // Ring handshakes that reach the core about now
+      settle_handshakes(n, s.time_ns, acting);
 
       // Commits, whose done pulses are sampled now
       for (int port = 0; port < WRITE_PORTS; port++) begin
@@ -873,13 +1072,14 @@ package vrf_ref_model;
           if (ready_forced_low && s.wb_ready[port]) begin
             return $sformatf("wb%0d_ready sampled high at edge %0d, inside the core reset", port, n);
           end
-          if (ready_forced_high && !s.wb_ready[port]) begin
-            return $sformatf("wb%0d_ready sampled low at edge %0d, the second edge after the core reset", port, n);
-          end
-          if (!ready_forced_low && outstanding(port) <= 1 && !s.wb_ready[port]) begin
+          if (!ready_forced_low && !reload_hold && outstanding(port) <= 1 && !s.wb_ready[port]) begin
             return $sformatf("wb%0d_ready sampled low at edge %0d with %0d writes of the port outstanding",
                              port, n, outstanding(port));
           end
+        end
+        if (reload_hold && !ready_forced_low) begin
+          error = judge_reload(n, s.wb_ready);
+          if (error != "") return error;
         end
       end
 
@@ -918,9 +1118,15 @@ package vrf_ref_model;
       // Core reset acting at this edge, after the last delivered result
       if (acting) begin
         drop_writes();
-        enables     = 3'b111;
-        change_open = 1'b0;
+        enables       = 3'b111;
+        enables_known = 1'b1;
+        before_known  = 1'b1;
+        change_open   = 1'b0;
         clear_counters();
+        if (!reload_hold) begin
+          reload_hold = 1'b1;
+          reload_level_change(s.time_ns, 1'b1);
+        end
         for (int port = 0; port < READ_PORTS; port++) begin
           held_uniform[port] = 1'b0;
         end
@@ -945,10 +1151,6 @@ package vrf_ref_model;
       if (!s.rst_n && rst_n_1) begin
         for (int age = 1; age <= READ_LATENCY - 1; age++) begin
           read_slots[slot_of(n - age)].valid = '0;
-        end
-        // A capture not yet answered may be answered with the reset's zeros.
-        if (snapshot_valid_expected && n - capture_core_edge <= 2 * APPLY_EDGES) begin
-          snapshot_either = 1'b1;
         end
         reset_count++;
         judge_ready = 1'b1;
@@ -979,9 +1181,9 @@ package vrf_ref_model;
         change_open = 1'b0;
       end
 
-      rst_n_3         = rst_n_2;
       rst_n_2         = rst_n_1;
       rst_n_1         = s.rst_n;
+      core_time       = s.time_ns;
       core_edge_index = n + 1;
       return "";
     endfunction
@@ -989,28 +1191,6 @@ package vrf_ref_model;
     // ------------------------------------------------------------------------
     // Ring segment
     // ------------------------------------------------------------------------
-
-    function void take_snapshot();
-      snapshot_open           = 1'b0;
-      snapshot_bits           = '0;
-      snapshot_seen           = '0;
-      snapshot_counts_checked = quiet(STARVE_EDGES) || core_in_reset();
-      snapshot_either         = 1'b0;
-      capture_core_edge       = core_edge_index;
-      if (core_in_reset()) begin
-        snapshot_valid_expected = 1'b0;
-        for (int c = 0; c < COUNTERS; c++) begin
-          snapshot_low[c]  = 0;
-          snapshot_high[c] = 0;
-        end
-      end else begin
-        snapshot_valid_expected = 1'b1;
-        for (int c = 0; c < COUNTERS; c++) begin
-          snapshot_low[c]  = count_low[c];
-          snapshot_high[c] = count_high[c];
-        end
-      end
-    endfunction
 
     function string judge_snapshot();
       string names [COUNTERS];
@@ -1055,16 +1235,21 @@ package vrf_ref_model;
     endfunction
 
     function string ring_edge(ring_sample_t s);
-      longint k;
-      bit     acting;
-      bit     load_now;
-      bit     start_update;
-      bit     start_capture;
-      bit [2:0] low_bits;
-      string  error;
+      longint     k;
+      bit         acting;
+      bit         load_now;
+      bit         update_free;
+      bit         capture_free;
+      bit         reload_seen;
+      bit         start_update;
+      bit         start_capture;
+      int         level;
+      handshake_t h;
+      string      error;
 
       k      = ring_edge_index;
       acting = !ring_rst_n_1;
+      ring_times[k % 16] = s.time_ns;
 
       // ring_out as left by the last edge
       if (ring_started) begin
@@ -1092,28 +1277,77 @@ package vrf_ref_model;
         for (int i = 0; i < SEGMENT_BITS; i++) begin
           segment_origin[i] = -1;
         end
+        shadow_bits     = 3'b000;
+        shadow_valid    = 1'b0;
+        shadow_known    = 1'b1;
         capture_pending = 1'b0;
         snapshot_open   = 1'b0;
         update_edge     = -100;
         capture_edge    = -100;
         ring_started    = 1'b1;
       end else begin
-        low_bits      = segment[2:0];
-        start_update  = s.update && k > update_edge + 3;
-        start_capture = s.capture && k > capture_edge + 3;
-        load_now      = capture_pending && k == capture_edge + 3;
+        update_free   = k >= update_edge + FREE_EDGES;
+        capture_free  = k >= capture_edge + FREE_EDGES;
+        load_now      = capture_pending && k == capture_edge + LOAD_EDGES;
+
+        // The reload request passes two ring flops, so edge k acts on its
+        // level at edge k-2.
+        reload_seen = 1'b0;
+        if (k >= 2) begin
+          level = reload_level_at(ring_times[(k - 2) % 16]);
+          if (level == 2 && update_free && !s.update) begin
+            return $sformatf("bench: the reload request changes at the instant of ring edge %0d, so whether ring edge %0d starts a reload is open; move the ring clock phase",
+                             k - 2, k);
+          end
+          reload_seen = level == 1;
+        end
+        start_update  = update_free && (s.update || reload_seen);
+        start_capture = s.capture && capture_free;
 
         if (start_update) begin
           update_edge = k;
-          if (ring_started && &segment_known[2:0]) begin
-            apply_enables(low_bits);
+          if (!s.update) begin
+            reload_starts++;
+          end
+          if (s.update) begin
+            shadow_bits  = segment[2:0];
+            shadow_valid = 1'b1;
+            shadow_known = ring_started && &segment_known[2:0];
+          end
+          h.capture         = 1'b0;
+          h.ring_edge       = k;
+          h.time_ns         = s.time_ns;
+          h.first_core_edge = -1;
+          h.value           = shadow_valid ? shadow_bits : 3'b111;
+          h.value_known     = shadow_valid ? shadow_known : 1'b1;
+          handshakes.push_back(h);
+          if (trace) begin
+            $display("TRACE ring %0d %0s starts, shadow %b valid %0d", k, s.update ? "update" : "reload",
+                     shadow_bits, shadow_valid);
           end
         end
 
         if (start_capture) begin
-          capture_edge    = k;
-          capture_pending = 1'b1;
-          take_snapshot();
+          // Bits of an earlier snapshot still in the segment are no longer judged.
+          capture_edge     = k;
+          capture_pending  = 1'b1;
+          snapshot_open    = 1'b0;
+          snapshot_decided = 1'b0;
+          snapshot_bits    = '0;
+          snapshot_seen    = '0;
+          for (int i = 0; i < SEGMENT_BITS; i++) begin
+            segment_origin[i] = -1;
+          end
+          h.capture         = 1'b1;
+          h.ring_edge       = k;
+          h.time_ns         = s.time_ns;
+          h.first_core_edge = -1;
+          h.value           = 3'b000;
+          h.value_known     = 1'b1;
+          handshakes.push_back(h);
+          if (trace) begin
+            $display("TRACE ring %0d capture starts", k);
+          end
         end
 
         // A shift at the loading edge is lost.
@@ -1122,12 +1356,18 @@ package vrf_ref_model;
         end
 
         if (load_now) begin
+          if (!snapshot_decided) begin
+            return $sformatf("bench: the core side of the capture of ring edge %0d was not settled by its load", capture_edge);
+          end
           capture_pending = 1'b0;
           for (int i = 3; i < SEGMENT_BITS; i++) begin
             segment_known[i]  = 1'b0;
             segment_origin[i] = i;
           end
           snapshot_open = 1'b1;
+          if (trace) begin
+            $display("TRACE ring %0d segment loaded", k);
+          end
         end
       end
 
