@@ -13,8 +13,10 @@ foreach {layer adjustment} $route(adjustments) {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 
+# New and moved cells take placement estimates until they are routed.
 proc extract {name} {
     global tech stage_dir
+    estimate_parasitics -placement
     define_process_corner -ext_model_index 0 rules
     extract_parasitics -ext_model_file $tech(kit)/rcx_patterns.rules
     write_spef $stage_dir/$name.spef

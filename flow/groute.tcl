@@ -24,13 +24,15 @@ estimate_parasitics -global_routing
 report_stage 11_groute_before_repair
 
 # ----------------------------------------------------------------------------
-# Repair on global-route parasitics
+# Electrical repair on global-route parasitics
 # ----------------------------------------------------------------------------
 
+# Only slew, capacitance and fanout are repaired here. Timing repair with
+# global-route parasitics reroutes each changed net and made no progress in
+# 25 minutes on this block, so setup and hold are repaired on extracted
+# parasitics after detailed routing instead.
 global_route -start_incremental
 repair_design -slew_margin $place(slew_margin) -cap_margin $place(cap_margin)
-repair_timing -setup -setup_margin $route(setup_margin)
-repair_timing -hold -hold_margin $route(hold_margin) -max_buffer_percent $cts(hold_buffer_percent)
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $report_dir/11_groute.incremental.rpt
