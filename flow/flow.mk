@@ -32,6 +32,14 @@ $(STAMP_DIR)/%.sha: FORCE
 	@sha256sum $* | cut -d' ' -f1 > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
+# Synthesis reads the top, the file list and the clocks of design.json, and
+# not the bench entries.
+$(STAMP_DIR)/design.synth.sha: FORCE
+	@mkdir -p $(dir $@)
+	@$(PYTHON) -c 'import json; d = json.load(open("design.json")); print(d["top"], d["files"], d.get("inc"), d.get("clocks"))' \
+	    | sha256sum | cut -d' ' -f1 > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
 # Each stage depends only on its own settings section of flow/settings.tcl.
 $(STAMP_DIR)/settings.%.sha: FORCE
 	@mkdir -p $(dir $@)
@@ -73,7 +81,7 @@ define run_openroad
 	$(STAGE_ENV) $(OPENROAD) $(1) > $(LOG_DIR)/$(2).log 2>&1 || { tail -20 $(LOG_DIR)/$(2).log; exit 1; }
 endef
 
-$(STAGE_DIR)/1_synth.v: $(call stamps,$(RTL_FILES) design.json flow/synth.tcl) \
+$(STAGE_DIR)/1_synth.v: $(call stamps,$(RTL_FILES) flow/synth.tcl) $(STAMP_DIR)/design.synth.sha \
                         $(STAMP_DIR)/settings.synth.sha $(TECH_INPUT)
 	@mkdir -p $(REPORT_DIR) $(LOG_DIR)
 	$(STAGE_ENV) RTL_FILES="$(RTL_FILES)" $(YOSYS) -c flow/synth.tcl > $(LOG_DIR)/1_synth.log 2>&1 \
