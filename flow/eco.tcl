@@ -42,24 +42,31 @@ report_stage 13_eco_before
 # Repair rounds
 # ----------------------------------------------------------------------------
 
-# Each round repairs on the extracted parasitics, legalizes the new cells
-# with the old ones locked, and routes again only the nets whose pins were
-# added or moved.
+# Each round repairs on the extracted parasitics, legalizes the new and
+# resized cells with the others locked, and routes again only the nets whose
+# pins were added or moved. Buffers are not removed, since a merged net would
+# keep the old wires of its unmoved pins.
 for {set round 1} {$round <= $eco(rounds) && [violations]} {incr round} {
     set before [dict create]
     foreach inst [$block getInsts] {
         dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
-        if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
     }
 
     remove_fillers
     global_route -start_incremental
-    repair_timing -setup -setup_margin $eco(setup_margin)
+    repair_timing -setup -setup_margin $eco(setup_margin) -skip_buffer_removal
     repair_timing -hold -hold_margin $eco(hold_margin) -max_buffer_percent $cts(hold_buffer_percent)
-    detailed_placement
+
+    set locked {}
     foreach inst [$block getInsts] {
-        if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
+        set name [$inst getName]
+        if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $before $name]} continue
+        if {[dict get $before $name] ne [list [$inst getLocation] [[$inst getMaster] getName]]} continue
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
     }
+    detailed_placement
+    foreach inst $locked { $inst setPlacementStatus PLACED }
 
     set touched [dict create]
     foreach inst [$block getInsts] {

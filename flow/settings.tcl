@@ -74,7 +74,7 @@ set route(fillers)        {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
 # ECO on the routed block
 # ----------------------------------------------------------------------------
 
-set eco(rounds)        2
+set eco(rounds)        1
 set eco(setup_margin)  0.0
 set eco(hold_margin)   2
 
