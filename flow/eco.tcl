@@ -85,8 +85,6 @@ for {set round 1} {$round <= $eco(rounds) && [violations]} {incr round} {
 
     global_route -end_incremental
     detailed_route -output_drc $::report_dir/13_eco.drc.rpt \
-        -bottom_routing_layer [lindex $tech(signal_layers) 0] \
-        -top_routing_layer [lindex $tech(signal_layers) end] \
         -droute_end_iter $route(end_iteration) -verbose 1
     filler_placement $route(fillers)
     global_connect

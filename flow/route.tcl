@@ -14,8 +14,6 @@ set_routing_layers -signal [join $tech(signal_layers) -] -clock $route(clock_lay
 # ----------------------------------------------------------------------------
 
 detailed_route -output_drc $report_dir/12_route.drc.rpt \
-    -bottom_routing_layer [lindex $tech(signal_layers) 0] \
-    -top_routing_layer [lindex $tech(signal_layers) end] \
     -droute_end_iter $route(end_iteration) -verbose 1
 
 # ----------------------------------------------------------------------------
