@@ -75,7 +75,7 @@ R11  minor    Drawn columns were narrower than the     Column widths come from t
 2 Findings After the RTL
 ========================
 
-Five further cases were worked through against the RTL, the bench and the
+Six further cases were worked through against the RTL, the bench and the
 flow. The status column gives the state at the bench runs named in the last
 column: fixed (the design was changed), already handled (the design met the
 case as it stood), not built yet, or still open.
@@ -121,12 +121,14 @@ R16  serious  already handled Both ports hold ``wbN_valid`` high       None need
                               complete a handshake at the edge that    and not committed there are dropped
                               clears the input buffer, and the write   without ``wbN_done``.
                               would be counted but never stored.
-R17  minor    still open      A core reset ends and the ring starts    None yet. The rule is stated (interface    bench run ``test=core_reset``, ring edge
-                              the reload update at ring edge ``K``.    section 7.6), but a ring controller cannot 60, where the reference model agrees that
-                              A ``ring_update`` sampled at ``K+1`` to  see a core reset and cannot tell that its  the update is ignored
-                              ``K+5`` is ignored as for any update in  update was dropped. Holding a request that
-                              progress, so that update is lost without arrives while the handshake is busy and
-                              notice to the ring side.                 starting it once idle would close it.
+R17  minor    fixed           A core reset ends and the ring starts    A ``ring_update`` sampled while the update bench run ``test=ring_cases``, item R17:
+                              the reload update at ring edge ``K``. A  handshake is busy loads the shadow and is  updates at ``K+1`` to ``K+5`` after a
+                              ``ring_update`` sampled at ``K+1`` to    held. The held update starts a handshake   reload and after an update, and at
+                              ``K+5`` is ignored as for any update in  at the first idle edge, ``K+6`` for a      ``K+12``, with the edge of each change
+                              progress, so that update is lost without handshake started at ``K``, and the core   read from a write at every edge; run
+                              notice to the ring side.                 applies the last value (Interface          ``test=core_reset``, ring edge 60; run
+                                                                       Description, section 7.2).                 ``test=cases``, case 15; ``make
+                                                                                                                  bench-fault-update-ignored``
 ==== ======== =============== ======================================== ========================================== ==========================================
 
 3 Runs
@@ -137,6 +139,17 @@ ring handshakes, and the sign-off bench and coverage check passes with 100%
 of lines and branches (``signoff run --only bench,coverage``). The results
 below are from the runs ``test=review``, ``test=ring_cases`` and
 ``test=cases`` with seed 1.
+
+The R17 results come from the RTL with held updates, in the working tree
+after commit cb61333. On it every bench run passes (``make bench``), the
+sign-off bench and coverage check passes with 100% of 432 lines and 118
+branches, and the mutant check catches 28 of 30 mutants drawn over all
+modules and 19 of 20 in control logic (``signoff run --only mutants``). The
+survivors are a bit of the sequence-age constant in the request order, an
+inverted test pin of one clock gate, and the bank 0 side read enable stuck
+at 1. No port-level test reaches them, for the reasons given in the
+specification, section 10.2. In the table ``k`` is the
+first ``clk`` edge after the ring edge that starts a handshake.
 
 ============================================ ====================================================
 Case                                         Result
@@ -152,14 +165,26 @@ R13c, core reset after an update to 010      four compressed reads counted betwe
 R14b and case 17, core reset in a ring reset reload starts at ring edge ``X+1`` of the ring reset
 case 15, core reset of 300 edges             six reloads started in the reset, one applied at
                                              ``A``, and an update seven ring edges after the
-                                             reload's start is taken
+                                             reload's start applied from its own handshake, first
+                                             write stored uniform accepted at ``k+1``
 R16, both rounds                             writes accepted at ``R-2`` to ``R`` dropped, first
                                              write accepted at ``A+1``
+R17, reload at ``K`` after a core reset,     one held update started at ``K+6`` applies 101 of
+updates at ``K+1`` to ``K+5``                ``K+5``, first write stored uniform accepted at
+                                             ``k+1`` of that handshake
+R17, update at ``K``, updates at ``K+1`` to  000 of ``K`` applied, then 101 of ``K+5`` from the
+``K+5``                                      held update at ``K+6``, each change first seen on
+                                             the write accepted at ``k+1``
+R17, both rounds, update at ``K+12``         started at ``K+12`` itself and applies 110, so no
+                                             second handshake followed the held one
+``test=core_reset``, ring edge 60            update held in the reload of ring edge 57, started
+                                             at 63 inside the core reset, its 000 applied by the
+                                             reload at ``A``
 ============================================ ====================================================
 
 Each bench check written for these cases was also run on a bad input kept in
 tests/cases. ``make bench-faults`` applies each patch to a copy of the RTL and
-expects the named failure, which both targets see.
+expects the named failure, which every target sees.
 
 =============================== ============================================== ========================================
 Target                          Bad input                                      Failure expected and seen
@@ -168,4 +193,7 @@ Target                          Bad input                                      F
                                 alone, so it falls one edge late
 ``bench-fault-commit-not-held`` full commit to the winner's register granted   rule violation on rd0's read of r4 in
                                 without waiting                                item R12
+``bench-fault-update-ignored``  ``ring_update`` on a busy update handshake     ``op3_uniform`` 0 for a uniform write
+                                neither loads the shadow nor is held, the rule after the held update in item R17
+                                before R17
 =============================== ============================================== ========================================

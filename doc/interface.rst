@@ -334,8 +334,16 @@ synchronized request, and it acts only where that request rises. The ring
 lowers its request once it sees the acknowledge high.
 
 A handshake is *idle* at a ring edge when its request is low and the
-acknowledge, as the ring sees it, is low. A request sampled high at an edge at
-which its handshake is not idle, or which is in ring reset, is ignored.
+acknowledge, as the ring sees it, is low. A request sampled high at an edge
+in ring reset is ignored, and so is ``ring_capture`` sampled high at an edge
+at which the capture handshake is not idle.
+
+``ring_update`` sampled high at an edge at which the update handshake is not
+idle loads the shadow at that edge (section 7.3) and leaves an update
+*pending*. A pending update starts an update handshake at the first idle
+edge, without loading the shadow again, and the core then applies the shadow
+as it stands. Several such updates in one handshake leave one pending update
+and the shadow of the last. A ring reset clears a pending update from ``R+1``.
 
 The timings in this section hold with both clocks at their nominal periods.
 For a handshake started at ring edge ``K``, ``k`` is the first edge of ``clk``
@@ -349,9 +357,12 @@ Edge                        Clock                Event
                                                  its acknowledge
 ``K+3``                     ``clk_ring``         request level cleared, segment loaded
                                                  by a capture
-``K+1`` to ``K+5``          ``clk_ring``         handshake not idle
+``K+1`` to ``K+5``          ``clk_ring``         handshake not idle. ``ring_update``
+                                                 sampled here loads the shadow and
+                                                 leaves an update pending
 ``K+6``                     ``clk_ring``         first edge at which a new request of
-                                                 the same kind can start
+                                                 the same kind can start, and at which
+                                                 a pending update starts
 =========================== ==================== ========================================
 
 Whether the core acts at ``k+2`` or ``k+3`` depends on the phase of the two
@@ -360,10 +371,14 @@ clocks. The acknowledge is low again before ``K+4``.
 7.3 Update
 ----------
 
-The shadow, on ``clk_ring``, holds three enable bits and a valid bit. When
-``ring_update`` starts an update at ring edge ``K``, the shadow takes bits 2 to
-0 of the segment, as they were before any shift at ``K``, and its valid bit is
-set at the same edge.
+The shadow, on ``clk_ring``, holds three enable bits and a valid bit. At
+every ring edge ``J`` outside ring reset at which ``ring_update`` is sampled
+high, the shadow takes bits 2 to 0 of the segment, as they were before any
+shift at ``J``, and its valid bit is set at the same edge. The update starts
+at ``J`` if the update handshake is idle there, and is otherwise pending
+(section 7.2). For ``J`` at ``K+1`` to ``K+5`` of an update started at ``K``,
+the pending update starts at ``K+6`` and the core applies the shadow at edge
+``k+2`` or ``k+3`` of that handshake.
 
 The core *applies* the shadow at every ``clk`` edge at which it sees its
 synchronized update request rise, unless that edge is one of ``R+1`` to ``X``
@@ -398,7 +413,10 @@ synchronizes the request. At each ring edge at which it sees the request
 high, the update handshake is idle and the ring is out of ring reset, the
 ring starts an update without loading the shadow. A ``ring_update`` sampled
 at the same edge starts an ordinary update, which loads the shadow and also
-serves as the reload.
+serves as the reload, and a pending update that starts at that edge serves
+as the reload in the same way. A ``ring_update`` sampled while a reload
+handshake is in progress is pending as in section 7.2, so it is applied by
+the next update handshake.
 
 The reload is applied at edge ``A``, the first ``clk`` edge after ``X`` at
 which the core applies the shadow (section 7.3), and the reload request is
@@ -435,7 +453,12 @@ their nominal periods.
 ==================================================== =====================================
 Case                                                 Outcome
 ==================================================== =====================================
-``ring_update`` at ``K+1`` to ``K+5`` of an update   ignored
+``ring_update`` at ``K+1`` to ``K+5`` of an update   shadow loaded at that edge, update
+                                                     pending, handshake started at ``K+6``
+                                                     without loading the shadow
+``ring_update`` at more than one of ``K+1`` to       shadow holds the last one, one
+``K+5``                                              handshake started at ``K+6``
+``ring_update`` at ``K+1`` to ``K+5`` of a reload    the same as for an update
 ``ring_capture`` at ``K+1`` to ``K+5`` of a capture  ignored
 update and capture at one edge                       both start
 update seen by the core in a core reset              shadow loaded and valid, the update
@@ -448,6 +471,9 @@ ring reset while a handshake is outstanding          request cleared at ``R+1``.
                                                      is applied, a capture answered), the
                                                      segment is not loaded, and the
                                                      handshake is idle by ``X+1``
+ring reset with an update pending                    pending update cleared at ``R+1``
+                                                     with the shadow, no handshake started
+                                                     for it
 ring reset before the reload is applied              reload starts at ``X+1`` at the
                                                      earliest, with the cleared shadow,
                                                      so the enables become all 1
@@ -456,11 +482,12 @@ ring reset before the reload is applied              reload starts at ``X+1`` at
 A request level set at ``K`` stays high for at least one ring period, even
 when a ring reset clears it at ``K+1``, so the core always sees it. The core
 takes the shadow and the snapshot within four ``clk`` edges of ``K``, before
-either can change again. A ring reset lasts at least four ring edges, long
-enough for the acknowledge of an abandoned request to return low before
-``X+1``. A capture outstanding when a core reset starts is answered either
-with the counters before the reset or with the zeros of section 8.1,
-depending on the phase of the two clocks.
+either can change again. The earliest later change is at ``K+1``, also when
+``ring_update`` is sampled while the handshake is not idle. A ring reset lasts
+at least four ring edges, long enough for the acknowledge of an abandoned
+request to return low before ``X+1``. A capture outstanding when a core reset
+starts is answered either with the counters before the reset or with the
+zeros of section 8.1, depending on the phase of the two clocks.
 
 No reset of either side, alone or together, makes the other side see an event
 that was not requested. The reload is requested by the core itself.

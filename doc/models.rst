@@ -203,7 +203,11 @@ The model implements the design of the Amethyst-VRF Specification, section 6.
   synchronized acknowledge low) and out of ring reset. It lowers the request
   where it sees the synchronized acknowledge high, and a capture loads the
   segment at that edge.
-* A ring reset clears both request levels and the shadow with its valid bit.
+* Every update out of ring reset loads the shadow. An update that finds the
+  update handshake busy leaves a pending update, which starts a handshake at
+  the next idle edge without loading the shadow.
+* A ring reset clears both request levels, the pending update and the shadow
+  with its valid bit.
 * The core's acknowledges copy the synchronized requests and have no reset.
   The core acts where the synchronized request is high and the acknowledge
   low, and does nothing there in core reset.
@@ -232,10 +236,16 @@ stable data                                     the shadow and the snapshot have
 no false acknowledge                            the ring lowers a request or loads the
                                                 segment only after the core has answered
                                                 that request, with the snapshot taken for it
+no lost update                                  an update sampled while the handshake is busy
+                                                starts a handshake at the first idle edge,
+                                                unless a ring reset comes first
 last update holds across a core reset           with the core out of reset, its reload done
-                                                and no update in flight, the enables are the
-                                                last update, or all 1 when a ring reset came
-                                                between that update and the reload
+                                                and no update in flight or pending, the
+                                                enables are the last update, or all 1 when a
+                                                ring reset came between that update and the
+                                                reload. A pending update that a ring reset
+                                                drops leaves the value of the handshake that
+                                                was busy.
 ring reset keeps the enables                    the same invariant, across ring resets with
                                                 no core reset
 idle after a ring reset                         both handshakes are idle at ``X+1``
@@ -271,16 +281,16 @@ Run                 States        Rules fired     Time     Result
 =================== ============= =============== ======== =========
 write_order         2,009,746     9,629,620       77 s     no error
 write_pipe          1,240,288     3,898,960       8 s      no error
-ring_handshake      446,994       4,979,554       59 s     no error
+ring_handshake      875,506       9,710,374       139 s    no error
 write_pipe, full    65,308,176    212,602,480     456 s    no error
 =================== ============= =============== ======== =========
 
-The ring handshake row is from ``make model MODEL_THREADS=3``, run after the
-handshakes became four-phase levels, and the other rows are from earlier
-runs. That run gave the same state counts for write_order and write_pipe. The
-write order and ring handshake models spend most of their time proving the
-liveness property. The full pipeline run (``make model-full``) takes 4.3 GB of
-memory.
+The ring handshake row is from ``make model MODEL_THREADS=2``, run after a
+``ring_update`` on a busy handshake became a pending update, which doubled
+its states. The other rows are from earlier runs, and that run gave the same
+state counts for write_order and write_pipe. The write order and ring
+handshake models spend most of their time proving the liveness property. The
+full pipeline run (``make model-full``) takes 4.3 GB of memory.
 
 5.2 Fault Switches
 ------------------
@@ -344,7 +354,21 @@ ring_handshake 7     the ring starts the reload only where   A core reset raises
                      the synchronized reload request rises   and its rise reaches the ring in a ring
                                                              reset. The reload never starts, and the
                                                              writes stay held.
+ring_handshake 8     an update on a busy handshake loads     The reload runs after power-up, and an
+                     the shadow but leaves nothing pending   update is sampled at its last busy edge.
+                                                             The shadow takes it, and the first idle
+                                                             edge starts nothing.
+ring_handshake 9     a ring reset keeps the pending update   An update to all 1 is pending behind an
+                                                             update to the other setting, and a ring
+                                                             reset follows. The kept pending update
+                                                             starts at ``X+1`` and applies the cleared
+                                                             shadow, so the enables lose the setting
+                                                             of the handshake that was busy.
 ============== ===== ======================================= =========================================
+
+Fault 7 of ring_handshake is a liveness search on one thread and took 237 s
+of its 300 s limit in the ``make model-faults`` run that gave faults 8 and 9,
+so a heavily loaded machine can stop it at the limit.
 
 6 Findings
 ==========
@@ -394,6 +418,10 @@ bench cases of section 8.
   changes data that the ring is about to load (fault 6). Unlike the
   shadow, this is not excluded by the clock ratio, because the core reset
   can start at any time.
+* An update that only loads the shadow while the update handshake is busy
+  is never applied (fault 8), so it must stay pending until the first idle
+  edge. A ring reset must drop the pending update, since a kept one applies
+  the cleared shadow (fault 9).
 
 7 Decisions
 ===========
@@ -424,12 +452,14 @@ does not state.
   data comes by the bypass.
 * A write accepted at edge ``R`` of a core reset (``wbN_ready`` sampled
   high there) is accepted and then dropped without ``wbN_done``.
-* A ring reset clears both request levels and the shadow with its valid
-  bit. An acknowledge that arrives while the request is low loads nothing.
+* A ring reset clears both request levels, the pending update and the
+  shadow with its valid bit. An acknowledge that arrives while the request
+  is low loads nothing.
 * The ring starts a request only on an idle handshake, with its request and
   the synchronized acknowledge both low. An abandoned request keeps the
   handshake busy until its acknowledge is back low, before ``X+1`` at the
-  nominal ratio.
+  nominal ratio. An update that finds the update handshake busy loads the
+  shadow and starts its handshake at the first idle edge.
 * In a core reset the core copies each synchronized request to its
   acknowledge at every edge. Updates are then not applied, and captures
   are answered with a snapshot whose valid bit is clear.
@@ -438,8 +468,8 @@ does not state.
   the ring loads it.
 * The enables are all 1 from a core reset until the reload, which applies
   the shadow as it is then, or all 1 when the shadow is not valid. The
-  cycle that ``ring_update`` starts serves as the reload when it reaches
-  the core first.
+  cycle that ``ring_update`` or a pending update starts serves as the reload
+  when it reaches the core first.
 
 8 Bench Cases
 =============
@@ -513,3 +543,11 @@ switches, gives one directed test below. Registers r0 and r4 are in bank 0,
 17. ``rst_n`` low at ``clk`` edges ``R`` to ``X`` while ``rst_ring_n`` is low
     from before ``R`` until after ``X``. The reload starts at ring edge
     ``X+1`` of the ring reset, and the first write is accepted at ``A+1``.
+18. ``ring_update`` at ring edge ``K+5`` of the reload that follows a core
+    reset. The shadow takes the update at ``K+5``, the pending update
+    starts at ``K+6``, and the core applies it at ``k+2`` or ``k+3`` of that
+    handshake.
+19. ``ring_update`` to one setting at ring edge ``K``, to the other at
+    ``K+1``, and ``rst_ring_n`` low from ``K+2`` for four ring edges. The
+    core applies the update of ``K``, no handshake starts after the reset,
+    and the enables keep the setting of ``K``.

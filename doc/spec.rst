@@ -209,8 +209,8 @@ old value             captured from the bank's capture register at ``G+3``; a co
 merge                 lanes whose mask bit is 0 take the old value
 encoding              second differences of the lanes tested for zero with one
                       carry-save row, giving the form and the stride
-commit queue          two slots; a grant moves only the read pointer, the valid flags,
-                      the done register, the counter events and the refusal count
+commit queue          a head and a tail slot; the head holds the oldest commit and
+                      drives the bank requests from its flops (section 5.4)
 ===================== ===================================================================
 
 The shortest times from acceptance to commit are listed below. Each port
@@ -246,6 +246,38 @@ The old-value read and the commit are separate requests, each with its own
 refusal count. The urgent flag rises at the 16th refusal and clears on the
 grant. The side write port has no refusal count, since no read uses it.
 
+5.4 Commit queue
+----------------
+
+Each port's commit queue has two slots, a head and a tail, and the head
+always holds the port's oldest commit. The commit request that goes to the
+four bank stripes (valid flag, form, full flag, address, age stamp and the
+256-bit data word) is read out straight from the head's flops. The data word
+carries the stride of a compressed commit in bits 63 to 32, merged in when
+the slot is loaded, so the side write port's word needs no selection either.
+The slot moves at an edge are listed below.
+
+============================== ================================================
+State and event at the edge    Slot moves
+============================== ================================================
+load, head empty               head takes the write
+load, head valid               tail takes the write, and keeps it only if the
+                               head is not granted
+grant, tail valid              head takes the tail, tail empty
+grant, tail empty              head takes a write loaded at that edge, else
+                               the queue is empty
+============================== ================================================
+
+A grant also sets the done register and the counter events and clears the
+refusal count. A read pointer into two slots would put a 512-bit slot
+selection ahead of the bank arbiters' port selects and the crossing of the
+macro column, all in one cycle. After global route that was the worst setup
+path of the block, at -229.7 ps at SS (run record Global Route, section 3).
+With the fixed head the grant instead enables the head's clock gate, so the
+late grant ends at one clock gate as well as at the valid flags. The tail's
+clock gate sees registered state only. The hazard checks compare against both
+slots without regard to their order.
+
 6 Ring
 ======
 
@@ -264,12 +296,17 @@ of ``vrf_ring`` outside the segment and the counters are listed below.
 ======================== ========== ============================== ==========================================
 Register                 Clock      Reset                          Function
 ======================== ========== ============================== ==========================================
-update_request_q         clk_ring   0 in ring reset                set on an idle handshake by ring_update
-                                                                   or the reload, cleared when the
-                                                                   synchronized acknowledge is high
-capture_request_q        clk_ring   0 in ring reset                the same for ring_capture
+update_request_q         clk_ring   0 in ring reset                set on an idle handshake by ring_update,
+                                                                   a pending update or the reload, cleared
+                                                                   when the synchronized acknowledge is high
+update_pending_q         clk_ring   0 in ring reset                set by ring_update on a busy handshake,
+                                                                   cleared at the next idle edge, where
+                                                                   it starts the handshake
+capture_request_q        clk_ring   0 in ring reset                set on an idle handshake by ring_capture,
+                                                                   cleared like update_request_q
 shadow_q (4 bits)        clk_ring   0 in ring reset                enable bits 2 to 0 and a valid bit,
-                                                                   loaded by ring_update only
+                                                                   loaded by every ring_update, idle
+                                                                   handshake or not
 update_ack_q             clk        none                           synchronized update request, one edge late
 capture_ack_q            clk        none                           synchronized capture request, one edge late
 enables_q (3 bits)       clk        all 1 in core reset            applied enables, loaded where the
@@ -310,7 +347,11 @@ seen low at ``K+6``.
 
 Every safety rule rests on the core acting within one ring period. The
 shadow and the snapshot change at the earliest one ring edge after the
-request that the core answers with them, and a request that a ring reset
+request that the core answers with them. This holds for a ``ring_update``
+that finds the update handshake busy, which loads the shadow at ``K+1`` at
+the earliest, after the core has taken it for the handshake of ``K``. That
+update then waits as pending and starts its own handshake at ``K+6``, so no
+separate register is needed for its value. A request that a ring reset
 clears at ``K+1`` is still high for a whole ring period, so the core always
 sees it. A ring reset of four edges then lets the acknowledge of that request
 return low before ``X+1``. These rules hold while a ``clk_ring`` period spans
@@ -336,6 +377,7 @@ request levels                  cleared by a ring reset, which the core sees as 
 core acknowledges               always follow the synchronized request, also in core reset
 synchronizers                   no reset
 shadow and its valid bit        cleared by a ring reset, kept through a core reset
+pending update                  cleared by a ring reset, kept through a core reset
 applied enables                 all 1 in core reset, reloaded from the shadow after it
 reload request                  set by a core reset, kept through a ring reset
 segment                         cleared by a ring reset
@@ -351,6 +393,8 @@ request it has already taken, that a ring reset of one edge or a ratio of two
 leaves the handshake busy at ``X+1``, and that a reload started only on the
 rise of the synchronized reload request is lost when that rise falls in a
 ring reset. The design starts the reload on the level, at every idle edge.
+It also finds that an update which only loads the shadow while the handshake
+is busy is never applied, which the pending update prevents.
 
 7 Size
 ======

@@ -104,3 +104,5 @@ $(eval $(call model_fault,ring_handshake,4,segment loads the snapshot while it c
 $(eval $(call model_fault,ring_handshake,5,handshake busy at the first edge after a ring reset))
 $(eval $(call model_fault,ring_handshake,6,segment loads a snapshot not taken for its request))
 $(eval $(call model_fault,ring_handshake,7,handshakes finish and the reload is applied))
+$(eval $(call model_fault,ring_handshake,8,update sampled while busy is lost))
+$(eval $(call model_fault,ring_handshake,9,enables keep the last update))

@@ -35,6 +35,7 @@ var
   request:           array[kind_t] of boolean;
   shadow:            value_t;
   shadow_valid:      boolean;
+  pending:           boolean;
   ack_sync1:         array[kind_t] of boolean;
   ack_sync2:         array[kind_t] of boolean;
   reload_sync1:      boolean;
@@ -71,6 +72,7 @@ var
   last_update:       value_t;
   target:            value_t;
   reload_target:     boolean;
+  owed:              boolean;
 
 -- ============================================================================
 -- Helpers
@@ -136,6 +138,7 @@ begin
   request[CAPTURE] := capture_level;
   shadow := 0;
   shadow_valid := false;
+  pending := false;
   ack[UPDATE] := update_ack;
   ack[CAPTURE] := capture_ack;
   for k: kind_t do
@@ -169,6 +172,7 @@ begin
   last_update := VALUES;
   target := 0;
   reload_target := true;
+  owed := false;
 end;
 end;
 
@@ -186,6 +190,9 @@ var
   reload_sampled: boolean;
   reload_wanted:  boolean;
   idle:           array[kind_t] of boolean;
+  owed_before:    boolean;
+  update_busy:    boolean;
+  started:        boolean;
 begin
   sampled[UPDATE] := ack_fresh[UPDATE] ? update_meta : ack[UPDATE];
   sampled[CAPTURE] := ack_fresh[CAPTURE] ? capture_meta : ack[CAPTURE];
@@ -200,6 +207,15 @@ begin
       shadow_valid := false;
       shadow_fresh := true;
     end;
+    -- Fault 9 keeps a pending update through a ring reset.
+    if FAULT != 9 then
+      pending := false;
+    end;
+    -- The dropped update leaves the value of the handshake that was busy.
+    if owed & !reload_target then
+      target := raise_value;
+    end;
+    owed := false;
     last_update := VALUES;
     if ring_reset_edges < RING_RESET_EDGES then
       ring_reset_edges := ring_reset_edges + 1;
@@ -223,27 +239,47 @@ begin
       reload_wanted := reload_sync2 & !reload_before;
     end;
 
+    -- Every update loads the shadow, also on a busy handshake, where the
+    -- observer owes it a handshake of its own.
+    owed_before := owed;
+    update_busy := request[UPDATE] | ack_sync2[UPDATE];
+    started := false;
+    if start_update then
+      if shadow != value | !shadow_valid then
+        shadow := value;
+        shadow_valid := true;
+        shadow_fresh := true;
+      end;
+      last_update := value;
+      if update_busy then
+        owed := true;
+      end;
+      if !reload_target then
+        target := value;
+      end;
+    end;
+
     -- update handshake
+    -- Fault 8 drops an update that finds the handshake busy.
     if request[UPDATE] & ack_sync2[UPDATE] then
       assert !unseen[UPDATE] "ring sees an acknowledge that was not given";
       set_level(request[UPDATE], request_fresh[UPDATE], false);
-    elsif (start_update | reload_wanted) & idle[UPDATE] then
-      assert !unseen[UPDATE] "core misses a request";
-      if start_update then
-        if shadow != value | !shadow_valid then
-          shadow := value;
-          shadow_valid := true;
-          shadow_fresh := true;
-        end;
-        last_update := value;
-        if !reload_target then
-          target := value;
-        end;
+      if start_update & FAULT != 8 then
+        pending := true;
       end;
+    elsif (start_update | pending | reload_wanted) & idle[UPDATE] then
+      assert !unseen[UPDATE] "core misses a request";
       set_level(request[UPDATE], request_fresh[UPDATE], true);
       unseen[UPDATE] := true;
       raise_value := shadow_value(shadow, shadow_valid);
+      pending := false;
+      started := true;
+      owed := false;
+    elsif start_update & FAULT != 8 then
+      pending := true;
     end;
+    assert !owed_before | update_busy | started
+      "update sampled while busy is lost";
 
     -- capture handshake
     if request[CAPTURE] & ack_sync2[CAPTURE] then
@@ -401,11 +437,12 @@ end;
 -- Properties
 -- ============================================================================
 
--- With the core out of reset, its reload done and no update outstanding,
--- the enables are the last update applied. A ring reset leaves them alone,
--- and a core reset makes them the shadow's value as the reload finds it.
+-- With the core out of reset, its reload done and no update outstanding or
+-- pending, the enables are the last update applied. A ring reset leaves them
+-- alone and drops a pending update, and a core reset makes them the
+-- shadow's value as the reload finds it.
 invariant "enables keep the last update"
-  core_reset | reload_request | unseen[UPDATE]
+  core_reset | reload_request | unseen[UPDATE] | owed
   | applied = (reload_target ? reload_value() : target);
 
 -- ============================================================================
@@ -423,7 +460,7 @@ end;
 
 liveness "handshakes finish and the reload is applied"
   !quiet
-  | !ring_reset & !core_reset & !reload_request & !reload_sync2
+  | !ring_reset & !core_reset & !reload_request & !reload_sync2 & !pending & !owed
     & forall k: kind_t do
         !request[k] & !ack[k] & !ack_sync2[k] & !request_sync2[k] & !unseen[k]
       end;
@@ -437,3 +474,9 @@ cover "reload started while the core is still in reset"
 
 cover "capture abandoned by a ring reset, answered by the core"
   ring_reset & ack[CAPTURE] & !request[CAPTURE];
+
+cover "update pending behind a reload"
+  pending & request[UPDATE] & reload_request;
+
+cover "pending update met by a ring reset"
+  pending & ring_reset;

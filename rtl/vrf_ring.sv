@@ -51,6 +51,7 @@ module vrf_ring (
   logic         capture_request_q;
   logic         capture_ack_q;
   logic         reload_request_q;
+  logic         update_pending_q;
   logic [3:0]   shadow_q;
   logic [2:0]   enables_q;
   logic [1:0]   hold_stall_q;
@@ -98,20 +99,34 @@ module vrf_ring (
     .q   (reload_synced)
   );
 
-  // New requests, only on an idle handshake. The reload runs an update that
-  // leaves the shadow alone.
+  // New requests, only on an idle handshake. Every ring_update loads the
+  // shadow, and one that finds the handshake busy waits as a pending update.
+  // The reload and a pending update run an update that leaves the shadow
+  // alone.
   assign update_idle   = ~update_request_q & ~update_ack_synced & ~ring_reset;
   assign capture_idle  = ~capture_request_q & ~capture_ack_synced & ~ring_reset;
-  assign update_load   = ring_update & update_idle;
-  assign update_start  = (ring_update | reload_synced) & update_idle;
+  assign update_load   = ring_update & ~ring_reset;
+  assign update_start  = (ring_update | update_pending_q | reload_synced) & update_idle;
   assign capture_start = ring_capture & capture_idle;
 
-  // Shadow, bit 3 valid
+  // Shadow, bit 3 valid. Loading it on a busy handshake is safe, because the
+  // core took it for that handshake within four clk edges of its start.
   always_ff @(posedge clk_ring) begin
     if (ring_reset) begin
       shadow_q <= 4'd0;
     end else if (update_load) begin
       shadow_q <= {1'b1, enable_bits};
+    end
+  end
+
+  // Pending update, cleared where it starts
+  always_ff @(posedge clk_ring) begin
+    if (ring_reset) begin
+      update_pending_q <= 1'b0;
+    end else if (update_idle) begin
+      update_pending_q <= 1'b0;
+    end else if (ring_update) begin
+      update_pending_q <= 1'b1;
     end
   end
 

@@ -35,96 +35,123 @@ module vrf_write_commit (
   import vrf_pkg::TAG_AFFINE;
   import vrf_pkg::TAG_FULL;
 
-  logic [1:0]   valid_q;
-  logic         write_slot_q;
-  logic         read_slot_q;
+  logic         head_valid_q;
+  logic         tail_valid_q;
   logic         done_q;
   logic         full_q;
   logic         uniform_q;
   logic         affine_q;
-  logic [1:0]   slot_load;
-  logic [1:0]   slot_clk;
-  logic [1:0]   slot_granted;
+  logic         load_full;
+  logic [255:0] load_word;
   logic         granted;
-  logic [511:0] slot_data;
-  logic [63:0]  slot_stride;
-  logic [3:0]   slot_tag;
-  logic [255:0] head_data;
-  logic [31:0]  head_stride;
+  logic         head_load;
+  logic         tail_load;
+  logic         head_clk;
+  logic         tail_clk;
 
-  // Slots
-  // The two slots let a refused commit stay while the next write arrives,
-  // so that slot loads follow registered state and the late grant only
-  // moves the read pointer and the valid flags.
-  for (genvar s = 0; s < 2; s++) begin : g_slot
-    assign slot_load[s]    = load & (write_slot_q == 1'(s));
-    assign slot_granted[s] = granted & (read_slot_q == 1'(s));
+  logic [255:0] head_data_q;
+  logic [1:0]   head_tag_q;
+  logic         head_full_q;
+  logic [7:0]   head_addr_q;
+  logic [5:0]   head_seq_q;
+  logic [255:0] tail_data_q;
+  logic [1:0]   tail_tag_q;
+  logic         tail_full_q;
+  logic [7:0]   tail_addr_q;
+  logic [5:0]   tail_seq_q;
 
-    vrf_clock_gate u_slot_gate (
-      .clk       (clk),
-      .enable    (slot_load[s]),
-      .test_mode (test_mode),
-      .gated_clk (slot_clk[s])
-    );
-
-    logic [255:0] data_q;
-    logic [31:0]  stride_q;
-    logic [1:0]   tag_q;
-    logic [7:0]   addr_q;
-    logic [5:0]   seq_q;
-
-    always_ff @(posedge slot_clk[s]) begin
-      data_q   <= load_data;
-      stride_q <= load_stride;
-      tag_q    <= load_tag;
-      addr_q   <= load_addr;
-      seq_q    <= load_seq;
-    end
-
-    assign slot_data[256*s +: 256] = data_q;
-    assign slot_stride[32*s +: 32] = stride_q;
-    assign slot_tag[2*s +: 2]      = tag_q;
-    assign slot_addr[8*s +: 8]     = addr_q;
-    assign slot_seq[6*s +: 6]      = seq_q;
-  end
-
-  assign space      = ~(valid_q[0] & valid_q[1]);
-  assign slot_valid = valid_q;
-
-  // Request of the older slot
-  assign com_valid   = valid_q[0] | valid_q[1];
-  assign com_tag     = slot_tag[2*read_slot_q +: 2];
-  assign com_full    = (com_tag == TAG_FULL);
-  assign com_addr    = slot_addr[8*read_slot_q +: 8];
-  assign com_seq     = slot_seq[6*read_slot_q +: 6];
-  assign head_data   = slot_data[256*read_slot_q +: 256];
-  assign head_stride = slot_stride[32*read_slot_q +: 32];
-
+  // Slot word
   // Lanes 2 to 7 are left as they are in a compressed commit, since the
   // side write port takes bits 63 to 0 only.
-  assign com_data = {head_data[255:64], com_full ? head_data[63:32] : head_stride, head_data[31:0]};
+  assign load_full = (load_tag == TAG_FULL);
+  assign load_word = {load_data[255:64], load_full ? load_data[63:32] : load_stride, load_data[31:0]};
 
   // Grants come for a request only, from its own bank.
   assign granted = |com_grant;
 
-  // Queue state and commit events
+  // ==========================================================================
+  // Slots
+  // ==========================================================================
+
+  // The head always holds the oldest commit, so the request leaves from its
+  // flops with no selection. The tail takes every load behind a valid head,
+  // from registered state only. When the head is granted at that edge, the
+  // head takes the same write and the tail's copy stays invalid.
+  assign tail_load = load & head_valid_q;
+
+  // The late grant reaches this clock gate's enable through one AND-OR
+  // term. It is the only grant path that the fixed head adds.
+  assign head_load = (load | tail_valid_q) & (~head_valid_q | granted);
+
+  vrf_clock_gate u_head_gate (
+    .clk       (clk),
+    .enable    (head_load),
+    .test_mode (test_mode),
+    .gated_clk (head_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    if (tail_valid_q) begin
+      head_data_q <= tail_data_q;
+      head_tag_q  <= tail_tag_q;
+      head_full_q <= tail_full_q;
+      head_addr_q <= tail_addr_q;
+      head_seq_q  <= tail_seq_q;
+    end else begin
+      head_data_q <= load_word;
+      head_tag_q  <= load_tag;
+      head_full_q <= load_full;
+      head_addr_q <= load_addr;
+      head_seq_q  <= load_seq;
+    end
+  end
+
+  vrf_clock_gate u_tail_gate (
+    .clk       (clk),
+    .enable    (tail_load),
+    .test_mode (test_mode),
+    .gated_clk (tail_clk)
+  );
+
+  always_ff @(posedge tail_clk) begin
+    tail_data_q <= load_word;
+    tail_tag_q  <= load_tag;
+    tail_full_q <= load_full;
+    tail_addr_q <= load_addr;
+    tail_seq_q  <= load_seq;
+  end
+
+  assign space      = ~(head_valid_q & tail_valid_q);
+  assign slot_valid = {tail_valid_q, head_valid_q};
+  assign slot_addr  = {tail_addr_q, head_addr_q};
+  assign slot_seq   = {tail_seq_q, head_seq_q};
+
+  // ==========================================================================
+  // Request and commit events
+  // ==========================================================================
+
+  assign com_valid = head_valid_q;
+  assign com_tag   = head_tag_q;
+  assign com_full  = head_full_q;
+  assign com_addr  = head_addr_q;
+  assign com_seq   = head_seq_q;
+  assign com_data  = head_data_q;
+
   always_ff @(posedge clk) begin
     if (reset) begin
-      valid_q      <= 2'b00;
-      write_slot_q <= 1'b0;
-      read_slot_q  <= 1'b0;
+      head_valid_q <= 1'b0;
+      tail_valid_q <= 1'b0;
       done_q       <= 1'b0;
       full_q       <= 1'b0;
       uniform_q    <= 1'b0;
       affine_q     <= 1'b0;
     end else begin
-      valid_q      <= slot_load | (valid_q & ~slot_granted);
-      write_slot_q <= write_slot_q ^ load;
-      read_slot_q  <= read_slot_q ^ granted;
+      head_valid_q <= (head_valid_q & ~granted) | tail_valid_q | load;
+      tail_valid_q <= head_valid_q & ~granted & (tail_valid_q | load);
       done_q       <= granted;
-      full_q       <= granted & com_full;
-      uniform_q    <= granted & (com_tag == TAG_UNIFORM);
-      affine_q     <= granted & (com_tag == TAG_AFFINE);
+      full_q       <= granted & head_full_q;
+      uniform_q    <= granted & (head_tag_q == TAG_UNIFORM);
+      affine_q     <= granted & (head_tag_q == TAG_AFFINE);
     end
   end
 

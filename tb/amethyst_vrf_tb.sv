@@ -1124,8 +1124,9 @@ module amethyst_vrf_tb;
     core_reset_in_traffic(5, 1'b0);
     ring_wait();
 
-    // An update during the first reset is ignored when it meets the
-    // reload's handshake. This one applies 101.
+    // The update during the first reset loads 000 into the shadow, also
+    // when it meets the reload's handshake, so the reload applies 000 at A.
+    // This one applies 101.
     update_enables();
     traffic = TRAFFIC_RANDOM;
     run_edges(400);
@@ -1205,7 +1206,9 @@ module amethyst_vrf_tb;
         quiesce(QUIET_EDGES);
         ring_capture_command(1'b1, 1'b1);
         if (setting == 4) begin
-          // An update at K+2 of an update is ignored, or compression would stop.
+          // An update at K+2 of an update is held. The handshake at K+6
+          // applies the segment as the shift at K+1 left it, which stops
+          // compression.
           ring_queue[2].update = 1'b1;
         end
         ring_transfer(pattern);
@@ -2811,6 +2814,260 @@ module amethyst_vrf_tb;
     ring_wait();
   endtask
 
+  // ------------------------------------------------------------------------
+  // R17: updates held while the update handshake is busy
+  // ------------------------------------------------------------------------
+
+  localparam int STREAM_BASE   = 8;
+  localparam int STREAM_LENGTH = 192;
+
+  // Segment bits as ring edge K+j sees them with a shift at every edge from
+  // K on. Bits j+2 to j are what an update at K+j loads: 000 at K to K+2,
+  // then 100, 010 and 101 at K+5, and 110 at K+12.
+  localparam bit [14:0] HELD_PATTERN = 15'b110_0000_1010_0000;
+
+  // Uniform writes on wb0, one register each, so that every stored tag shows
+  // the compress_enable applied around its commit
+  function automatic int queue_stream();
+    for (int i = 0; i < STREAM_LENGTH; i++) begin
+      push_write(0, STREAM_BASE + i, 8'hff, uniform_value());
+    end
+    return model.writes.size();
+  endfunction
+
+  // Last update handshake of the model started at a ring edge
+  function automatic int find_update(longint ring_edge);
+    for (int i = model.update_history.size() - 1; i >= 0; i--) begin
+      if (model.update_history[i].ring_edge == ring_edge) return i;
+    end
+    return -1;
+  endfunction
+
+  function automatic string cause_word(update_cause_t cause);
+    return (cause == CAUSE_RELOAD) ? "reload" : (cause == CAUSE_PENDING) ? "held update" : "update";
+  endfunction
+
+  // The model must start exactly these update handshakes from first to last
+  function automatic string check_updates(longint first, longint last, longint edges [$],
+                                          update_cause_t causes [$], bit [2:0] values [$]);
+    int count;
+    count = 0;
+    foreach (model.update_history[i]) begin
+      longint j;
+      j = model.update_history[i].ring_edge;
+      if (j >= first && j <= last) count++;
+    end
+    if (count != edges.size()) begin
+      return $sformatf("bench: the model started %0d update handshakes from ring edge %0d to %0d, expected %0d",
+                       count, first, last, edges.size());
+    end
+    foreach (edges[e]) begin
+      int index;
+      index = find_update(edges[e]);
+      if (index < 0) begin
+        return $sformatf("bench: the model started no update handshake at ring edge %0d", edges[e]);
+      end
+      if (model.update_history[index].cause != causes[e] || model.update_history[index].value != values[e]) begin
+        return $sformatf("bench: the model started a %0s applying %b at ring edge %0d, expected a %0s applying %b",
+                         cause_word(model.update_history[index].cause), model.update_history[index].value,
+                         edges[e], cause_word(causes[e]), values[e]);
+      end
+    end
+    return "";
+  endfunction
+
+  // Reads the stream back on rd3. Change c is applied at edge k+2 or k+3 of
+  // its handshake (k in change_edges), so a write accepted by k-1 has
+  // committed under the setting before it, and one accepted from k+4 on
+  // takes the setting after it. Writes in between may take either.
+  task automatic check_stream(int first, longint change_edges [$], bit compress [$], string what);
+    longint sampled [STREAM_LENGTH];
+    int     judged [8];
+    longint switched [8];
+    string  text;
+
+    quiesce(2);
+    if (failed) return;
+    for (int i = 0; i < STREAM_LENGTH; i++) begin
+      sampled[i] = model.core_edge_index;
+      plan_read(3, STREAM_BASE + i);
+      step();
+    end
+    run_edges(READ_LATENCY + 2);
+    if (failed) return;
+
+    for (int c = 0; c < 8; c++) begin
+      judged[c]   = 0;
+      switched[c] = -1;
+    end
+    for (int i = 0; i < STREAM_LENGTH; i++) begin
+      int     id;
+      int     index;
+      int     setting;
+      longint a;
+      bit     uniform;
+
+      id    = find_write(0, STREAM_BASE + i, first);
+      index = find_result(3, sampled[i]);
+      if (id < 0 || index < 0 || model.results[index].conflict) begin
+        case_fail($sformatf("bench: %0s: stream write to r%0d not accepted or not read back", what, STREAM_BASE + i));
+        return;
+      end
+      a       = model.writes[id].accepted;
+      uniform = model.results[index].uniform;
+
+      // Setting in force for the whole flight, -1 inside a change
+      setting = change_edges.size();
+      for (int c = change_edges.size() - 1; c >= 0; c--) begin
+        if (a <= change_edges[c] - 1) setting = c;
+      end
+      if (setting > 0 && a < change_edges[setting - 1] + 4) begin
+        setting = -1;
+      end
+      for (int c = 0; c < change_edges.size(); c++) begin
+        if (switched[c] < 0 && a >= change_edges[c] - 3 && uniform == compress[c + 1]) begin
+          switched[c] = a;
+        end
+      end
+      if (setting < 0) continue;
+      judged[setting]++;
+      if (uniform != compress[setting]) begin
+        case_fail($sformatf("%0s: uniform write to r%0d accepted at edge %0d read back with op3_uniform %0d, expected %0d %0s the update handshake with k = %0d",
+                            what, STREAM_BASE + i, a, uniform, compress[setting], (setting == 0) ? "before" : "after",
+                            (setting == 0) ? change_edges[0] : change_edges[setting - 1]));
+        return;
+      end
+    end
+
+    // Both sides of every change must hold writes.
+    text = "";
+    for (int c = 0; c <= change_edges.size(); c++) begin
+      if (judged[c] == 0) begin
+        case_fail($sformatf("bench: %0s: no stream write fell under setting %0d of %0d", what, c, change_edges.size()));
+        return;
+      end
+    end
+    foreach (change_edges[c]) begin
+      text = {text, $sformatf(" k = %0d, first write stored %0s accepted at edge %0d;", change_edges[c],
+                              compress[c + 1] ? "uniform" : "full", switched[c])};
+    end
+    $display("INFO %0s %0s:%0s %0d writes checked", case_name, what, text, STREAM_LENGTH);
+  endtask
+
+  // Updates at K+1 to K+5 of a handshake started at K, each loading another
+  // value, and an update at K+12. In round 0 K is the reload after a core
+  // reset, in round 1 an ordinary update.
+  task automatic updates_while_busy();
+    for (int round = 0; round < 2; round++) begin
+      longint       start;
+      longint       reset_edge;
+      longint       release_edge;
+      longint       reload_edge;
+      longint       starts;
+      longint       first_edge;
+      longint       held_edge;
+      longint       late_edge;
+      int           first;
+      bit [227:0]   pattern;
+      string        label;
+      string        error;
+      longint       changes [$];
+      bit           settings [$];
+
+      label   = round ? "after an update" : "after a reload";
+      pattern = ring_pattern(3'b000);
+      if (round == 0) begin
+        // Round 0 cannot shift at K, so the pattern starts one bit later.
+        set_enables(3'b110);
+        pattern[13:0] = HELD_PATTERN[14:1];
+      end else begin
+        set_enables(3'b111);
+        pattern[14:0] = HELD_PATTERN;
+      end
+      quiesce(QUIET_EDGES);
+      ring_transfer(pattern);
+      ring_wait();
+      expect_compression(round[0], $sformatf("%0s, before the updates", label));
+      if (failed) return;
+      quiesce(QUIET_EDGES);
+
+      if (round == 0) begin
+        // The ring vectors from K+1 on are filled in once the reload has started.
+        repeat (30) ring_push(1'b1, 1'b0, 1'b0, 1'b0, 1'b0);
+        starts        = model.reload_starts;
+        reset_request = 1'b0;
+        reset_edge    = model.core_edge_index;
+        step();
+        first = queue_stream();
+        run_edges(3);
+        reset_request = 1'b1;
+        release_edge  = model.core_edge_index;
+        while (model.reload_starts == starts && model.core_edge_index < release_edge + RELOAD_EDGES) begin
+          step();
+        end
+        start = model.update_edge;
+        if (model.reload_starts == starts || model.ring_edge_index != start + 1) begin
+          case_fail("bench: no reload started, or ring edge K+1 of the reload passed before its vector was set");
+          return;
+        end
+        for (int j = 1; j <= 12; j++) begin
+          ring_queue[j - 1].shift   = j < 12;
+          ring_queue[j - 1].data_in = rng.next()[7];
+          ring_queue[j - 1].update  = j <= 5 || j == 12;
+        end
+        wait_reload(release_edge);
+        reload_edge = model.reload_edge;
+        if (model.reload_ring_edge != start) begin
+          case_fail($sformatf("bench: A at edge %0d came from ring edge %0d, not from the reload started at ring edge %0d",
+                              reload_edge, model.reload_ring_edge, start));
+          return;
+        end
+      end else begin
+        // A quiet ring edge first, so that writes commit before K.
+        start = next_ring_edge() + 1;
+        ring_push(1'b1, 1'b0, 1'b0, 1'b0, 1'b0);
+        for (int j = 0; j <= 12; j++) begin
+          ring_push(1'b1, j < 12, rng.next()[7], 1'b0, j <= 5 || j == 12);
+        end
+        first = queue_stream();
+      end
+      ring_wait();
+
+      error = check_updates(start, start + 12, '{start, start + 6, start + 12},
+                            '{round ? CAUSE_UPDATE : CAUSE_RELOAD, CAUSE_PENDING, CAUSE_UPDATE},
+                            '{round ? 3'b000 : 3'b110, 3'b101, 3'b110});
+      if (error != "") begin
+        case_fail(error);
+        return;
+      end
+      first_edge = model.update_history[find_update(start)].first_core_edge;
+      held_edge  = model.update_history[find_update(start + 6)].first_core_edge;
+      late_edge  = model.update_history[find_update(start + 12)].first_core_edge;
+
+      // The stream of round 0 starts at A+1, after the reload's change.
+      if (round == 0) begin
+        changes  = '{held_edge, late_edge};
+        settings = '{1'b0, 1'b1, 1'b0};
+      end else begin
+        changes  = '{first_edge, held_edge, late_edge};
+        settings = '{1'b1, 1'b0, 1'b1, 1'b0};
+      end
+      check_stream(first, changes, settings,
+                   $sformatf("%0s at ring edge %0d, updates at K+1 to K+5 and K+12", label, start));
+      if (failed) return;
+      expect_compression(1'b0, $sformatf("after the update to 110 at ring edge %0d", start + 12));
+      if (failed) return;
+      if (round == 0) begin
+        $display("INFO R17 reload at ring edge %0d: R at edge %0d, X at edge %0d, A at edge %0d; 101 of K+5 applied by the held update of K+6 (k = %0d)",
+                 start, reset_edge, release_edge, reload_edge, held_edge);
+      end else begin
+        $display("INFO R17 update at ring edge %0d (k = %0d): 101 of K+5 applied by the held update of K+6 (k = %0d)",
+                 start, first_edge, held_edge);
+      end
+    end
+    set_enables(3'b111);
+  endtask
+
   // Review cases one after another, +item=R12 for one alone
   function automatic bit review_chosen(string item);
     case_name     = item;
@@ -2845,6 +3102,7 @@ module amethyst_vrf_tb;
     if (review_chosen("R13d")) ring_reset_then_core_reset();
     if (review_chosen("R14a")) ring_reset_in_update();
     if (review_chosen("R14b")) core_reset_in_ring_reset();
+    if (review_chosen("R17"))  updates_while_busy();
     capture_counters(1'b0, ring_pattern(3'b111));
     ring_wait();
     if (!failed) begin
@@ -2856,8 +3114,9 @@ module amethyst_vrf_tb;
   // Case 15: the ring repeats the reload through a long core reset
   // ------------------------------------------------------------------------
 
-  // A second reload after A would keep the handshake busy, so an update at
-  // seven ring edges after the reload's start would be ignored.
+  // A second reload after A would keep the handshake busy, so an update
+  // seven ring edges after the reload's start would be held and applied six
+  // ring edges late. The write stream shows the edge at which it applies.
   task automatic case_reload_repeated();
     longint       reset_edge;
     longint       release_edge;
@@ -2866,6 +3125,8 @@ module amethyst_vrf_tb;
     longint       update_edge;
     logic [255:0] value;
     int           first;
+    int           stream;
+    string        error;
 
     set_enables(3'b110);
     quiesce(QUIET_EDGES);
@@ -2890,8 +3151,17 @@ module amethyst_vrf_tb;
       return;
     end
     ring_update_command();
+    stream = queue_stream();
     ring_wait();
     expect_reload_write(first, reload_edge, value, 1'b0, "after a reload repeated through a long core reset");
+    if (failed) return;
+    error = check_updates(update_edge - 6, update_edge, '{update_edge}, '{CAUSE_UPDATE}, '{3'b111});
+    if (error != "") begin
+      case_fail(error);
+      return;
+    end
+    check_stream(stream, '{model.update_history[find_update(update_edge)].first_core_edge}, '{1'b0, 1'b1},
+                 $sformatf("update at ring edge %0d, seven after the reload's start", update_edge));
     if (failed) return;
     expect_compression(1'b1, $sformatf("after an update at ring edge %0d, seven after the reload's start", update_edge));
     if (failed) return;
@@ -3115,10 +3385,10 @@ module amethyst_vrf_tb;
     endcase
     wait (stage == STAGE_DONE);
 
-    $display("INFO test=%0s seed=%0d edges %0d, reads served %0d, conflicts %0d, commits %0d, longest commit %0d edges, stall edges %0d, core resets %0d dropping %0d writes, snapshots %0d, updates %0d applied and %0d in reset, reloads %0d",
+    $display("INFO test=%0s seed=%0d edges %0d, reads served %0d, conflicts %0d, commits %0d, longest commit %0d edges, stall edges %0d, core resets %0d dropping %0d writes, snapshots %0d, updates %0d applied and %0d in reset, %0d held while busy, reloads %0d",
              test_name, seed, model.core_edge_index, model.served_reads, model.conflicted_reads, model.commits,
              model.max_write_latency, model.stall_edges, model.reset_count, model.dropped_writes, model.snapshots_checked,
-             model.updates_applied, model.updates_ignored, model.reloads);
+             model.updates_applied, model.updates_ignored, model.updates_held, model.reloads);
     if (!failed) begin
       $display("BENCH PASS");
     end

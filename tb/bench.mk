@@ -13,8 +13,10 @@ design_list = $(shell python3 -c 'import json; print(" ".join(json.load(open("de
 BENCH_RTL     = $(call design_list,["files"])
 BENCH_FILES   = $(call design_list,["bench"]["files"])
 
+BENCH_JOBS    ?= 4
+
 # Same switches as the sign-off build, so that warnings stop nothing
-BENCH_FLAGS   := --binary --timing --timescale 1ns/1ps -j 4 \
+BENCH_FLAGS   := --binary --timing --timescale 1ns/1ps -j $(BENCH_JOBS) \
                  --x-initial unique --x-assign unique \
                  -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
                  -Wno-TIMESCALEMOD -Wno-ZERODLY \
@@ -67,9 +69,9 @@ bench-quick: $(BENCH_DIR)/obj/bench
 # Bench checks on their bad inputs
 # ----------------------------------------------------------------------------
 
-.PHONY: bench-faults bench-fault-late-ready bench-fault-commit-not-held
+.PHONY: bench-faults bench-fault-late-ready bench-fault-commit-not-held bench-fault-update-ignored
 
-bench-faults: bench-fault-late-ready bench-fault-commit-not-held
+bench-faults: bench-fault-late-ready bench-fault-commit-not-held bench-fault-update-ignored
 
 # The bench rebuilt on a patched copy of rtl/, then one run
 define bench_fault_run
@@ -100,3 +102,11 @@ bench-fault-commit-not-held:
 	    $(BENCH_DIR)/fault_commit_not_held/run.log \
 	    || { tail -5 $(BENCH_DIR)/fault_commit_not_held/run.log; echo "bench-faults: R12 failed for another reason"; exit 1; }
 	@echo "bench-faults: R12 fails when a full commit is granted while the winner reads its register"
+
+# ring_update ignored while the update handshake is busy
+bench-fault-update-ignored:
+	$(call bench_fault_run,update_ignored,+test=ring_cases +item=R17)
+	@grep -Eq '^BENCH FAIL test=ring_cases .*: rd3 read of r[0-9]+ sampled at edge [0-9]+ returned op_uniform 0 for a uniform register' \
+	    $(BENCH_DIR)/fault_update_ignored/run.log \
+	    || { tail -5 $(BENCH_DIR)/fault_update_ignored/run.log; echo "bench-faults: R17 failed for another reason"; exit 1; }
+	@echo "bench-faults: R17 fails when a ring_update on a busy update handshake is ignored"

@@ -103,15 +103,23 @@ package vrf_ref_model;
     logic [3:0][7:0] addr;
   } read_slot_t;
 
+  // What started an update handshake
+  typedef enum int {
+    CAUSE_UPDATE,
+    CAUSE_PENDING,
+    CAUSE_RELOAD
+  } update_cause_t;
+
   // A handshake started at ring edge K, and the core edge k that first
   // follows it. The core acts at k+2 or k+3.
   typedef struct {
-    bit       capture;
-    longint   ring_edge;
-    real      time_ns;
-    longint   first_core_edge;
-    bit [2:0] value;
-    bit       value_known;
+    bit            capture;
+    update_cause_t cause;
+    longint        ring_edge;
+    real           time_ns;
+    longint        first_core_edge;
+    bit [2:0]      value;
+    bit            value_known;
   } handshake_t;
 
   // One read result as the port returned it
@@ -314,14 +322,18 @@ package vrf_ref_model;
     bit         capture_pending;
     longint     updates_applied;
     longint     updates_ignored;
+    longint     updates_held;
 
-    // Shadow with its valid bit
+    // Shadow with its valid bit, and an update held for an idle handshake
     bit [2:0]   shadow_bits;
     bit         shadow_valid;
     bit         shadow_known;
+    bit         update_pending;
 
-    // Handshakes not yet settled on the core side
+    // Handshakes not yet settled on the core side, and every update
+    // handshake once its edge k is known
     handshake_t handshakes [$];
+    handshake_t update_history [$];
 
     // Snapshot expected by the capture in progress and the bits read out
     bit         snapshot_open;
@@ -413,10 +425,13 @@ package vrf_ref_model;
       capture_pending         = 1'b0;
       updates_applied         = 0;
       updates_ignored         = 0;
+      updates_held            = 0;
       shadow_bits             = 3'b000;
       shadow_valid            = 1'b0;
       shadow_known            = 1'b0;
+      update_pending          = 1'b0;
       handshakes              = {};
+      update_history          = {};
       snapshot_open           = 1'b0;
       snapshot_valid_expected = 1'b0;
       snapshot_either         = 1'b0;
@@ -963,6 +978,9 @@ package vrf_ref_model;
         h = handshakes[i];
         if (h.first_core_edge < 0 && time_ns >= h.time_ns - SAME_TIME_NS) begin
           h.first_core_edge = n;
+          if (!h.capture) begin
+            update_history.push_back(h);
+          end
         end
         k = h.first_core_edge;
         if (k >= 0 && h.capture && n == k + SEEN_LAST) begin
@@ -1280,6 +1298,7 @@ package vrf_ref_model;
         shadow_bits     = 3'b000;
         shadow_valid    = 1'b0;
         shadow_known    = 1'b1;
+        update_pending  = 1'b0;
         capture_pending = 1'b0;
         snapshot_open   = 1'b0;
         update_edge     = -100;
@@ -1295,25 +1314,37 @@ package vrf_ref_model;
         reload_seen = 1'b0;
         if (k >= 2) begin
           level = reload_level_at(ring_times[(k - 2) % 16]);
-          if (level == 2 && update_free && !s.update) begin
+          if (level == 2 && update_free && !s.update && !update_pending) begin
             return $sformatf("bench: the reload request changes at the instant of ring edge %0d, so whether ring edge %0d starts a reload is open; move the ring clock phase",
                              k - 2, k);
           end
           reload_seen = level == 1;
         end
-        start_update  = update_free && (s.update || reload_seen);
+        start_update  = update_free && (s.update || update_pending || reload_seen);
         start_capture = s.capture && capture_free;
+
+        // Every ring_update loads the shadow. A busy handshake took its value
+        // where it started, so an update at K+1 to K+5 is held for K+6.
+        if (s.update) begin
+          shadow_bits  = segment[2:0];
+          shadow_valid = 1'b1;
+          shadow_known = ring_started && &segment_known[2:0];
+          if (!update_free) begin
+            update_pending = 1'b1;
+            updates_held++;
+            if (trace) begin
+              $display("TRACE ring %0d update held, shadow %b", k, shadow_bits);
+            end
+          end
+        end
 
         if (start_update) begin
           update_edge = k;
-          if (!s.update) begin
+          h.cause     = s.update ? CAUSE_UPDATE : update_pending ? CAUSE_PENDING : CAUSE_RELOAD;
+          if (h.cause == CAUSE_RELOAD) begin
             reload_starts++;
           end
-          if (s.update) begin
-            shadow_bits  = segment[2:0];
-            shadow_valid = 1'b1;
-            shadow_known = ring_started && &segment_known[2:0];
-          end
+          update_pending    = 1'b0;
           h.capture         = 1'b0;
           h.ring_edge       = k;
           h.time_ns         = s.time_ns;
@@ -1322,7 +1353,8 @@ package vrf_ref_model;
           h.value_known     = shadow_valid ? shadow_known : 1'b1;
           handshakes.push_back(h);
           if (trace) begin
-            $display("TRACE ring %0d %0s starts, shadow %b valid %0d", k, s.update ? "update" : "reload",
+            $display("TRACE ring %0d %0s starts, shadow %b valid %0d", k,
+                     (h.cause == CAUSE_RELOAD) ? "reload" : (h.cause == CAUSE_PENDING) ? "held update" : "update",
                      shadow_bits, shadow_valid);
           end
         end
