@@ -140,8 +140,8 @@ of lines and branches (``signoff run --only bench,coverage``). The results
 below are from the runs ``test=review``, ``test=ring_cases`` and
 ``test=cases`` with seed 1.
 
-The R17 results come from the RTL with held updates, in the working tree
-after commit cb61333. On it every bench run passes (``make bench``), the
+The R17 results come from the RTL with held updates, of commit cd17989.
+On it every bench run passes (``make bench``), the
 sign-off bench and coverage check passes with 100% of 432 lines and 118
 branches, and the mutant check catches 28 of 30 mutants drawn over all
 modules and 19 of 20 in control logic (``signoff run --only mutants``). The
