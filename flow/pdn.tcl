@@ -80,9 +80,10 @@ foreach centre $centres {
 }
 
 # Vias at the kit's safe cut pitches: V6 needs 78 nm and V8 114 nm, or the
-# deck's spacing and GDS checks fail.
+# deck's spacing and GDS checks fail. A stack from a rail to M9 is two cuts
+# wide, so that its M3 to M8 pads leave most tracks under a strap free.
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M9} -cut_pitch {0.114 0.114}
+add_pdn_connect -grid core -layers {M2 M9} -cut_pitch {0.114 0.114} -max_columns $pdn(stack_columns)
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # ----------------------------------------------------------------------------

@@ -38,6 +38,7 @@ set pdn(m9_width)      1.6
 set pdn(m9_spacing)    2.4
 set pdn(m9_pitch)      21.6
 set pdn(tap_distance)  25
+set pdn(stack_columns) 2
 
 # ----------------------------------------------------------------------------
 # Placement and repair
