@@ -556,10 +556,15 @@ main macro enable stuck on for an idle request     an extra macro access with no
 11 Status
 =========
 
-The RTL is not frozen. The slice has been taken through detailed placement,
-where setup at SS with ideal clocks misses by 7.3 ps (run record Placement at
-SS). The worst path selects between the two write ports' data for a bank's
-256 main-macro data registers, and registering that select one cycle
-earlier would remove its fan-out from the cycle. The clock tree stage stops
-in hold repair (run record Clock Tree and Hold), so routing, extraction, the layer RC
-correlation, the stage margins and the sign-off run have not been done.
+The RTL is not frozen. The first run of the whole flow (run record First
+Full Flow Run) reached global route, where setup at SS misses by 75.2 ps
+and hold at FF by 8.9 ps, before the ECO stage that repairs both on
+extracted parasitics. Its detailed route had not converged (1,187
+violations at the tenth iteration, most of them M3 shorts). The worst
+path ran from the commit slot read-out into the banks' write data
+registers, which the commit queue of section 5.4 removes. The next worst
+are the enables of the crossbar's clock gates, whose clock leads their
+flops by about 100 ps. That RTL and a narrower rail stack under the M9
+straps have not yet been through the flow. The layer RC correlation, the
+stage margins and the sign-off run need the routed block and have not
+been done.

@@ -1,0 +1,89 @@
+.. ============================================================================
+.. flow_first_full_run.rst
+.. First run of the whole flow, commit cb61333
+.. ============================================================================
+
+=================================
+Run Record: First Full Flow Run
+=================================
+
+1 Run
+=====
+
+``make signoff`` was started on a clean build folder of commit 57c4dc5 and
+continued on the flow fixes up to commit cb61333, which change only the
+global-route, routing and ECO stages (the RTL is that of commit 5dcac8c).
+Eight threads. The stages up to global route completed, and detailed
+routing had not converged when this record was written, so no routed
+database, GDS or sign-off verdict exists from it.
+
+The figures of each stage are listed below. Setup is at SS, hold at FF.
+
+============ ======== ========== ========== ========= ========== ===================
+Stage        Cells    Area (um2) Setup WNS  Setup TNS Hold WNS   Parasitics
+============ ======== ========== ========== ========= ========== ===================
+floorplan    55,189   8,877.7    -7.6 ps    not kept  not kept   none
+repair       62,155   9,640.6    +0.4 ps    0         -14.1 ps   placement
+detail       62,155   9,640.6    -1.2 ps    -2.0 ps   -14.3 ps   placement
+clock tree   67,988   10,229.6   -0.4 ps    -0.4 ps   +7.4 ps    placement
+global route 68,247   10,276.1   -75.2 ps   -17.8 ns  -8.9 ps    global route
+============ ======== ========== ========== ========= ========== ===================
+
+Synthesis gave 60,801 cells, of which the floorplan stage removed 5,612
+buffers; the floorplan area counts every flop as its scan twin. The core
+is 146.286 x 219.510 um (die 159.246 x 232.470 um) at 49.9%
+starting utilization. The chains hold 1,645 to 1,646 flops, with 241 ring
+flops leading chain 0, and ``make scan-flush`` passes on all eight chains of
+the placed netlist (13,165 flops). The clock tree stage found 3,221 hold endpoints and
+inserted 1,902 hold buffers. Global routing ended without overflow after 14
+of its congestion iterations (955,301 um).
+
+2 Worst paths at global route
+=============================
+
+The two groups of worst paths at global route are these.
+
+======================================================== ========= ==========
+Endpoint                                                 Slack     Start
+======================================================== ========= ==========
+``g_bank[0].u_bank.main_wdata_q[173]``                   -75.2 ps  ``u_write_path.u_port1.u_commit.read_slot_q``
+``u_crossbar.g_output[1].u_output_gate.u_icg`` (enable)  -61.4 ps  bank read results
+======================================================== ========= ==========
+
+The first is the commit slot read-out of the run record Global Route,
+section 3, which the RTL of commit cd17989 takes out of the cycle. The
+second is the enable of a clock gate: the gate's clock arrives about 100 ps
+before that of the flops it feeds, so its enable has that much less of the
+cycle. Neither was repaired here, since the global-route stage repairs only
+slew and load.
+
+3 Detailed route
+================
+
+Detailed routing started from 32,943 violations and fell slowly, most of
+them shorts on M3:
+
+============ ========== ==========
+Iteration    Violations M3 shorts
+============ ========== ==========
+0            32,943     8,936
+1            10,996     7,635
+2            10,568     7,596
+3            3,580      2,902
+7            1,733      1,482
+10           1,187      911
+============ ========== ==========
+
+Each rail reached the M9 straps by a stack as wide as the 1.6 um strap, so
+the stack's M3 pads crossed every vertical M3 track under a strap once in
+every row. That is the suspected cause of the M3 shorts and was not
+confirmed from the router's markers. The grid of commit f417572 makes each
+stack two cuts wide. A run of that commit, with the new commit stage, was
+started and had not reached routing when this record was written.
+
+4 Not run
+=========
+
+The ECO stage, the views, the GDS, the own checks on the routed block
+(layer RC correlation, stage margins, clock report, scan flush of the final
+netlist) and the sign-off run were not reached.

@@ -10,43 +10,53 @@ writeback ports, and carries a daisy-chained ring of enables and counters on
 its own clock. The RTL, its testbench, the constraints and a Yosys and
 OpenROAD Tcl flow driven by make are in this repository.
 
-![Placed layout](runs/flow_placement.png)
+![Layout after global route](runs/flow_first_full_run.png)
 
 ## Targets and results
 
 The figures below are measured on the commit named in each row. Figures from
-the flow rest on the typical-only macro views and ideal clocks before the
-clock tree, so they are estimates until the routed, extracted sign-off run.
+the flow rest on the typical-only macro views, on ideal clocks before the
+clock tree and on estimated parasitics before extraction, so they are
+estimates until the routed, extracted sign-off run.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Read operands per cycle (workload) | at least 4 | 4.000 | `signoff --only bench`, commit aa2fdc8 |
-| Compressed writes per cycle (workload) | at least 2 | 2.000 | `signoff --only bench`, commit aa2fdc8 |
-| Read latency | at most 7 cycles | 7 | `signoff --only bench`, commit aa2fdc8 |
-| Line and branch coverage | 90% | 100% and 100% | `signoff --only coverage`, commit 0002cb2 |
-| Mutants caught (all, control) | 85%, 70% | 90%, 95% | `signoff --only mutants`, commit 0002cb2 |
-| Cells at first synthesis | about 50,000 | 51,555 (EXPANDERS 2); 60,870 with the delivered synthesis | runs/sizing.rst; 60,870 from commit a5d9f61 |
-| Setup WNS at placement, SS, ideal clocks | no worse than -47 ps | -7.3 ps (TNS -43.8 ps) | runs/flow_placement.rst, commit a5d9f61, reproduced by CI on a clean clone (runs/ci_clone.rst) |
-| Starting utilization | 50% | 50.0% | runs/flow_placement.rst, commit a5d9f61 |
-| Core outline, height to width | 1.5 | 146.29 x 219.51 um (1.501) | runs/flow_placement.rst, commit a5d9f61 |
-| Scan chains | 8, balanced within 10% | 8, 1,645 to 1,646 flops; scan flush passes on all 8 | check-floorplan and scan-flush, commit a5d9f61 (runs/ci_clone.rst) |
-| SLVT share of cells | at most 25% | 0.04% (26 of 61,807) | check-slvt, commit a5d9f61 (runs/ci_clone.rst) |
-| Hold WNS after the clock tree, FF | 0 ps or better | -134.7 ps, tree stage stops in repair | runs/flow_clock_tree.rst |
+| Read operands per cycle (workload) | at least 4 | 4.000 | `signoff --only bench`, commit cd17989 |
+| Compressed writes per cycle (workload) | at least 2 | 2.000 | `signoff --only bench`, commit cd17989 |
+| Read latency | at most 7 cycles | 7 | `signoff --only bench`, commit cd17989 |
+| Line and branch coverage | 90% | 100% and 100% (432 lines, 118 branches) | `signoff --only coverage`, commit cd17989 |
+| Mutants caught (all, control) | 85%, 70% | 93%, 95% | `signoff --only mutants`, commit cd17989 |
+| Cells at first synthesis | about 50,000 | 51,555 (EXPANDERS 2); 60,801 with the delivered synthesis | runs/sizing.rst; 60,801 from the run of commit cb61333 |
+| Setup WNS at placement, SS, ideal clocks | no worse than -47 ps | -1.2 ps (TNS -2.0 ps) | runs/flow_first_full_run.rst, commit cb61333 |
+| Setup WNS after the clock tree, SS | 0 ps | -0.4 ps (placement parasitics) | runs/flow_first_full_run.rst, commit cb61333 |
+| Hold WNS after the clock tree, FF | 0 ps | +7.4 ps (placement parasitics) | runs/flow_first_full_run.rst, commit cb61333 |
+| Setup WNS at global route, SS | 0 ps | -75.2 ps (TNS -17.8 ns) | runs/flow_first_full_run.rst, commit cb61333 |
+| Starting utilization | 50% | 49.9% | runs/flow_first_full_run.rst, commit cb61333 |
+| Core outline, height to width | 1.5 | 146.29 x 219.51 um (1.501) | runs/flow_first_full_run.rst, commit cb61333 |
+| Scan chains | 8, balanced within 10% | 8, 1,645 to 1,646 flops; scan flush passes on all 8 (13,165 flops) | chain stage and `make scan-flush` on the placed netlist of the run of commit cb61333 |
+| SLVT share of cells | at most 25% | 0.9% (593 of 68,247) at global route | runs/flow_first_full_run.rst, commit cb61333 |
+| Detailed route | no violation | not converged, 1,187 violations at iteration 10 | runs/flow_first_full_run.rst |
 | Sign-off (routed, extracted, all modes and corners) | SIGNOFF PASS | not run: no routed database | signoff/pending |
 
 ## Status
 
 Closed: the interface description and specification (doc/), the design
-review table, the Murphi protocol models, the full-size RTL and its
-self-checking testbench with reference model, the constraints by mode, the
-technology set-up generated from the kit, the flow through detailed placement
-with scan insertion and stitching, and the own checks (floorplan and scan
-targets, SLVT share, four-state reset check, scan flush). The CI flow
-reproduces the placed figures on a clean clone (runs/ci_clone.rst).
+review table with the second review's cases, the Murphi protocol models, the
+full-size RTL and its self-checking testbench with reference model and
+directed review cases, the constraints by mode, the technology set-up
+generated from the kit, scan insertion and stitching by clock gate and
+placement, the clock tree stage with the macros' clocks on the register
+tree, and the flow stages through global route. The stages for detailed
+route, ECO on extracted parasitics, hand-off views and GDS are written and
+run by `make signoff`.
 
-Open: clock tree synthesis, routing, GDS and the full sign-off run have not
-been run to completion, so the design is **not signed off**. The open items
-stand in `signoff/pending` with their figures and causes.
+Open: the first full run (commit cb61333) did not finish detailed routing,
+so there is no routed database, GDS or sign-off verdict, and the design is
+**not signed off**. The RTL changed after that run (commit queue read-out
+and held ring updates, commit cd17989) and the rail stacks were narrowed
+(commit f417572); neither has been through the flow to routing. The RTL is
+not frozen. Every open item stands in `signoff/pending` with its figure and
+cause.
 
 ## Test command
 
@@ -55,8 +65,9 @@ stand in `signoff/pending` with their figures and causes.
 It installs what it needs, then runs `make ci`: the sign-off command's lock,
 design, bench, coverage and mutant checks, the flow through placement with
 `signoff run --early` on the placed database, the floorplan and scan target
-check, the SLVT share check, the four-state reset check, and each own check
-on its bad input.
+check, the SLVT share check, the four-state reset check, the scan flush of
+the placed netlist, and each own check and bench assertion on its bad
+input.
 
 ## Required tools
 
