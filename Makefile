@@ -32,19 +32,22 @@ ci-checks:
 # ----------------------------------------------------------------------------
 
 # Every result from the committed files: the flow to GDS and the views, the
-# project's own checks, then the whole sign-off run. The own checks run
-# first and all of them, so that one miss does not hide another.
+# project's own checks, the whole sign-off run, and the stage margins, which
+# read its slow-corner result. Every part runs, so that one miss does not
+# hide another.
 .PHONY: signoff own-checks
 signoff: gds views
 	$(MAKE) -k own-checks; own=$$?; \
 	nice signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(BUILD)/signoff; run=$$?; \
-	test $$own -eq 0 -a $$run -eq 0
+	$(MAKE) stage-margins; margins=$$?; \
+	test $$own -eq 0 -a $$run -eq 0 -a $$margins -eq 0
 
 own-checks:
-	$(MAKE) check-floorplan check-slvt xcheck scan-flush
+	$(MAKE) check-floorplan check-slvt xcheck scan-flush clock-report layer-rc
 
 include flow/flow.mk
 include model/model.mk
 include tb/bench.mk
 include scripts/checks.mk
 include scripts/verify.mk
+include scripts/own.mk

@@ -564,7 +564,9 @@ violations at the tenth iteration, most of them M3 shorts). The worst
 path ran from the commit slot read-out into the banks' write data
 registers, which the commit queue of section 5.4 removes. The next worst
 are the enables of the crossbar's clock gates, whose clock leads their
-flops by about 100 ps. That RTL and a narrower rail stack under the M9
-straps have not yet been through the flow. The layer RC correlation, the
+flops by about 100 ps. A run of the commit queue reached the clock tree,
+where the head slots' clock gate enables, now driven by the bank grants,
+miss by 115.3 ps for the same reason, so the head must be loaded through a
+data enable or from a registered advance. The layer RC correlation, the
 stage margins and the sign-off run need the routed block and have not
 been done.

@@ -81,7 +81,31 @@ confirmed from the router's markers. The grid of commit f417572 makes each
 stack two cuts wide. A run of that commit, with the new commit stage, was
 started and had not reached routing when this record was written.
 
-4 Not run
+4 Run of commit f417572
+=======================
+
+The run of commit f417572 (commit queue with a fixed head slot, held ring
+updates, narrower rail stacks) was started later with six threads. Its
+figures at the time of writing are listed below.
+
+============ ======== ========== ========== ========= ========== ===================
+Stage        Cells    Area (um2) Setup WNS  Setup TNS Hold WNS   Parasitics
+============ ======== ========== ========== ========= ========== ===================
+synthesis    60,312   not kept   not kept   not kept  not kept   none
+detail       62,660   9,689.0    -3.1 ps    -12.4 ps  -14.1 ps   placement
+clock tree   68,457   10,283.6   -115.3 ps  -658.3 ps +10.0 ps   placement
+============ ======== ========== ========== ========= ========== ===================
+
+The commit slot read-out no longer leads the list at placement. After the
+tree the two worst paths end at the enables of the commit stages' head
+clock gates (``u_write_path.u_portN.u_commit.u_head_gate.u_icg``, -115.3 and
+-105.0 ps), from ``u_read_front.winner_row`` through the bank arbiters'
+grants. The head is now loaded on a grant, and its clock gate's clock leads
+the flops by the gated subtree, so the grant has about 100 ps less than the
+cycle. Loading the head through a data enable, or from a registered
+advance, would take the grant off the gate. The rest stay within 18 ps.
+
+5 Not run
 =========
 
 The ECO stage, the views, the GDS, the own checks on the routed block

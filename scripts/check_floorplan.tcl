@@ -367,6 +367,38 @@ run {
     if {$stitched == 0} {
         pass chains "$scan_flops scan flops, chains not stitched yet"
     } else {
+        proc scan_loads {net} {
+            set loads {}
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set pin [[$iterm getMTerm] getName]
+                set cell [[[$iterm getInst] getMaster] getName]
+                if {($pin eq "SI" && [string match SDFH* $cell]) || ($pin eq "D" && [string match DLL* $cell])} {
+                    lappend loads $iterm
+                } elseif {[regexp {^(BUF|HB)} $cell]} {
+                    foreach output [[$iterm getInst] getITerms] {
+                        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                            lappend loads {*}[scan_loads [$output getNet]]
+                        }
+                    }
+                }
+            }
+            return $loads
+        }
+
+        proc reaches_port {net name} {
+            foreach bterm [$net getBTerms] {
+                if {[$bterm getName] eq $name} { return 1 }
+            }
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal] || ![regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} continue
+                foreach output [[$iterm getInst] getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL" && [reaches_port [$output getNet] $name]} { return 1 }
+                }
+            }
+            return 0
+        }
+
         set lengths {}
         set visited [dict create]
         for {set chain 0} {$chain < $target(chains)} {incr chain} {
@@ -374,26 +406,13 @@ run {
             set length 0
             set reaches 0
             while {1} {
-                foreach bterm [$net getBTerms] {
-                    if {[$bterm getName] eq "scan_out\[$chain\]"} { set reaches 1 }
-                }
+                set loads [scan_loads $net]
+                if {![llength $loads] && [reaches_port $net "scan_out\[$chain\]"]} { set reaches 1 }
                 if {$reaches} break
-                set next ""
-                foreach iterm [$net getITerms] {
-                    set pin [[$iterm getMTerm] getName]
-                    set cell [[[$iterm getInst] getMaster] getName]
-                    if {($pin eq "SI" && [string match SDFH* $cell]) || ($pin eq "D" && [string match DLL* $cell])} {
-                        set next $iterm
-                        break
-                    }
-                }
-                if {$next eq ""} {
-                    # Buffers that repair put into the chain are followed.
-                    foreach iterm [$net getITerms] {
-                        set cell [[[$iterm getInst] getMaster] getName]
-                        if {[$iterm isInputSignal] && [regexp {^(BUF|HB)} $cell]} { set next $iterm; break }
-                    }
-                }
+                # Buffers that repair put into the chain are followed, on
+                # every branch, since a flop's output net also feeds logic.
+                if {[llength $loads] > 1} { error "chain $chain forks at [$net getName]" }
+                set next [lindex $loads 0]
                 if {$next eq ""} break
                 set inst [$next getInst]
                 if {[dict exists $visited [$inst getName]]} { error "chain $chain loops at [$inst getName]" }

@@ -224,15 +224,55 @@ if {[regexp -all {make_tracks M} $tracks] < 9} {
 spill $out/tracks.tcl $tracks
 
 # ----------------------------------------------------------------------------
-# Layer RC before extraction: the kit's table, with M8 and M9 added
+# Layer RC before extraction: fitted M2 to M7, the kit's M1 and vias
 # ----------------------------------------------------------------------------
+
+# M2 to M7 and the signal wire come from the table fitted to OpenRCX on a
+# routed run of the block. The clock wire takes M5's figures, since the tree
+# is routed there.
+set fitted [file join [file dirname [info script]] layer_rc_fit.tcl]
+if {![file readable $fitted]} {
+    puts stderr "make_tech: cannot read $fitted"
+    exit 1
+}
+array set fit {}
+foreach line [split [slurp $fitted] \n] {
+    set line [string trim $line]
+    if {$line eq "" || [string index $line 0] eq "#"} continue
+    if {[regexp {^set_layer_rc -layer (M[2-7]) -resistance (\S+) -capacitance (\S+)$} $line -> layer r c]
+            && [string is double -strict $r] && [string is double -strict $c]} {
+        set fit($layer) [list $r $c]
+    } elseif {[regexp {^set_wire_rc -signal -resistance (\S+) -capacitance (\S+)$} $line -> r c]
+            && [string is double -strict $r] && [string is double -strict $c]} {
+        set fit(signal) [list $r $c]
+    } else {
+        puts stderr "make_tech: unreadable line in $fitted: $line"
+        exit 1
+    }
+}
+
+set layer_rc ""
+foreach line [split [slurp $kit/setRC.tcl] \n] {
+    if {[regexp {^set_layer_rc -(layer M1|via V[1-8]) } $line]} { append layer_rc $line \n }
+}
+if {[regexp -all {set_layer_rc} $layer_rc] != 9} {
+    puts stderr "make_tech: M1 or a via V1 to V8 missing from the kit's setRC.tcl"
+    exit 1
+}
+foreach key {M2 M3 M4 M5 M6 M7 signal} {
+    if {![info exists fit($key)]} {
+        puts stderr "make_tech: no $key in $fitted"
+        exit 1
+    }
+}
+foreach layer {M2 M3 M4 M5 M6 M7} {
+    append layer_rc [format "set_layer_rc -layer %s -resistance %s -capacitance %s\n" $layer {*}$fit($layer)]
+}
+append layer_rc [format "set_wire_rc -signal -resistance %s -capacitance %s\n" {*}$fit(signal)]
+append layer_rc [format "set_wire_rc -clock -resistance %s -capacitance %s\n" {*}$fit(M5)]
 
 # The kit leaves M8 and M9 without resistance, which stops the power-grid
 # analysis (PSM-0021); they take the extraction rules' figures.
-set layer_rc ""
-foreach line [split [slurp $kit/setRC.tcl] \n] {
-    if {[regexp {^set_(layer|wire)_rc } $line]} { append layer_rc $line \n }
-}
 append layer_rc "set_layer_rc -layer M8 -resistance 8.4E-03\n"
 append layer_rc "set_layer_rc -layer M9 -resistance 8.9E-03\n"
 spill $out/layer_rc.tcl $layer_rc

@@ -1,0 +1,317 @@
+.. ============================================================================
+.. flow.rst
+.. Amethyst-VRF flow, technology set-up and own checks
+.. ============================================================================
+
+==========================================
+Amethyst-VRF Flow and Technology Set-up
+==========================================
+
+1 Flow
+======
+
+The slice is built by a Yosys and OpenROAD Tcl flow driven by make. Every
+stage reads the database of the stage before it from ``build/amethyst_vrf``
+and writes its own, and a stage is redone when the content of one of its
+inputs changes. Setup is timed at the slow corner (SS) and hold at the fast
+corner (FF), both in one session, with the func constraints of the block's
+SDC.
+
+The stages that report a setup figure are listed below with the parasitics
+and clocks behind that figure.
+
+=========== ========================= ===================================== ===============
+Stage       Database                  Parasitics                            Clocks
+=========== ========================= ===================================== ===============
+floorplan   ``2_floorplan.odb``       none, ABC buffers removed             ideal
+place       ``9_detail.odb``          placement estimate                    ideal
+cts         ``10_cts.odb``            placement estimate                    propagated
+groute      ``11_groute.odb``         global-route estimate                 propagated
+route       ``13_final.odb``          OpenRCX with the kit's rules          propagated
+=========== ========================= ===================================== ===============
+
+Each of these stages writes ``reports/<stage>.wns`` with one line,
+``setup_wns_ns`` and the slow-corner setup WNS in ns. Sign-off extracts the
+final database afresh and times each mode and corner in a session of its
+own.
+
+2 Technology Set-up
+===================
+
+2.1 Files
+---------
+
+``make tech`` runs ``flow/tech/make_tech.tcl`` on the kit in place and writes
+the set-up to ``build/tech``. No kit file is copied into the repository.
+
+=================== =================================================================
+File                Content
+=================== =================================================================
+asap7_merged.lef    technology, site, LVT and SLVT cells, the two macros
+lib/                merged Liberty per corner with don't-use cells marked, and a
+                    renamed copy of each macro's typical view per corner
+tracks.tcl          the kit's track grid, M1 to M9
+layer_rc.tcl        resistance and capacitance per unit length before extraction
+dont_use.txt        the cells left out, each with its reason
+setup.tcl           paths, layers, pin layers, tap and tie cells for the scripts
+=================== =================================================================
+
+2.2 Layer RC
+------------
+
+The table in ``layer_rc.tcl`` is used by every estimate before extraction:
+placement parasitics, the clock tree's wire model and the global-route
+estimate. Its values are in kohm/um and fF/um, the units of the Liberty.
+Each row takes its value from the source below.
+
+=============== =========================================== ==============================
+Rows            Source                                      Reason
+=============== =========================================== ==============================
+M1, V1 to V8    the kit's ``setRC.tcl``                     no signal is routed on M1, and
+                                                            the fitted via resistances are
+                                                            within 6% of the kit's
+M2 to M7        ``flow/tech/layer_rc_fit.tcl``              fitted to this block's
+                                                            extraction (section 4.1)
+signal wire     the same file, M2 to M7 weighted by the     placement estimate of a net
+                fitted run's signal length on each layer    before its layer is known
+clock wire      the fitted M5                               the tree is routed on M5
+M8, M9          0.0084 and 0.0089 kohm/um, resistance only  the kit gives none, which
+                                                            stops the drop analysis
+                                                            (PSM-0021)
+=============== =========================================== ==============================
+
+The kit's ``setRC.tcl`` is a fit to other designs. Against the extraction of
+the block (section 5.2) its M2 to M4 resistances are 13% to 56% high, and its
+capacitances on M2, M3, M6 and M7 are 6% to 28% off, so only M5 is within 5%.
+Resistance depends only on the layer, but capacitance follows the routing
+density. A lone crossbar routed as a test block agreed with the block within
+0.2% in resistance but differed by up to 23% in capacitance (M6), so the
+table is fitted on a routed run of the block itself.
+
+The committed table was fitted on the routed run described in section 5.2.
+A check on that same run would be circular, so the correlation is judged on
+the next routed run of the flow, which is made with the table in place.
+
+3 Stage Margins
+===============
+
+Each stage's setup WNS must be borne out by sign-off. The routed, extracted
+slow-corner setup WNS of the sign-off run (``setup_slack_func_SS_ns`` in its
+``report.json``) must be no worse than the stage's WNS less the stage's
+margin. A stage's margin is what the later stages can cost before their
+timing repair, so the margins add up from the last stage back.
+
+The margins and the cost that each stage adds for the one before it are
+listed below, in ps.
+
+=========== ======================================================== ====== ======
+Stage       Cost of the next stage                                   Cost   Margin
+=========== ======================================================== ====== ======
+route       sign-off against the flow's own extraction: one session     10     10
+            per mode and corner, the flat final netlist, the
+            router's patches
+groute      detailed routing against the global-route estimate, with    10     20
+            no timing repair between: the 5% that the layer RC
+            check allows, on about 200 ps of wire and load delay
+cts         global routes against Steiner estimates, with the macro     80    100
+            column crossed on M6 only
+place       propagated clocks against ideal ones: skew between the      60    160
+            leaves of a path (30), the 5% derates below the common
+            point of the tree (15), hold buffers on setup paths (15)
+floorplan   placement wires, against a netlist with no wire load        60    220
+=========== ======================================================== ====== ======
+
+The global-route cost is taken from the flow's first run through global
+routing, which lost 75 ps there (``cts.wns`` -0.4 ps, ``groute.wns``
+-75.2 ps). The 28 ps setup uncertainty stays in the SDC after the tree, so
+skew is not taken from it. The floorplan figure is timed with the ABC buffers
+removed, and the high fan-out nets that they drove leave it far below the
+placed figure (-7,581 ps in the same run), so its margin does not bind.
+
+4 Own Checks
+============
+
+The checks below are those that the flow makes itself and sign-off does not.
+Each prints one line per item, ends with a verdict line, and fails when an
+input is missing, a line cannot be parsed or a tool stops. Each make target
+is in ``scripts/own.mk``.
+
+4.1 Layer RC correlation
+------------------------
+
+``make layer-rc`` runs ``scripts/layer_rc.tcl`` on the final database. The
+block is extracted with OpenRCX and the kit's ``rcx_patterns.rules`` (one
+process corner), and the SPEF is written to ``build/own/layer_rc``. Every
+signal and clock net's wire is then decoded, giving its routed length on each
+layer and its count of vias on each cut layer. These lengths equal the
+detailed router's own totals per layer.
+
+The extracted resistance of a net (the sum of its resistors) and its
+capacitance (ground and coupling) are each fitted by least squares, without
+an intercept, as a sum over layers of unit value times length plus a value
+per via. Only nets with at least 1 um of wire take part. The fit's standard
+error per coefficient is taken from the residuals. The pre-route values are
+read from the table by a Tcl interpreter that knows only ``set_layer_rc`` and
+``set_wire_rc``.
+
+The limits of the check are listed below.
+
+=============================================== ===========================
+Rule                                            Limit
+=============================================== ===========================
+pre-route against extracted, R and C, M2 to M7  within 5%
+pass                                            difference plus two standard
+                                                errors within 5%
+fail                                            difference less two
+                                                standard errors over 5%
+nets with at least 1 um on each of M2 to M7     100
+routed nets without extracted R or C, left out   at most 1%
+=============================================== ===========================
+
+A layer between pass and fail is undecided, which fails the check.
+``make layer-rc-fit`` runs the same extraction and fit, and writes the fitted
+M2 to M7 and the signal wire to ``flow/tech/layer_rc_fit.tcl``. The file names
+the database it was fitted on. A new table reaches the flow only when the
+technology set-up is made again, so the set-up's make rule must list the
+file among its inputs.
+
+4.2 Stage margins
+-----------------
+
+``make stage-margins`` runs ``scripts/stage_margins.py`` on the flow's report
+folder and a sign-off output folder (``build/signoff/amethyst_vrf`` by
+default). For each stage of section 3 it prints the stage's WNS, its margin,
+the difference and the final WNS, and it fails on any stage whose margin is
+not borne out. A stage file that is missing or holds anything but one
+``setup_wns_ns`` line fails the check, and so does a ``report.json`` that is
+from an early run or has no ``setup_slack_func_SS_ns``.
+
+4.3 Clock and utilization report
+--------------------------------
+
+``make clock-report`` runs ``scripts/clock_report.tcl`` on a database after
+the clock tree (the final one by default) and on the floorplan database. It
+reports, for ``clk`` at SS and at FF, the insertion delay (minimum, mean and
+maximum of the late rising arrival, with the SDC's derates) and the skew
+(maximum less minimum) of the sink groups below.
+
+====================== ============================================================
+Group                  Sinks
+====================== ============================================================
+input registers        clock pins of the ``clk`` registers whose D pin an input
+                       port reaches through logic (clock ports left out)
+output registers       clock pins of the ``clk`` registers that drive an output
+                       port through logic
+port registers         both of the above
+all registers          every ``clk`` register
+macro clock pins       ``clk`` of each fakeram7_64x256, ``rclk`` and ``wclk`` of
+                       each fakeregfile_64x64
+====================== ============================================================
+
+OpenSTA's pin arrival is the worst over every loaded corner, so each corner is
+timed in an openroad session of its own, which the main run starts. A routed
+database is extracted with the kit's rules, and any other takes the
+placement estimate. Utilization is the standard-cell area, fill left out,
+over the core area less the macro area, at the start and the final database.
+
+The report fails when the clock is not found and when no tree is built,
+which it takes to be so when the clock port still drives a register or macro
+clock pin directly or any net drives more than 64 clock pins (the tree's
+leaves hold at most 20). It also fails when it finds other than eight macros
+or fewer clock pins than macros, when a group is empty or a sink has no
+arrival, and when the two databases have different core outlines. It sets no
+limit on skew, which sign-off judges.
+
+4.4 Bad inputs
+--------------
+
+``make own-faults`` runs every check on its bad inputs, and passes only when
+each check fails with the reason planted. The layer RC and clock cases run on
+a test block, one RTL unit (``vrf_crossbar``) synthesized, placed, clocked and
+routed alone by ``tests/cases/rc_block_synth.tcl`` and
+``tests/cases/rc_block.tcl`` at 50% utilization, with two passes of the
+detailed router. The cases are listed below.
+
+========================= ============================================ ==============================
+Target                    Bad input                                    Expected failure
+========================= ============================================ ==============================
+own-fault-rc-table        ``layer_rc_off.tcl``: the test block's own   M4 differs by about +20% in C
+                          fit with M4 capacitance 20% high
+own-fault-rc-unrouted     the test block before routing                no routed nets
+own-fault-margins         ``stage_margins_miss``: final -31.8 ps,      margin not borne out at route
+                          route -12.1 ps
+own-fault-margins         ``stage_margins_unparsed``: cts without a    unparsed line
+                          value
+own-fault-margins         ``stage_margins_missing``: no groute file    cannot read
+own-fault-clock           the test block before its clock tree         no clock tree
+own-fault-clock           the test block with its tree, no macros      0 macros found, expected 8
+========================= ============================================ ==============================
+
+``stage_margins_good`` is run as well and must pass.
+
+5 Results
+=========
+
+5.1 Test block
+--------------
+
+The test block of section 4.4 (``vrf_crossbar``, 7,328 cells, routed with one
+thread) was extracted and fitted by ``scripts/layer_rc.tcl``, with 7,519 nets
+of at least 1 um. The fit explains all of the resistance and 98.3% of the
+capacitance. A table fitted on this run was then checked on an earlier routed
+run of the same unit (two router threads), and every layer passed, the
+largest difference being 2.4% in C on M2. Every case of section 4.4 failed
+with its planted reason (``make own-faults``).
+
+5.2 Block
+---------
+
+The table was fitted on a routed run of the whole block. Its clock tree and
+global routes came from a development run of those two stages, and
+``tests/cases/block_route.tcl`` added two passes of the detailed router
+(70,521 routed nets, 813,694 um of wire, of which 45,403 nets have at least
+1 um). The fit explains all of the resistance and 97.8% of the capacitance.
+The fitted values, their standard errors and the kit's values are listed
+below, with R in ohm/um and C in fF/um.
+
+====== ========= ====== ========= ====== ========== ==========
+Layer  Fitted R  Error  Fitted C  Error  Kit R      Kit C
+====== ========= ====== ========= ====== ========== ==========
+M2     29.72     0.0%   0.1441    1.1%   46.23      0.1845
+M3     31.27     0.0%   0.1634    0.3%   36.33      0.1540
+M4     18.01     0.0%   0.1816    0.4%   20.31      0.1894
+M5     18.98     0.0%   0.1741    0.2%   19.30      0.1716
+M6     11.87     0.0%   0.1621    0.4%   11.86      0.1761
+M7     12.50     0.0%   0.1859    0.3%   12.53      0.1470
+====== ========= ====== ========= ====== ========== ==========
+
+The signal wire, weighted by that run's signal length on each layer, is
+22.14 ohm/um and 0.1685 fF/um. The kit gives 32.32 ohm/um and 0.1733 fF/um
+for it, and 51.40 ohm/um for the clock wire, which now takes M5's 18.98.
+
+The clock report on the flow's first clock tree database (``10_cts.odb``,
+placement estimate) gave the figures below, in ps.
+
+====== ================== ====== ======= ======= ======= =======
+Corner Group              Sinks  Minimum Mean    Maximum Skew
+====== ================== ====== ======= ======= ======= =======
+SS     port registers     3,462  386.3   421.0   556.7   170.3
+SS     macro clock pins   12     350.0   413.6   456.0   106.0
+SS     all registers      12,924 371.8   438.5   556.7   184.9
+FF     port registers     3,462  235.0   274.5   395.3   160.4
+FF     macro clock pins   12     228.3   268.5   296.9   68.6
+FF     all registers      12,924 235.0   284.6   395.3   160.4
+====== ================== ====== ======= ======= ======= =======
+
+Utilization was 31.7% at the floorplan (7,918 um2 of cells over 24,951 um2)
+and 41.6% after the tree (10,381 um2). Note that the input registers, not the
+output registers, set the port skew, which is 170 ps at SS against a 430 ps
+mean.
+
+5.3 Not checked
+---------------
+
+The stage margins have not been judged, since no sign-off run of a routed
+block exists yet. The flow's first run gives ``floorplan.wns`` -7.5811,
+``place.wns`` -0.0012, ``cts.wns`` -0.0004 and ``groute.wns`` -0.0752 (ns),
+and no ``route.wns``.

@@ -90,6 +90,7 @@ input.
 | `make model`, `make model-faults` | the Murphi models and their fault switches |
 | `make xcheck`, `make scan-flush`, `make verify-faults` | own checks and their bad inputs |
 | `make check-floorplan`, `make check-slvt`, `make check-cases` | floorplan, scan and SLVT checks |
+| `make layer-rc`, `make layer-rc-fit`, `make stage-margins`, `make clock-report`, `make own-faults` | layer RC correlation against OpenRCX and its fit, stage margins against sign-off's slow corner, skew, insertion delay and utilization, each on its bad inputs (doc/flow.rst) |
 
 The build folder `build/` may be a link to a cache folder. Stages are redone
 when the content of their inputs changes.
@@ -100,4 +101,5 @@ when the content of their inputs changes.
 - doc/interface.rst: ports, timing and ordering rules at the ports
 - doc/design_review.rst: faults found in the plan and their coverage
 - doc/models.rst: the protocol models and what they found
+- doc/flow.rst: the flow and technology set-up for the next block, the layer RC table, the stage margins and the own checks
 - runs/: the run table and a record of each run that decided something
