@@ -559,8 +559,8 @@ main macro enable stuck on for an idle request     an extra macro access with no
 The RTL is not frozen. The first run of the whole flow (run record First
 Full Flow Run) reached global route, where setup at SS misses by 75.2 ps
 and hold at FF by 8.9 ps, before the ECO stage that repairs both on
-extracted parasitics. Its detailed route had not converged (1,187
-violations at the tenth iteration, most of them M3 shorts). The worst
+extracted parasitics. Its detailed route had not converged (306
+violations at the 22nd iteration, most of them on M3). The worst
 path ran from the commit slot read-out into the banks' write data
 registers, which the commit queue of section 5.4 removes. The next worst
 are the enables of the crossbar's clock gates, whose clock leads their

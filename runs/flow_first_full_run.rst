@@ -60,33 +60,37 @@ slew and load.
 3 Detailed route
 ================
 
-Detailed routing started from 32,943 violations and fell slowly, most of
-them shorts on M3:
+Detailed routing started from 32,943 violations and fell slowly, at first
+mostly shorts on M3:
 
-============ ========== ==========
-Iteration    Violations M3 shorts
-============ ========== ==========
-0            32,943     8,936
-1            10,996     7,635
-2            10,568     7,596
-3            3,580      2,902
-7            1,733      1,482
-10           1,187      911
-============ ========== ==========
+============ ========== ========== ================
+Iteration    Violations M3 shorts  M3 metal spacing
+============ ========== ========== ================
+0            32,943     8,936      1,542
+1            10,996     7,635      740
+2            10,568     7,596      734
+3            3,580      2,902      not kept
+7            1,733      1,482      not kept
+10           1,187      911        263
+22           306        28         256
+============ ========== ========== ================
+
+The shorts cleared slowly, and by iteration 22 most of what is left is M3
+spacing. Each iteration then took about five minutes with eight threads.
 
 Each rail reached the M9 straps by a stack as wide as the 1.6 um strap, so
 the stack's M3 pads crossed every vertical M3 track under a strap once in
 every row. That is the suspected cause of the M3 shorts and was not
 confirmed from the router's markers. The grid of commit f417572 makes each
-stack two cuts wide. A run of that commit, with the new commit stage, was
-started and had not reached routing when this record was written.
+stack two cuts wide; it has not been routed yet (section 4).
 
 4 Run of commit f417572
 =======================
 
 The run of commit f417572 (commit queue with a fixed head slot, held ring
-updates, narrower rail stacks) was started later with six threads. Its
-figures at the time of writing are listed below.
+updates, narrower rail stacks) was started later with six threads, and
+stopped after its clock tree stage to free the machine. Its figures are
+listed below.
 
 ============ ======== ========== ========== ========= ========== ===================
 Stage        Cells    Area (um2) Setup WNS  Setup TNS Hold WNS   Parasitics

@@ -12,7 +12,7 @@ WNS and TNS are setup at SS, hold is at FF, and placement figures use ideal
 clocks. Area is the standard-cell area. Synthesis rows give their cell count
 in parentheses. Timing after the clock tree uses propagated clocks, and the
 first full run gives its global-route timing and the router's violations
-at its tenth iteration.
+at its 22nd iteration.
 
 ====================== =================== ======== ======== ========= ======== ======= ============ ===================
 Run                    Stage reached       WNS (ps) TNS (ps) Hold (ps) Overflow DRC     Area (um2)   Record
@@ -28,6 +28,6 @@ EXPANDERS 2, tree      clock tree, stopped not run  not run  -134.7    not run  
 CI, clean clone        detailed placement  -7.3     -43.8    -14.1     not run  not run 9,596.7      ci_clone.rst
 Development, new tree  clock tree          -2.8     -3.8     +9.9      not run  not run 10,293.1     flow_clock_tree.rst
 Development, same      global route        -229.7   -53,195  -42.5     0        not run 10,369.4     flow_global_route.rst
-First full, cb61333    detailed route,     -75.2    -17,842  -8.9      0        1,187   10,276.1     flow_first_full_run.rst
+First full, cb61333    detailed route,     -75.2    -17,842  -8.9      0        306     10,276.1     flow_first_full_run.rst
                        not converged
 ====================== =================== ======== ======== ========= ======== ======= ============ ===================

@@ -35,7 +35,7 @@ estimates until the routed, extracted sign-off run.
 | Core outline, height to width | 1.5 | 146.29 x 219.51 um (1.501) | runs/flow_first_full_run.rst, commit cb61333 |
 | Scan chains | 8, balanced within 10% | 8, 1,645 to 1,646 flops; scan flush passes on all 8 (13,165 flops) | chain stage and `make scan-flush` on the placed netlist of the run of commit cb61333 |
 | SLVT share of cells | at most 25% | 0.9% (593 of 68,247) at global route | runs/flow_first_full_run.rst, commit cb61333 |
-| Detailed route | no violation | not converged, 1,187 violations at iteration 10 | runs/flow_first_full_run.rst |
+| Detailed route | no violation | not converged, 306 violations at iteration 22 | runs/flow_first_full_run.rst, commit cb61333 |
 | Sign-off (routed, extracted, all modes and corners) | SIGNOFF PASS | not run: no routed database | signoff/pending |
 
 ## Status
