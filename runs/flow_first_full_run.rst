@@ -22,15 +22,16 @@ The figures of each stage are listed below. Setup is at SS, hold at FF.
 ============ ======== ========== ========== ========= ========== ===================
 Stage        Cells    Area (um2) Setup WNS  Setup TNS Hold WNS   Parasitics
 ============ ======== ========== ========== ========= ========== ===================
-floorplan    55,189   8,877.7    -7.6 ps    not kept  not kept   none
+floorplan    55,189   8,877.7    -7,581 ps  not kept  not kept   none
 repair       62,155   9,640.6    +0.4 ps    0         -14.1 ps   placement
 detail       62,155   9,640.6    -1.2 ps    -2.0 ps   -14.3 ps   placement
 clock tree   67,988   10,229.6   -0.4 ps    -0.4 ps   +7.4 ps    placement
 global route 68,247   10,276.1   -75.2 ps   -17.8 ns  -8.9 ps    global route
 ============ ======== ========== ========== ========= ========== ===================
 
-Synthesis gave 60,801 cells, of which the floorplan stage removed 5,612
-buffers; the floorplan area counts every flop as its scan twin. The core
+The floorplan figure is timed with no wire load and with ABC's buffers
+removed, so its high fan-out nets are unbuffered. Synthesis gave 60,801
+cells, of which the floorplan stage removed 5,612 buffers; the floorplan area counts every flop as its scan twin. The core
 is 146.286 x 219.510 um (die 159.246 x 232.470 um) at 49.9%
 starting utilization. The chains hold 1,645 to 1,646 flops, with 241 ring
 flops leading chain 0, and ``make scan-flush`` passes on all eight chains of
