@@ -38,7 +38,7 @@ ci-checks:
 .PHONY: signoff own-checks
 signoff: gds views
 	$(MAKE) -k own-checks; own=$$?; \
-	nice signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(BUILD)/signoff; run=$$?; \
+	nice signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT); run=$$?; \
 	$(MAKE) stage-margins; margins=$$?; \
 	test $$own -eq 0 -a $$run -eq 0 -a $$margins -eq 0
 

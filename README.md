@@ -85,7 +85,7 @@ input.
 | `make tech` | merged LEF and Liberty per corner, tracks, pin layers, don't-use list under build/tech |
 | `make synth` ... `make detail`, `make cts`, `make groute`, `make route`, `make final` | flow stages, each saving a database under build/amethyst_vrf |
 | `make views`, `make gds` | hand-off views (DEF, netlist, LEF, SPEF, SDC, Liberty for SS, TT and FF) under build/amethyst_vrf/views, and the GDS |
-| `make signoff` | every result from the committed files to GDS, the own checks, and the whole sign-off run into build/signoff |
+| `make signoff` | every result from the committed files to GDS, the own checks, the whole sign-off run into build/signoff/amethyst_vrf, and the stage margins |
 | `make bench`, `make bench-faults` | every bench run in Verilator; the bench's own assertions on their bad inputs |
 | `make model`, `make model-faults` | the Murphi models and their fault switches |
 | `make xcheck`, `make scan-flush`, `make verify-faults` | own checks and their bad inputs |
