@@ -53,10 +53,12 @@ run by `make signoff`.
 Open: the first full run (commit cb61333) did not finish detailed routing,
 so there is no routed database, GDS or sign-off verdict, and the design is
 **not signed off**. The RTL changed after that run (commit queue read-out
-and held ring updates, commit cd17989) and the rail stacks were narrowed
-(commit f417572); neither has been through the flow to routing. The RTL is
-not frozen. Every open item stands in `signoff/pending` with its figure and
-cause.
+and held ring updates, commit cd17989), the rail stacks were narrowed
+(commit f417572) and the technology set-up took a layer RC table fitted to
+the block's extraction (doc/flow.rst). A run of the new RTL reached the
+clock tree, where the commit queue's head clock gates miss setup by
+115.3 ps; none of these has been routed. The RTL is not frozen. Every open
+item stands in `signoff/pending` with its figure and cause.
 
 ## Test command
 
