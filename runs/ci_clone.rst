@@ -57,7 +57,26 @@ clean clone's run gave:
    verify-faults: scan_flush fails with two scan inputs of chain 3 swapped
    check-cases: both checks fail on their bad cases
 
-2 Not checked
+2 Run of commit 7923e74
+=======================
+
+A clean clone of commit 7923e74 with an empty home folder ran ``bash .ci/run``
+to ``CI EXIT 0`` in 47 minutes, sharing the machine with a detailed route.
+The run before it, of commit becc4a5, failed: the floorplan check followed
+only the first buffer on a flop's output net and lost two chains that scan
+grouping by clock gate had made harder to trace. Commit 08a20bd fixed the
+check. The lines of the passing run are these:
+
+.. code-block:: text
+
+   PASS  chains       8 chains of 1630 1630 1629 1630 1630 1630 1629 1630 flops, spread 0.1%
+   PASS  sdc          21 of 21 items passed, 182 s
+   xcheck: PASS 17 control outputs known at every edge from core edge 3 (7.0 s)
+   scan_flush: PASS 8 chains, 13038 flops flushed
+   bench-faults: R17 fails when a ring_update on a busy update handshake is ignored
+   check-cases: both checks fail on their bad cases
+
+3 Not checked
 =============
 
 Global placement takes most of the run, which is about 30 minutes against an
