@@ -289,24 +289,43 @@ The signal wire, weighted by that run's signal length on each layer, is
 22.14 ohm/um and 0.1685 fF/um. The kit gives 32.32 ohm/um and 0.1733 fF/um
 for it, and 51.40 ohm/um for the clock wire, which now takes M5's 18.98.
 
-The clock report on the flow's first clock tree database (``10_cts.odb``,
-placement estimate) gave the figures below, in ps.
+The table was then checked on a second routed run, made independently of
+the first: the clock tree and global routes of the flow's first run through
+global routing (placed and estimated with the kit's table), given the same two
+router passes (69,788 routed nets, 44,474 fitted). Every layer passed, as
+listed below with the table's difference from that run's extraction and the
+standard error of the extracted C, all in percent.
+
+====== ======== ======== ======= ======
+Layer  R        C        C error Result
+====== ======== ======== ======= ======
+M2     +0.0     -2.2     1.0     PASS
+M3     +0.0     -0.4     0.3     PASS
+M4     -0.0     -0.2     0.4     PASS
+M5     +0.0     -2.0     0.2     PASS
+M6     +0.0     +2.3     0.5     PASS
+M7     -0.0     +0.7     0.3     PASS
+====== ======== ======== ======= ======
+
+The clock report on that routed run, extracted with the kit's rules, gave the
+figures below, in ps.
 
 ====== ================== ====== ======= ======= ======= =======
 Corner Group              Sinks  Minimum Mean    Maximum Skew
 ====== ================== ====== ======= ======= ======= =======
-SS     port registers     3,462  386.3   421.0   556.7   170.3
-SS     macro clock pins   12     350.0   413.6   456.0   106.0
-SS     all registers      12,924 371.8   438.5   556.7   184.9
-FF     port registers     3,462  235.0   274.5   395.3   160.4
-FF     macro clock pins   12     228.3   268.5   296.9   68.6
-FF     all registers      12,924 235.0   284.6   395.3   160.4
+SS     port registers     3,462  358.3   389.6   490.8   132.6
+SS     macro clock pins   12     328.3   393.9   453.6   125.4
+SS     all registers      12,924 357.0   412.8   491.0   134.1
+FF     port registers     3,462  212.4   233.3   325.4   113.0
+FF     macro clock pins   12     195.7   234.6   269.8   74.1
+FF     all registers      12,924 210.8   245.7   325.4   114.6
 ====== ================== ====== ======= ======= ======= =======
 
-Utilization was 31.7% at the floorplan (7,918 um2 of cells over 24,951 um2)
-and 41.6% after the tree (10,381 um2). Note that the input registers, not the
-output registers, set the port skew, which is 170 ps at SS against a 430 ps
-mean.
+The input registers set the port skew (490.8 ps against a mean of 389.6 ps
+at SS). On the same run's clock tree database with the placement estimate the
+port skew was 170.3 ps at SS. Utilization was 31.7% at the floorplan
+(7,918 um2 of cells over 24,951 um2 of core less macros), 41.6% after the tree
+and 41.8% when routed, before fill.
 
 5.3 Not checked
 ---------------
@@ -315,3 +334,10 @@ The stage margins have not been judged, since no sign-off run of a routed
 block exists yet. The flow's first run gives ``floorplan.wns`` -7.5811,
 ``place.wns`` -0.0012, ``cts.wns`` -0.0004 and ``groute.wns`` -0.0752 (ns),
 and no ``route.wns``.
+
+The correlation has not yet been judged on a run of the flow made with the
+fitted table in place, which the technology set-up gives only once it is made
+again. Both block runs above had two detailed routing passes and kept about
+12,000 and 11,000 violations, and the shorts among them can move the coupling
+capacitance. The clock report has not been run on the final database after
+the flow's timing repair.

@@ -55,7 +55,7 @@ FORCE:
 
 TECH_SETUP := $(TECH_DIR)/setup.tcl
 
-$(TECH_SETUP): $(call stamps,flow/tech/make_tech.tcl flow/tech/dont_use.txt)
+$(TECH_SETUP): $(call stamps,flow/tech/make_tech.tcl flow/tech/dont_use.txt flow/tech/layer_rc_fit.tcl)
 	@mkdir -p $(TECH_DIR)
 	tclsh flow/tech/make_tech.tcl $(KIT) $(TECH_DIR) flow/tech/dont_use.txt
 
@@ -67,7 +67,7 @@ tech: $(TECH_SETUP)
 # ----------------------------------------------------------------------------
 
 STAGE_ENV  = TECH_DIR=$(TECH_DIR) STAGE_DIR=$(STAGE_DIR) REPORT_DIR=$(REPORT_DIR) THREADS=$(THREADS) TMPDIR=/tmp
-TECH_INPUT = $(call stamps,flow/tech/make_tech.tcl flow/tech/dont_use.txt) $(TECH_SETUP)
+TECH_INPUT = $(call stamps,flow/tech/make_tech.tcl flow/tech/dont_use.txt flow/tech/layer_rc_fit.tcl) $(TECH_SETUP)
 COMMON     = $(call stamps,flow/common.tcl) $(TECH_INPUT)
 TIMED      = $(COMMON) $(call stamps,$(SDC_FILES))
 

@@ -69,7 +69,7 @@ set cts(hold_buffer_percent) 40
 set route(clock_layers)   M4-M7
 set route(adjustments)    {M2 0.50 M3 0.30 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
 set route(end_iteration)  64
-set route(fillers)        {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+set route(fillers)        {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 
 # ----------------------------------------------------------------------------
 # ECO on the routed block
