@@ -76,6 +76,10 @@ check. The lines of the passing run are these:
    bench-faults: R17 fails when a ring_update on a busy update handshake is ignored
    check-cases: both checks fail on their bad cases
 
+The clean clone of commit e11772b, which adds the SLVT fillers and stamps
+the fitted layer RC table into the set-up, passed as well, in 34 minutes
+with the machine to itself.
+
 3 Not checked
 =============
 

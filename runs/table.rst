@@ -30,4 +30,8 @@ Development, new tree  clock tree          -2.8     -3.8     +9.9      not run  
 Development, same      global route        -229.7   -53,195  -42.5     0        not run 10,369.4     flow_global_route.rst
 First full, cb61333    detailed route,     -75.2    -17,842  -8.9      0        306     10,276.1     flow_first_full_run.rst
                        not converged
+New RTL, f417572       clock tree, stopped -115.3   -658     +10.0     not run  not run 10,283.6     flow_first_full_run.rst
+CI, clean clone        placement, checks   not kept not kept not kept  not run  not run not kept     ci_clone.rst
+(becc4a5 failed,
+7923e74, e11772b pass)
 ====================== =================== ======== ======== ========= ======== ======= ============ ===================
