@@ -44,6 +44,7 @@ module vrf_write_commit (
   logic         load_full;
   logic [255:0] load_word;
   logic         granted;
+  logic         head_enable;
   logic         head_load;
   logic         tail_load;
   logic         head_clk;
@@ -79,30 +80,35 @@ module vrf_write_commit (
   // head takes the same write and the tail's copy stays invalid.
   assign tail_load = load & head_valid_q;
 
-  // The late grant reaches this clock gate's enable through one AND-OR
-  // term. It is the only grant path that the fixed head adds.
-  assign head_load = (load | tail_valid_q) & (~head_valid_q | granted);
+  // The head's clock runs whenever a commit is there to load, from
+  // registered state and the load only. The late grant selects, at the
+  // flops' data, between the next commit and the head's own value, so it
+  // has the whole cycle and not the cycle less the gated clock's lead.
+  assign head_enable = load | tail_valid_q;
+  assign head_load   = ~head_valid_q | granted;
 
   vrf_clock_gate u_head_gate (
     .clk       (clk),
-    .enable    (head_load),
+    .enable    (head_enable),
     .test_mode (test_mode),
     .gated_clk (head_clk)
   );
 
   always_ff @(posedge head_clk) begin
-    if (tail_valid_q) begin
-      head_data_q <= tail_data_q;
-      head_tag_q  <= tail_tag_q;
-      head_full_q <= tail_full_q;
-      head_addr_q <= tail_addr_q;
-      head_seq_q  <= tail_seq_q;
-    end else begin
-      head_data_q <= load_word;
-      head_tag_q  <= load_tag;
-      head_full_q <= load_full;
-      head_addr_q <= load_addr;
-      head_seq_q  <= load_seq;
+    if (head_load) begin
+      if (tail_valid_q) begin
+        head_data_q <= tail_data_q;
+        head_tag_q  <= tail_tag_q;
+        head_full_q <= tail_full_q;
+        head_addr_q <= tail_addr_q;
+        head_seq_q  <= tail_seq_q;
+      end else begin
+        head_data_q <= load_word;
+        head_tag_q  <= load_tag;
+        head_full_q <= load_full;
+        head_addr_q <= load_addr;
+        head_seq_q  <= load_seq;
+      end
     end
   end
 
