@@ -28,10 +28,10 @@ R1   serious  Four reads every cycle on r0 to r3 and   Bank ports are granted se
               never read its old value and the port
               stopped.
 R2   serious  Both ports commit affine values to r4    The side write port and the main port are  bench run ``test=collide``; write
-              and r8 of bank 0 at one edge. The side   arbitrated per bank, oldest first and port pipeline model, two ports and one bank
-              macro has one write port, so one row     0 on a tie. The loser holds in its commit
-              keeps its old base under a new tag.      stage, and only a granted commit is
-                                                       bypassed.
+              and r8 of bank 0 at one edge. The side   arbitrated per bank, oldest first and port pipeline model, two ports and one bank;
+              macro has one write port, so one row     0 on a tie. The loser holds in its commit  bench run ``test=review``, item
+              keeps its old base under a new tag.      stage, and only a granted commit is        ``age_order``; ``make
+                                                       bypassed.                                  bench-fault-commit-tail-stamp``
 R3   minor    rd0 reads r4, rd1 r8 and rd2 r4. One     The lowest-numbered valid port wins the    bench run ``test=collide``, including
               rule made rd2 a loser, another served    bank, and every port on the winner's       four ports on one bank and four
               it.                                      register is served. Expansion units go to  compressed reads at EXPANDERS below 4
@@ -186,14 +186,17 @@ Each bench check written for these cases was also run on a bad input kept in
 tests/cases. ``make bench-faults`` applies each patch to a copy of the RTL and
 expects the named failure, which every target sees.
 
-=============================== ============================================== ========================================
-Target                          Bad input                                      Failure expected and seen
-=============================== ============================================== ========================================
-``bench-fault-late-ready``      ``wbN_ready`` taken from the buffer register   assertion at ``R+1`` in item R16
-                                alone, so it falls one edge late
-``bench-fault-commit-not-held`` full commit to the winner's register granted   rule violation on rd0's read of r4 in
-                                without waiting                                item R12
-``bench-fault-update-ignored``  ``ring_update`` on a busy update handshake     ``op3_uniform`` 0 for a uniform write
-                                neither loads the shadow nor is held, the rule after the held update in item R17
-                                before R17
-=============================== ============================================== ========================================
+================================= ============================================== ========================================
+Target                            Bad input                                      Failure expected and seen
+================================= ============================================== ========================================
+``bench-fault-late-ready``        ``wbN_ready`` taken from the buffer register   assertion at ``R+1`` in item R16
+                                  alone, so it falls one edge late
+``bench-fault-commit-not-held``   full commit to the winner's register granted   rule violation on rd0's read of r4 in
+                                  without waiting                                item R12
+``bench-fault-update-ignored``    ``ring_update`` on a busy update handshake     ``op3_uniform`` 0 for a uniform write
+                                  neither loads the shadow nor is held, the rule after the held update in item R17
+                                  before R17
+``bench-fault-commit-tail-stamp`` port 1's commit taken from the tail slot with  wb0's younger full commit to r12 ahead
+                                  bit 0 of its age stamp set, so that it ties    of wb1's older one to r8 in item
+                                  with port 0's next write                       ``age_order``
+================================= ============================================== ========================================

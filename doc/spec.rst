@@ -413,9 +413,10 @@ EXPANDERS  Cells    Flops    Clock gates
 
 The delivered value is 2. Even that is 3% above the planned 50,000, since two
 is the smallest value allowed. The delivered synthesis maps adders as
-Kogge-Stone trees and maps for delay, and gives 60,870 cells at 2, of which
-5,608 are buffers that the floorplan stage removes. No function was cut and nothing was added to
-reach a size. Placement repair, the clock tree and hold buffers add cells
+Kogge-Stone trees and maps for delay. For the frozen RTL it gives 62,209
+cells at 2, of which 5,833 are buffers that the floorplan stage removes (run
+record First Full Flow Run, commit 1364097). No function was cut and nothing
+was added to reach a size. Placement repair, the clock tree and hold buffers add cells
 after this count.
 
 8 Floorplan
@@ -426,19 +427,22 @@ after this count.
 
 The core is sized from the synthesized standard-cell area with scan flops and
 the macro area, at 50% starting utilization and a height 1.5 times the width.
+The outline below is that of the frozen RTL (floorplan stage of the run of
+commit 1364097), and the floorplan stage derives it again on every run.
 
 =============================== =================
 Item                            Value
 =============================== =================
-standard cells with scan flops  8,884.0 um2
+standard cells with scan flops  8,985.9 um2
 macros, 4 main and 4 side       7,160.7 um2
-core area at 50%                32,089 um2
-core width and height           146.29 x 219.51 um
-die width and height            159.25 x 232.47 um
+core area at 50%                32,337 um2
+core width and height           146.772 x 220.320 um
+die width and height            159.732 x 233.280 um
 =============================== =================
 
-The four main macros (33.25 x 46.80 um) abut in one column, 187.2 um tall,
-which fits the 219.5 um core with 16 um to spare at each end.
+The die adds a 6.48 um margin on each side for the supply ring. The four main
+macros (33.25 x 46.80 um) abut in one column, 187.2 um tall, which fits the
+220.3 um core with 16.5 um to spare at each end.
 
 8.2 Columns
 -----------
@@ -522,7 +526,9 @@ core_reset          three core resets in full traffic, accesses at the first edg
 ring_reset          ring reset with handshakes outstanding and core traffic
 enables             compress, affine and count enables through ring updates
 cases               the review's failing cases and the protocol models' 17 cases
-review              the second review's cases R12 and R16, one case a run with ``+item``
+review              the second review's cases R12 and R16, and ``age_order``: three full
+                    commits that wait for one main port go in age order; one case a run
+                    with ``+item``
 ring_cases          the second review's ring cases R13 and R14, one a run with ``+item``
 =================== =====================================================================
 
@@ -539,19 +545,21 @@ flush simulation shifts a pattern through every chain of the stitched
 netlist.
 
 Mutants that survive the bench are listed below with the reason no port-level
-test reaches them. Each stays a known weakness.
+test reaches them. Each stays a known weakness. The draw is that of the
+frozen RTL (commit 1364097), where 28 of 30 mutants over all modules and 19
+of 20 in control logic are caught (two more control mutants are proven
+equivalent by the check itself).
 
-================================================== ==========================================
-Mutant                                             Reason
-================================================== ==========================================
-age comparison threshold 32 changed to 34          stamps in flight span at most 30, so the
-                                                   two thresholds never differ
-clock gate test pin inverted (bank 3 side          test_mode is 0 in every functional run,
-capture gate)                                      and the gate then only loads a register
-                                                   that no output reads in that cycle
-side read capture enable stuck at 1                loads a register that no output reads then
-main macro enable stuck on for an idle request     an extra macro access with no output use
-================================================== ==========================================
+====== ================================================== ==========================================
+Number Mutant                                             Reason
+====== ================================================== ==========================================
+6      age comparison threshold 32 changed to 34          stamps in flight span at most 30, so the
+                                                          two thresholds never differ
+10     clock gate test pin inverted (bank 3 side          test_mode is 0 in every functional run,
+       capture gate)                                      and the gate then only loads a register
+                                                          that no output reads in that cycle
+99     side read capture enable stuck at 1 (bank 0)       loads a register that no output reads then
+====== ================================================== ==========================================
 
 11 Status
 =========

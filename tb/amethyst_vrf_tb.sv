@@ -2520,6 +2520,97 @@ module amethyst_vrf_tb;
   endtask
 
   // ------------------------------------------------------------------------
+  // Age order: three full commits waiting for one main port
+  // ------------------------------------------------------------------------
+
+  // rd0 reads the full register r16 at every edge, so bank 0's main port
+  // goes to the read while three full-mask full writes wait for it: r4 and
+  // r8 on the held port, then r12 on the other port one edge later. Once the
+  // reads stop, the port must go to the oldest waiting write at every edge,
+  // so r8 commits between r4 and r12. Odd rounds accept one more write
+  // ahead of the three, which moves their age stamps to the other parity.
+  task automatic review_waiting_commits_age();
+    for (int round = 0; round < 4; round++) begin
+      int           held;
+      int           other;
+      string        label;
+      logic [255:0] older_value;
+      logic [255:0] middle_value;
+      logic [255:0] younger_value;
+      int           first;
+      int           older;
+      int           middle;
+      int           younger;
+      longint       accepted;
+      longint       older_commit;
+      longint       middle_commit;
+      longint       younger_commit;
+
+      held          = round[1] ? 0 : 1;
+      other         = 1 - held;
+      label         = $sformatf("round %0d, r4 and r8 on wb%0d, r12 on wb%0d", round, held, other);
+      older_value   = full_value();
+      middle_value  = full_value();
+      younger_value = full_value();
+      write_and_settle(0, R16, 8'hff, full_value());
+      if (round[0]) write_and_settle(other, R12, 8'hff, full_value());
+
+      // Writes under reads of r16
+      first = model.writes.size();
+      read_every_edge(R16, 2);
+      push_write(held, R4, 8'hff, older_value);
+      push_write(held, R8, 8'hff, middle_value);
+      read_every_edge(R16, 2);
+      push_write(other, R12, 8'hff, younger_value);
+      read_every_edge(R16, 8);
+      quiesce(2);
+      if (failed) return;
+
+      older   = find_write(held, R4, first);
+      middle  = find_write(held, R8, first);
+      younger = find_write(other, R12, first);
+      if (older < 0 || middle < 0 || younger < 0) begin
+        case_fail($sformatf("bench: %0s: a write of the case was not accepted", label));
+        return;
+      end
+      accepted = model.writes[older].accepted;
+      if (model.writes[middle].accepted != accepted + 1 || model.writes[younger].accepted != accepted + 2) begin
+        case_fail($sformatf("bench: %0s: writes accepted at edges %0d, %0d and %0d, expected three consecutive edges",
+                            label, accepted, model.writes[middle].accepted, model.writes[younger].accepted));
+        return;
+      end
+      older_commit   = model.writes[older].committed;
+      middle_commit  = model.writes[middle].committed;
+      younger_commit = model.writes[younger].committed;
+      $display("INFO age_order %0s: accepted at edges %0d to %0d, committed r4 at %0d, r8 at %0d, r12 at %0d",
+               label, accepted, accepted + 2, older_commit, middle_commit, younger_commit);
+
+      // With no contention r12 would commit at a+3, so all three wait for the port.
+      if (older_commit < accepted + 5) begin
+        case_fail($sformatf("bench: %0s: wb%0d's write to r4 committed at edge %0d under reads of r16, before wb%0d's write to r12 accepted at edge %0d could commit",
+                            label, held, older_commit, other, accepted + 2));
+        return;
+      end
+
+      if (younger_commit < middle_commit) begin
+        case_fail($sformatf("%0s: wb%0d's full commit to r12 accepted at edge %0d committed at edge %0d, ahead of wb%0d's older full commit to r8 accepted at edge %0d and committed at edge %0d, both waiting for bank 0's main port",
+                            label, other, accepted + 2, younger_commit, held, accepted + 1, middle_commit));
+        return;
+      end
+      if (middle_commit != older_commit + 1 || younger_commit != middle_commit + 1) begin
+        case_fail($sformatf("%0s: full commits to r4, r8 and r12 at edges %0d, %0d and %0d, expected one at every edge from %0d as bank 0's main port is free",
+                            label, older_commit, middle_commit, younger_commit, older_commit));
+        return;
+      end
+
+      expect_register(R4, older_value, 1'b0, $sformatf("wb%0d's full value", held));
+      expect_register(R8, middle_value, 1'b0, $sformatf("wb%0d's full value", held));
+      expect_register(R12, younger_value, 1'b0, $sformatf("wb%0d's full value", other));
+      if (failed) return;
+    end
+  endtask
+
+  // ------------------------------------------------------------------------
   // R13 and R14: the ring handshakes, the reload and the resets
   // ------------------------------------------------------------------------
 
@@ -3083,8 +3174,9 @@ module amethyst_vrf_tb;
     start_resets();
     edge_logging       = 1'b1;
     model.keep_results = 1'b1;
-    if (review_chosen("R12")) review_read_meets_full_commit();
-    if (review_chosen("R16")) review_write_across_reset();
+    if (review_chosen("R12"))       review_read_meets_full_commit();
+    if (review_chosen("R16"))       review_write_across_reset();
+    if (review_chosen("age_order")) review_waiting_commits_age();
     capture_counters(1'b0, ring_pattern(3'b111));
     ring_wait();
     if (!failed) begin

@@ -69,9 +69,11 @@ bench-quick: $(BENCH_DIR)/obj/bench
 # Bench checks on their bad inputs
 # ----------------------------------------------------------------------------
 
-.PHONY: bench-faults bench-fault-late-ready bench-fault-commit-not-held bench-fault-update-ignored
+.PHONY: bench-faults bench-fault-late-ready bench-fault-commit-not-held bench-fault-update-ignored \
+        bench-fault-commit-tail-stamp
 
-bench-faults: bench-fault-late-ready bench-fault-commit-not-held bench-fault-update-ignored
+bench-faults: bench-fault-late-ready bench-fault-commit-not-held bench-fault-update-ignored \
+              bench-fault-commit-tail-stamp
 
 # The bench rebuilt on a patched copy of rtl/, then one run
 define bench_fault_run
@@ -110,3 +112,11 @@ bench-fault-update-ignored:
 	    $(BENCH_DIR)/fault_update_ignored/run.log \
 	    || { tail -5 $(BENCH_DIR)/fault_update_ignored/run.log; echo "bench-faults: R17 failed for another reason"; exit 1; }
 	@echo "bench-faults: R17 fails when a ring_update on a busy update handshake is ignored"
+
+# Port 1's commit from the tail slot with bit 0 of its age stamp set
+bench-fault-commit-tail-stamp:
+	$(call bench_fault_run,commit_tail_stamp,+test=review +item=age_order)
+	@grep -Eq '^BENCH FAIL test=review .*: wb0.s full commit to r12 accepted at edge [0-9]+ committed at edge [0-9]+, ahead of wb1.s older full commit to r8 ' \
+	    $(BENCH_DIR)/fault_commit_tail_stamp/run.log \
+	    || { tail -5 $(BENCH_DIR)/fault_commit_tail_stamp/run.log; echo "bench-faults: age_order failed for another reason"; exit 1; }
+	@echo "bench-faults: age_order fails when port 1's commit leaves the tail slot with bit 0 of its age stamp set"
