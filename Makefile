@@ -25,7 +25,7 @@ ci-function:
 	nice signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff-ci
 
 ci-checks:
-	$(MAKE) xcheck scan-flush verify-faults bench-faults check-cases
+	$(MAKE) bench xcheck scan-flush verify-faults bench-faults check-cases
 
 # ----------------------------------------------------------------------------
 # Sign-off

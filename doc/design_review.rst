@@ -186,17 +186,23 @@ Each bench check written for these cases was also run on a bad input kept in
 tests/cases. ``make bench-faults`` applies each patch to a copy of the RTL and
 expects the named failure, which every target sees.
 
-================================= ============================================== ========================================
-Target                            Bad input                                      Failure expected and seen
-================================= ============================================== ========================================
-``bench-fault-late-ready``        ``wbN_ready`` taken from the buffer register   assertion at ``R+1`` in item R16
-                                  alone, so it falls one edge late
-``bench-fault-commit-not-held``   full commit to the winner's register granted   rule violation on rd0's read of r4 in
-                                  without waiting                                item R12
-``bench-fault-update-ignored``    ``ring_update`` on a busy update handshake     ``op3_uniform`` 0 for a uniform write
-                                  neither loads the shadow nor is held, the rule after the held update in item R17
-                                  before R17
-``bench-fault-commit-tail-stamp`` port 1's commit taken from the tail slot with  wb0's younger full commit to r12 ahead
-                                  bit 0 of its age stamp set, so that it ties    of wb1's older one to r8 in item
-                                  with port 0's next write                       ``age_order``
-================================= ============================================== ========================================
+===================================== ============================================== ========================================
+Target                                Bad input                                      Failure expected and seen
+===================================== ============================================== ========================================
+``bench-fault-late-ready``            ``wbN_ready`` taken from the buffer register   assertion at ``R+1`` in item R16
+                                      alone, so it falls one edge late
+``bench-fault-commit-not-held``       full commit to the winner's register granted   rule violation on rd0's read of r4 in
+                                      without waiting                                item R12
+``bench-fault-update-ignored``        ``ring_update`` on a busy update handshake     ``op3_uniform`` 0 for a uniform write
+                                      neither loads the shadow nor is held, the rule after the held update in item R17
+                                      before R17
+``bench-fault-commit-tail-stamp``     port 1's commit taken from the tail slot with  wb0's younger full commit to r12 ahead
+                                      bit 0 of its age stamp set, so that it ties    of wb1's older one to r8 in item
+                                      with port 0's next write                       ``age_order``
+``bench-fault-side-capture-test-pin`` bank 3's side capture gate with its test pin   bank 3 side capture clock pulsed with
+                                      inverted, so it passes every edge in           no side macro read an edge earlier, in
+                                      functional mode                                run ``test=workload``
+``bench-fault-side-capture-enable``   bank 0's side capture enable stuck at 1        bank 0 side capture clock pulsed with
+                                                                                     no side macro read an edge earlier, in
+                                                                                     run ``test=workload``
+===================================== ============================================== ========================================

@@ -535,6 +535,13 @@ ring_cases          the second review's ring cases R13 and R14, one a run with `
 The bench cannot override parameters, so it tests the delivered value of
 ``EXPANDERS`` (2). The RTL was also run through the bench at 3 and 4.
 
+``make bench`` also binds a check into every bank
+(``tb/vrf_capture_gate_check.sv``). In functional mode a bank's main or side
+capture clock may pulse only at E3 of a read, one edge after that macro
+sampled the read at E2. The check is judged from the edge after the first
+edge in core reset. It reaches inside the design, which the sign-off bench
+must not do, so it stays out of design.json and out of the sign-off runs.
+
 10.2 Other checks
 -----------------
 
@@ -560,6 +567,11 @@ Number Mutant                                             Reason
                                                           that no output reads in that cycle
 99     side read capture enable stuck at 1 (bank 0)       loads a register that no output reads then
 ====== ================================================== ==========================================
+
+The capture gating check of section 10.1 fails on mutants 10 and 99 at edge
+1, in the first core reset (``make bench-faults``). The sign-off mutant check
+runs only the bench of design.json, on a flattened netlist, so both still
+survive there.
 
 11 Status
 =========

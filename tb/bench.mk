@@ -13,6 +13,9 @@ design_list = $(shell python3 -c 'import json; print(" ".join(json.load(open("de
 BENCH_RTL     = $(call design_list,["files"])
 BENCH_FILES   = $(call design_list,["bench"]["files"])
 
+# Checks inside the design, which the sign-off bench must not hold
+BENCH_CHECKS  := tb/vrf_capture_gate_check.sv
+
 BENCH_JOBS    ?= 4
 
 # Same switches as the sign-off build, so that warnings stop nothing
@@ -30,7 +33,7 @@ bench-build: $(BENCH_DIR)/obj/bench
 $(BENCH_DIR)/obj/bench: design.json tb/bench.mk $(BENCH_MODELS) $(wildcard rtl/*.sv) $(wildcard tb/*.sv)
 	@mkdir -p $(BENCH_DIR)
 	nice verilator $(BENCH_FLAGS) --Mdir $(BENCH_DIR)/obj -MAKEFLAGS 'OPT_FAST=-O1 OPT_GLOBAL=-O1' \
-	  $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_FILES) > $(BENCH_DIR)/build.log 2>&1 \
+	  $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_FILES) $(BENCH_CHECKS) > $(BENCH_DIR)/build.log 2>&1 \
 	  || { grep -m 5 '%Error' $(BENCH_DIR)/build.log; exit 1; }
 
 # Each run from the project root, with the clock period added last
@@ -70,10 +73,10 @@ bench-quick: $(BENCH_DIR)/obj/bench
 # ----------------------------------------------------------------------------
 
 .PHONY: bench-faults bench-fault-late-ready bench-fault-commit-not-held bench-fault-update-ignored \
-        bench-fault-commit-tail-stamp
+        bench-fault-commit-tail-stamp bench-fault-side-capture-test-pin bench-fault-side-capture-enable
 
 bench-faults: bench-fault-late-ready bench-fault-commit-not-held bench-fault-update-ignored \
-              bench-fault-commit-tail-stamp
+              bench-fault-commit-tail-stamp bench-fault-side-capture-test-pin bench-fault-side-capture-enable
 
 # The bench rebuilt on a patched copy of rtl/, then one run
 define bench_fault_run
@@ -81,7 +84,7 @@ define bench_fault_run
 	@cp -r rtl $(BENCH_DIR)/fault_$(1)/rtl
 	@patch -s -p1 -d $(BENCH_DIR)/fault_$(1) < tests/cases/bench_$(1).patch
 	@nice verilator $(BENCH_FLAGS) --Mdir $(BENCH_DIR)/fault_$(1)/obj -MAKEFLAGS 'OPT_FAST=-O1 OPT_GLOBAL=-O1' \
-	  $(addprefix $(BENCH_DIR)/fault_$(1)/,$(BENCH_RTL)) $(BENCH_MODELS) $(BENCH_FILES) \
+	  $(addprefix $(BENCH_DIR)/fault_$(1)/,$(BENCH_RTL)) $(BENCH_MODELS) $(BENCH_FILES) $(BENCH_CHECKS) \
 	  > $(BENCH_DIR)/fault_$(1)/build.log 2>&1 \
 	  || { grep -m 5 '%Error' $(BENCH_DIR)/fault_$(1)/build.log; exit 1; }
 	@if nice $(BENCH_DIR)/fault_$(1)/obj/bench +verilator+seed+1 $(2) +period_ns=$(BENCH_PERIOD) \
@@ -120,3 +123,19 @@ bench-fault-commit-tail-stamp:
 	    $(BENCH_DIR)/fault_commit_tail_stamp/run.log \
 	    || { tail -5 $(BENCH_DIR)/fault_commit_tail_stamp/run.log; echo "bench-faults: age_order failed for another reason"; exit 1; }
 	@echo "bench-faults: age_order fails when port 1's commit leaves the tail slot with bit 0 of its age stamp set"
+
+# Bank 3's side capture gate with its test pin inverted
+bench-fault-side-capture-test-pin:
+	$(call bench_fault_run,side_capture_test_pin,+test=workload)
+	@grep -Eq '^BENCH FAIL test=workload .*: bank 3 side capture clock pulsed at edge [0-9]+ in functional mode, with no side macro read at edge [0-9]+$$' \
+	    $(BENCH_DIR)/fault_side_capture_test_pin/run.log \
+	    || { tail -5 $(BENCH_DIR)/fault_side_capture_test_pin/run.log; echo "bench-faults: the capture gating check failed for another reason"; exit 1; }
+	@echo "bench-faults: the capture gating check fails when bank 3's side capture gate has its test pin inverted"
+
+# Bank 0's side capture enable stuck at 1
+bench-fault-side-capture-enable:
+	$(call bench_fault_run,side_capture_enable,+test=workload)
+	@grep -Eq '^BENCH FAIL test=workload .*: bank 0 side capture clock pulsed at edge [0-9]+ in functional mode, with no side macro read at edge [0-9]+$$' \
+	    $(BENCH_DIR)/fault_side_capture_enable/run.log \
+	    || { tail -5 $(BENCH_DIR)/fault_side_capture_enable/run.log; echo "bench-faults: the capture gating check failed for another reason"; exit 1; }
+	@echo "bench-faults: the capture gating check fails when bank 0's side capture enable is stuck at 1"

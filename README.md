@@ -67,7 +67,8 @@ item stands in `signoff/pending` with its figure and cause.
 It installs what it needs, then runs `make ci`: the sign-off command's lock,
 design, bench, coverage and mutant checks, the flow through placement with
 `signoff run --early` on the placed database, the floorplan and scan target
-check, the SLVT share check, the four-state reset check, the scan flush of
+check, the SLVT share check, every bench run with the capture clock gating
+check bound into the banks, the four-state reset check, the scan flush of
 the placed netlist, and each own check and bench assertion on its bad
 input.
 
