@@ -160,3 +160,24 @@ if {$sdc_mode ne "shift" && [llength $lockup]} {
     # Scan hand-over: no hold check between unrelated clocks.
     set_false_path -hold -from $lockup -to [get_clocks clk]
 }
+
+# ----------------------------------------------------------------------------
+# Write port old-value merge
+# ----------------------------------------------------------------------------
+
+# A write port's stage address picks the bank whose capture registers give
+# the old value of a partial write. It is loaded with the write and cannot
+# load again before the merge, which waits for the old value's request,
+# grant and read, at least four edges later. The select paths into the
+# merged lanes and the expander's products therefore get two cycles. The
+# bench's merge address check fails if the address changes at the edge
+# before a merge or product load.
+foreach port {0 1} {
+    set stage_address [get_cells u_write_path.u_port$port.stage_addr_q*_reg]
+    set merged [get_cells [list u_write_path.u_port$port.g_lane*.lane_q*_reg \
+        u_write_path.u_port$port.u_expander.base_q*_reg u_write_path.u_port$port.u_expander.product_q*_reg]]
+    # Stage address to the old-value merge: held for at least four cycles, checked by the bench.
+    set_multicycle_path -setup 2 -from $stage_address -to $merged
+    # Same paths: hold stays at the launch edge.
+    set_multicycle_path -hold 1 -from $stage_address -to $merged
+}

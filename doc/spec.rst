@@ -502,6 +502,18 @@ table's enables) and the write path's adders are the deepest logic. Each main
 macro input needs about 50 ps of hold at every corner, which buffers in the
 bank channel provide.
 
+One multicycle path is declared. A write port's stage address selects the
+bank whose capture registers give a partial write's old value, and it
+reaches the 256 lane registers and the expander's products through a
+four-way select that fans out across all four bank stripes. The address is
+loaded with the write and cannot change before the merge, which comes at
+least four edges later (request, grant, read and capture), so the select
+paths from ``stage_addr_q`` to those registers have two cycles for setup,
+with hold at the launch edge. On the routed block of commit 1364097 they
+were the worst paths, at -185.7 ps before the ECO stage (run record
+First Full Flow Run). A bench check (section 10.1) fails if the address
+changes at the edge before a merge or product load.
+
 10 Verification
 ===============
 
@@ -541,6 +553,12 @@ capture clock may pulse only at E3 of a read, one edge after that macro
 sampled the read at E2. The check is judged from the edge after the first
 edge in core reset. It reaches inside the design, which the sign-off bench
 must not do, so it stays out of design.json and out of the sign-off runs.
+
+It also binds a check into each write port that fails if the stage address
+changes at the edge before an old-value merge or expander product load,
+which the multicycle path of section 9 rests on
+(``tb/vrf_merge_address_check.sv``, seen to fail with
+``make bench-fault-merge-address``).
 
 10.2 Other checks
 -----------------

@@ -14,7 +14,7 @@ BENCH_RTL     = $(call design_list,["files"])
 BENCH_FILES   = $(call design_list,["bench"]["files"])
 
 # Checks inside the design, which the sign-off bench must not hold
-BENCH_CHECKS  := tb/vrf_capture_gate_check.sv
+BENCH_CHECKS  := tb/vrf_capture_gate_check.sv tb/vrf_merge_address_check.sv
 
 BENCH_JOBS    ?= 4
 
@@ -73,10 +73,12 @@ bench-quick: $(BENCH_DIR)/obj/bench
 # ----------------------------------------------------------------------------
 
 .PHONY: bench-faults bench-fault-late-ready bench-fault-commit-not-held bench-fault-update-ignored \
-        bench-fault-commit-tail-stamp bench-fault-side-capture-test-pin bench-fault-side-capture-enable
+        bench-fault-commit-tail-stamp bench-fault-side-capture-test-pin bench-fault-side-capture-enable \
+        bench-fault-merge-address
 
 bench-faults: bench-fault-late-ready bench-fault-commit-not-held bench-fault-update-ignored \
-              bench-fault-commit-tail-stamp bench-fault-side-capture-test-pin bench-fault-side-capture-enable
+              bench-fault-commit-tail-stamp bench-fault-side-capture-test-pin bench-fault-side-capture-enable \
+              bench-fault-merge-address
 
 # The bench rebuilt on a patched copy of rtl/, then one run
 define bench_fault_run
@@ -139,3 +141,11 @@ bench-fault-side-capture-enable:
 	    $(BENCH_DIR)/fault_side_capture_enable/run.log \
 	    || { tail -5 $(BENCH_DIR)/fault_side_capture_enable/run.log; echo "bench-faults: the capture gating check failed for another reason"; exit 1; }
 	@echo "bench-faults: the capture gating check fails when bank 0's side capture enable is stuck at 1"
+
+# Stage address loaded again one edge before a main-macro merge
+bench-fault-merge-address:
+	$(call bench_fault_run,merge_address,+test=random +seed=1)
+	@grep -Eq '^BENCH FAIL test=random .*u_port[01].*: stage address changed from [0-9]+ to [0-9]+ at edge [0-9]+, one edge before a merge or product load$$' \
+	    $(BENCH_DIR)/fault_merge_address/run.log \
+	    || { tail -5 $(BENCH_DIR)/fault_merge_address/run.log; echo "bench-faults: the merge address check failed for another reason"; exit 1; }
+	@echo "bench-faults: the merge address check fails when the stage address loads one edge before a merge"
