@@ -51,10 +51,12 @@ R6   serious  A core reset alone cleared the capture   Toggles and synchronizers
               mid-shift. A ring reset flipped the      requests, and the ring keeps its request   update during each reset, and the cases
               update request.                          toggles through its own reset and ignores  run's ring cases
                                                        a late acknowledge.
-R7   serious  At 6,100 to 6,500 um2 of cells, 50%      The main macros abut in one column         CI floorplan check (utilization, aspect,
-              utilization and aspect 1.5 give a core   (187.2 um). Core size follows the          macro fit)
-              about 200 um tall, while four macros     synthesized area, and a short core is met
-              with 5 um gaps need 202.2 um.            by rearranging macros.
+R7   serious  At 6,100 to 6,500 um2 of cells, 50%      The main macros stand in one column with   CI floorplan check (utilization, aspect,
+              utilization and aspect 1.5 give a core   0.48 um gaps (188.6 um), which clear the   macro fit, gaps)
+              about 200 um tall, while four macros     M4 spacing at their lowest output pins.
+              with 5 um gaps need 202.2 um.            Core size follows the synthesized area,
+                                                       and a short core is met by rearranging
+                                                       macros.
 R8   serious  Requests registered in the west strip    Each bank stripe has its own copy of the   placed timing at SS with scan flops,
               travelled about 180 um to bank 0's tags  four request registers. Expansion-unit     E1 paths in the placement run record
               and back to its macro pins inside E1,    allocation moves to the E2 cycle.

@@ -441,8 +441,11 @@ die width and height            159.732 x 233.280 um
 =============================== =================
 
 The die adds a 6.48 um margin on each side for the supply ring. The four main
-macros (33.25 x 46.80 um) abut in one column, 187.2 um tall, which fits the
-220.3 um core with 16.5 um to spare at each end.
+macros (33.25 x 46.80 um) stand in one column, 0.48 um apart, 188.6 um tall,
+which fits the 220.3 um core with 15.8 um to spare at each end. Each main
+macro's lowest output pin lies 48 nm above its edge, and abutting macros
+left three M4 spacing markers there that the router could not clear, hence
+the gap.
 
 8.2 Columns
 -----------

@@ -13,14 +13,21 @@ foreach {layer adjustment} $route(adjustments) {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 
-# New and moved cells take placement estimates until they are routed.
 proc extract {name} {
     global tech stage_dir
-    estimate_parasitics -placement
     define_process_corner -ext_model_index 0 rules
     extract_parasitics -ext_model_file $tech(kit)/rcx_patterns.rules
     write_spef $stage_dir/$name.spef
-    foreach corner {ss ff} { read_spef -corner $corner $stage_dir/$name.spef }
+    load_parasitics $stage_dir/$name.spef
+}
+
+# Every edit of the database leaves the estimator with nets to update, and
+# repair then stops with EST-0104. Estimating all nets afresh clears that,
+# and the extraction read over it leaves new and moved nets on placement
+# estimates until they are routed.
+proc load_parasitics {spef} {
+    estimate_parasitics -placement
+    foreach corner {ss ff} { read_spef -corner $corner $spef }
 }
 
 proc violations {} {
@@ -36,6 +43,7 @@ proc violations {} {
 set routed $stage_dir/13_eco.input.odb
 write_db $routed
 extract 13_eco.input
+set spef $stage_dir/13_eco.input.spef
 report_stage 13_eco_before
 
 # ----------------------------------------------------------------------------
@@ -52,8 +60,11 @@ for {set round 1} {$round <= $eco(rounds) && [violations]} {incr round} {
         dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
     }
 
+    # Repair runs without incremental global routing, since rebuffering then
+    # builds its trees from global routes that a database read from disk
+    # lacks (RSZ-0074). The nets it touches are routed globally afterwards.
     remove_fillers
-    global_route -start_incremental
+    load_parasitics $spef
     repair_timing -setup -setup_margin $eco(setup_margin) -skip_buffer_removal
     repair_timing -hold -hold_margin $eco(hold_margin) -max_buffer_percent $cts(hold_buffer_percent)
 
@@ -83,7 +94,7 @@ for {set round 1} {$round <= $eco(rounds) && [violations]} {incr round} {
     }
     puts "eco: round $round, [dict size $touched] nets to route again"
 
-    global_route -end_incremental
+    global_route -congestion_iterations 30
     detailed_route -output_drc $::report_dir/13_eco.drc.rpt \
         -droute_end_iter $route(end_iteration) -verbose 1
     filler_placement $route(fillers)
@@ -92,6 +103,7 @@ for {set round 1} {$round <= $eco(rounds) && [violations]} {incr round} {
     set routed $stage_dir/13_eco.round$round.odb
     write_db $routed
     extract 13_eco.round$round
+    set spef $stage_dir/13_eco.round$round.spef
     report_stage 13_eco_round$round
 }
 

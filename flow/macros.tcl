@@ -50,7 +50,12 @@ lassign [size_um $side_macro(0)] side_width side_height
 set halo_x [lindex $floorplan(row_halo) 0]
 set halo_y [lindex $floorplan(row_halo) 1]
 
-set stack_height [expr {4 * $main_height}]
+# Each main macro's lowest output pin (rd_out[0], M4) lies 48 nm above its
+# edge, which is too close to the M4 obstruction of an abutting macro below
+# (three M4 spacing markers that the router could not clear). The macros
+# therefore stand a small gap apart.
+set macro_gap    $floorplan(macro_gap)
+set stack_height [expr {4 * $main_height + 3 * $macro_gap}]
 set core_height  [expr {$core_ury - $core_lly}]
 if {$stack_height + 2 * $halo_y > $core_height} {
     error [format "macros.tcl: four main macros (%.1f um) do not fit a core %.1f um tall; rearrange the macros" \
@@ -62,7 +67,7 @@ set stack_top [expr {$core_ury - ($core_height - $stack_height) / 2}]
 set stack_top [expr {floor($stack_top / 0.048) * 0.048}]
 
 for {set bank 0} {$bank < 4} {incr bank} {
-    set y [snap [expr {$stack_top - ($bank + 1) * $main_height}] 0.048]
+    set y [snap [expr {$stack_top - ($bank + 1) * $main_height - $bank * $macro_gap}] 0.048]
     set main_y($bank) $y
     place_macro -macro_name [$main_macro($bank) getName] -location [list $main_x $y] -orientation MY
 }

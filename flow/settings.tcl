@@ -24,6 +24,7 @@ set floorplan(utilization)   0.50
 set floorplan(aspect)        1.5
 set floorplan(main_column)   10.0
 set floorplan(bank_channel)  18.0
+set floorplan(macro_gap)     0.48
 set floorplan(row_halo)      {2.0 1.0}
 set floorplan(margin_rows)   24
 

@@ -46,6 +46,7 @@ set target(main_orient)   MY
 set target(side_orient)   R0
 set target(max_placed)    0.75
 set target(bank_channel)  18.0
+set target(macro_gap)     0.48
 
 # ----------------------------------------------------------------------------
 # Inputs
@@ -167,12 +168,13 @@ run {
     for {set bank 1} {$bank < 4} {incr bank} {
         set above [$main([expr {$bank - 1}]) getBBox]
         set box [$main($bank) getBBox]
-        if {[$box xMin] != [$box0 xMin] || [$box yMax] != [$above yMin]} { set column_ok 0 }
+        set gap [expr {double([$above yMin] - [$box yMax]) / $dbu}]
+        if {[$box xMin] != [$box0 xMin] || abs($gap - $target(macro_gap)) > 0.001} { set column_ok 0 }
     }
     if {$column_ok} {
-        pass macros "main macros abut in one column, bank 0 north"
+        pass macros "main macros in one column $target(macro_gap) um apart, bank 0 north"
     } else {
-        fail macros "main macros do not abut in one column with bank 0 north"
+        fail macros "main macros not in one column $target(macro_gap) um apart with bank 0 north"
     }
 
     for {set bank 0} {$bank < 4} {incr bank} {
