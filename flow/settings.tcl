@@ -62,6 +62,11 @@ set cts(cluster_diameter) 40
 set cts(macro_buffer)     BUFx12_ASAP7_75t_L
 set cts(hold_margin)      10
 set cts(hold_buffer_percent) 40
+# Branch balancing: buffer, its delay and the window in ps at SS
+set cts(balance_buffer)   BUFx4f_ASAP7_75t_L
+set cts(balance_step)     25
+set cts(balance_window)   25
+set cts(balance_passes)   5
 
 # ----------------------------------------------------------------------------
 # Routing
@@ -77,8 +82,8 @@ set route(fillers)        {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7
 # ----------------------------------------------------------------------------
 
 set eco(rounds)        1
-set eco(setup_margin)  0.0
-set eco(hold_margin)   2
+set eco(setup_margin)  80
+set eco(hold_margin)   10
 
 # ----------------------------------------------------------------------------
 # Scan
