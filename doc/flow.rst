@@ -35,6 +35,29 @@ Each of these stages writes ``reports/<stage>.wns`` with one line,
 final database afresh and times each mode and corner in a session of its
 own.
 
+The clock tree stage builds the trees with the macros' clock pins off the
+net, hangs each macro on a buffer of its own above its bank's write data
+gate, and then balances the tree around the mean arrival of all
+registers, which is the figure that sign-off holds port registers to.
+Registers more than a cluster diameter from their leaf buffer move to the
+nearest leaf under the same clock gate, wholly late branches move up the
+tree, and wholly early branches take a BUFx4f, pass by pass
+(``reports/10_cts.balance.txt``). The constraints are then read again, so
+that port budgets follow the tree, and setup and hold are repaired.
+
+The ECO stage works on the routed block. The routed database is extracted
+in a session of its own (``flow/extract.tcl``), since extraction drops the
+router's patches from the database in memory. The ECO session reads that
+SPEF, swaps Vt and sizes up for setup with an 80 ps margin and inserts hold
+buffers with a 10 ps margin, legalizes the changed cells with the others
+locked, and routes every signal net again from fresh global routes, since a
+changed cell can take the access point of a pin on a net it does not touch
+and the router then stops (DRT-1231). Rebuffering is not used there, since it builds its trees from the
+global routes kept in the database, which no longer cover every pin
+(RSZ-0074), and the parasitic estimator is never called, since after the
+fillers are removed it stops repair with EST-0104. The final database is
+written before its own extraction.
+
 2 Technology Set-up
 ===================
 

@@ -597,17 +597,18 @@ survive there.
 11 Status
 =========
 
-The RTL is not frozen. The first run of the whole flow (run record First
-Full Flow Run) reached global route, where setup at SS misses by 75.2 ps
-and hold at FF by 8.9 ps, before the ECO stage that repairs both on
-extracted parasitics. Its detailed route had not converged (306
-violations at the 22nd iteration, most of them on M3). The worst
-path ran from the commit slot read-out into the banks' write data
-registers, which the commit queue of section 5.4 removes. The next worst
-are the enables of the crossbar's clock gates, whose clock leads their
-flops by about 100 ps. A run of the commit queue reached the clock tree,
-where the head slots' clock gate enables, now driven by the bank grants,
-miss by 115.3 ps for the same reason, so the head must be loaded through a
-data enable or from a registered advance. The layer RC correlation, the
-stage margins and the sign-off run need the routed block and have not
-been done.
+The RTL is frozen at commit 1364097. Its outline is that of section 8.1: a
+core of 146.772 x 220.320 um and a die of 159.732 x 233.280 um, at 50%
+starting utilization and a height 1.5 times the width. After the freeze an
+RTL change needs a reason from a timing, scan, power or routing report, a
+review, or a failing test, given in its commit.
+
+The last change before the freeze loads the commit queue's head through a
+data select on the grant, so that the grant no longer drives the head's
+clock gate enable (-115.3 ps after the clock tree before, met after it).
+The full run of the frozen RTL (run record Full Run of the Frozen RTL)
+routed with three M4 spacing markers at the main macros' lowest output
+pins, which the floorplan's macro gap of section 8.1 removes, and its worst
+setup paths ran from the write ports' stage address into the merged lanes,
+which section 9 declares a multicycle path. The sign-off state of each
+check is listed in signoff/pending.

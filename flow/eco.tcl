@@ -1,6 +1,6 @@
 # ============================================================================
 # eco.tcl
-# Timing fixes on the routed block with extracted parasitics
+# Timing fixes on the routed block
 # ============================================================================
 
 source flow/common.tcl
@@ -13,61 +13,30 @@ foreach {layer adjustment} $route(adjustments) {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 
-proc extract {name} {
-    global tech stage_dir
-    define_process_corner -ext_model_index 0 rules
-    extract_parasitics -ext_model_file $tech(kit)/rcx_patterns.rules
-    write_spef $stage_dir/$name.spef
-    load_parasitics $stage_dir/$name.spef
-}
-
-# Every edit of the database leaves the estimator with nets to update, and
-# repair then stops with EST-0104. Estimating all nets afresh clears that,
-# and the extraction read over it leaves new and moved nets on placement
-# estimates until they are routed.
-proc load_parasitics {spef} {
-    estimate_parasitics -placement
-    foreach corner {ss ff} { read_spef -corner $corner $spef }
-}
-
-proc violations {} {
-    return [expr {[worst_slack -max -corner ss] < 0 || [worst_slack -min -corner ff] < 0}]
-}
-
 # ----------------------------------------------------------------------------
-# Extraction of the routed block
+# Repair on the extracted routed block
 # ----------------------------------------------------------------------------
 
-# The database is written before extraction, which drops the router's
-# patches from the wires it reads.
-set routed $stage_dir/13_eco.input.odb
-write_db $routed
-extract 13_eco.input
-set spef $stage_dir/13_eco.input.spef
+# Repair reads the extraction of the routed block, made in a session of its
+# own (flow/extract.tcl), and never calls the parasitic estimator: once
+# it holds nets, removing the fillers leaves some of them stale, and repair
+# stops with EST-0104. It only swaps Vt and sizes up, since rebuffering
+# builds its trees from the global routes kept in the database, which no
+# longer cover every pin (GRT-0304, RSZ-0074). New hold buffers are timed
+# without wires until the final extraction, hence the setup margin.
+foreach corner {ss ff} { read_spef -corner $corner $stage_dir/12_route.spef }
 report_stage 13_eco_before
-
-# ----------------------------------------------------------------------------
-# Repair rounds
-# ----------------------------------------------------------------------------
-
-# Each round repairs on the extracted parasitics, legalizes the new and
-# resized cells with the others locked, and routes again only the nets whose
-# pins were added or moved. Buffers are not removed, since a merged net would
-# keep the old wires of its unmoved pins.
-for {set round 1} {$round <= $eco(rounds) && [violations]} {incr round} {
+if {[worst_slack -max -corner ss] < 0 || [worst_slack -min -corner ff] < 0} {
     set before [dict create]
     foreach inst [$block getInsts] {
         dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
     }
-
-    # Repair runs without incremental global routing, since rebuffering then
-    # builds its trees from global routes that a database read from disk
-    # lacks (RSZ-0074). The nets it touches are routed globally afterwards.
     remove_fillers
-    load_parasitics $spef
-    repair_timing -setup -setup_margin $eco(setup_margin) -skip_buffer_removal
+    global_route -start_incremental
+    repair_timing -setup -sequence vt_swap,sizeup -setup_margin $eco(setup_margin)
     repair_timing -hold -hold_margin $eco(hold_margin) -max_buffer_percent $cts(hold_buffer_percent)
 
+    # Legalize the hold buffers and resized cells with the others locked
     set locked {}
     foreach inst [$block getInsts] {
         set name [$inst getName]
@@ -79,41 +48,36 @@ for {set round 1} {$round <= $eco(rounds) && [violations]} {incr round} {
     detailed_placement
     foreach inst $locked { $inst setPlacementStatus PLACED }
 
-    set touched [dict create]
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} continue
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
-        }
-    }
-    foreach net [dict values $touched] {
+    # A changed cell can take the access point of a pin on a net that it
+    # does not touch, and the router then stops (DRT-1231, seen on a scan
+    # enable pin beside a resized flop). So every signal net is routed
+    # again, from fresh global routes.
+    global_route -end_incremental -allow_congestion
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} continue
         set wire [$net getWire]
         if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
     }
-    puts "eco: round $round, [dict size $touched] nets to route again"
-
-    global_route -congestion_iterations 30
-    detailed_route -output_drc $::report_dir/13_eco.drc.rpt \
+    global_route -congestion_iterations 30 -congestion_report_file $report_dir/13_eco.congestion.rpt
+    detailed_route -output_drc $report_dir/13_eco.drc.rpt \
         -droute_end_iter $route(end_iteration) -verbose 1
     filler_placement $route(fillers)
     global_connect
-
-    set routed $stage_dir/13_eco.round$round.odb
-    write_db $routed
-    extract 13_eco.round$round
-    set spef $stage_dir/13_eco.round$round.spef
-    report_stage 13_eco_round$round
 }
 
 # ----------------------------------------------------------------------------
-# Final database
+# Final database and its extraction
 # ----------------------------------------------------------------------------
 
-# The last database written ahead of its extraction is the final one.
+# The database is written before extraction, which drops the router's
+# patches from the wires it reads.
 check_placement
+write_db $stage_dir/13_final.odb
+write_verilog $stage_dir/13_final.v
+
+define_process_corner -ext_model_index 0 rules
+extract_parasitics -ext_model_file $tech(kit)/rcx_patterns.rules
+write_spef $stage_dir/13_final.spef
+foreach corner {ss ff} { read_spef -corner $corner $stage_dir/13_final.spef }
 report_stage 13_final
 report_stage_wns route
-file copy -force $routed $stage_dir/13_final.odb
-write_verilog $stage_dir/13_final.v

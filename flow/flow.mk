@@ -133,8 +133,10 @@ $(STAGE_DIR)/12_route.odb: $(call stamps,$(STAGE_DIR)/11_groute.odb flow/route.t
                            $(STAMP_DIR)/settings.route.sha $(TIMED)
 	$(call run_openroad,flow/route.tcl,12_route)
 
-$(STAGE_DIR)/13_final.odb: $(call stamps,$(STAGE_DIR)/12_route.odb flow/eco.tcl) \
+$(STAGE_DIR)/13_final.odb: $(call stamps,$(STAGE_DIR)/12_route.odb flow/extract.tcl flow/eco.tcl) \
                            $(STAMP_DIR)/settings.eco.sha $(STAMP_DIR)/settings.route.sha $(STAMP_DIR)/settings.cts.sha $(TIMED)
+	EXTRACT_DB=$(STAGE_DIR)/12_route.odb EXTRACT_SPEF=$(STAGE_DIR)/12_route.spef $(STAGE_ENV) \
+	    $(OPENROAD) flow/extract.tcl > $(LOG_DIR)/12_extract.log 2>&1 || { tail -20 $(LOG_DIR)/12_extract.log; exit 1; }
 	$(call run_openroad,flow/eco.tcl,13_final)
 	PICTURE_DB=$@ PICTURE=$(REPORT_DIR)/13_final.png TECH_DIR=$(TECH_DIR) QT_QPA_PLATFORM=offscreen \
 	    $(OPENROAD) flow/picture.tcl > $(LOG_DIR)/13_picture.log 2>&1

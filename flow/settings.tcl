@@ -81,7 +81,6 @@ set route(fillers)        {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7
 # ECO on the routed block
 # ----------------------------------------------------------------------------
 
-set eco(rounds)        1
 set eco(setup_margin)  80
 set eco(hold_margin)   10
 
