@@ -414,7 +414,9 @@ package vrf_ref_model;
       dropped_writes     = 0;
       ring_edge_index    = 0;
       ring_started       = 1'b0;
-      ring_rst_n_1       = 1'b0;
+      // No edge has sampled rst_ring_n yet, so the first ring edge never
+      // acts on a reset. The segment is unknown until the reset has acted.
+      ring_rst_n_1       = 1'b1;
       segment            = '0;
       segment_known      = '0;
       for (int i = 0; i < SEGMENT_BITS; i++) begin
