@@ -10,9 +10,10 @@ Amethyst-VRF Runs
 Each run of the flow that decided something is listed below, with its record.
 WNS and TNS are setup at SS, hold is at FF, and placement figures use ideal
 clocks. Area is the standard-cell area. Synthesis rows give their cell count
-in parentheses. Timing after the clock tree uses propagated clocks, and the
+in parentheses. Timing after the clock tree uses propagated clocks, the
 first full run gives its global-route timing and the router's violations
-at its 22nd iteration.
+at its 22nd iteration, and the runs of commits 1364097 and a627133 give the
+extracted timing of the routed block before the ECO stage.
 
 ====================== =================== ======== ======== ========= ======== ======= ============ ===================
 Run                    Stage reached       WNS (ps) TNS (ps) Hold (ps) Overflow DRC     Area (um2)   Record
@@ -34,4 +35,9 @@ New RTL, f417572       clock tree, stopped -115.3   -658     +10.0     not run  
 CI, clean clone        placement, checks   not kept not kept not kept  not run  not run not kept     ci_clone.rst
 (becc4a5 failed,
 7923e74, e11772b pass)
+Frozen RTL, 1364097    detailed route,     -185.7   -31,269  -10.2     0        3       10,298.5     flow_frozen_rtl_run.rst
+                       ECO failed,
+                       sign-off run
+Multicycle path and    detailed route      -116.0   -52,303  -33.9     0        0       10,327.2     flow_frozen_rtl_run.rst
+macro gap, a627133
 ====================== =================== ======== ======== ========= ======== ======= ============ ===================

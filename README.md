@@ -10,55 +10,74 @@ writeback ports, and carries a daisy-chained ring of enables and counters on
 its own clock. The RTL, its testbench, the constraints and a Yosys and
 OpenROAD Tcl flow driven by make are in this repository.
 
-![Layout after global route](runs/flow_first_full_run.png)
+![Routed layout of the frozen RTL](runs/flow_frozen_rtl_run.png)
 
 ## Targets and results
 
-The figures below are measured on the commit named in each row. Figures from
-the flow rest on the typical-only macro views, on ideal clocks before the
-clock tree and on estimated parasitics before extraction, so they are
-estimates until the routed, extracted sign-off run.
+The figures below are measured on the commit named in each row. Timing
+figures rest on the macros' typical-only views, so they are estimates.
+Figures before the clock tree use ideal clocks, and figures before routing
+use estimated parasitics. "Sign-off run" is the whole `signoff run` of the
+routed database of commit 1364097, without its ECO (run record Full Run of
+the Frozen RTL).
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Read operands per cycle (workload) | at least 4 | 4.000 | `signoff --only bench`, commit cd17989 |
-| Compressed writes per cycle (workload) | at least 2 | 2.000 | `signoff --only bench`, commit cd17989 |
-| Read latency | at most 7 cycles | 7 | `signoff --only bench`, commit cd17989 |
-| Line and branch coverage | 90% | 100% and 100% (432 lines, 118 branches) | `signoff --only coverage`, commit cd17989 |
-| Mutants caught (all, control) | 85%, 70% | 93%, 95% | `signoff --only mutants`, commit cd17989 |
-| Cells at first synthesis | about 50,000 | 51,555 (EXPANDERS 2); 60,801 with the delivered synthesis | runs/sizing.rst; 60,801 from the run of commit cb61333 |
-| Setup WNS at placement, SS, ideal clocks | no worse than -47 ps | -1.2 ps (TNS -2.0 ps) | runs/flow_first_full_run.rst, commit cb61333 |
-| Setup WNS after the clock tree, SS | 0 ps | -0.4 ps (placement parasitics) | runs/flow_first_full_run.rst, commit cb61333 |
-| Hold WNS after the clock tree, FF | 0 ps | +7.4 ps (placement parasitics) | runs/flow_first_full_run.rst, commit cb61333 |
-| Setup WNS at global route, SS | 0 ps | -75.2 ps (TNS -17.8 ns) | runs/flow_first_full_run.rst, commit cb61333 |
-| Starting utilization | 50% | 49.9% | runs/flow_first_full_run.rst, commit cb61333 |
-| Core outline, height to width | 1.5 | 146.29 x 219.51 um (1.501) | runs/flow_first_full_run.rst, commit cb61333 |
-| Scan chains | 8, balanced within 10% | 8, 1,645 to 1,646 flops; scan flush passes on all 8 (13,165 flops) | chain stage and `make scan-flush` on the placed netlist of the run of commit cb61333 |
-| SLVT share of cells | at most 25% | 0.9% (593 of 68,247) at global route | runs/flow_first_full_run.rst, commit cb61333 |
-| Detailed route | no violation | not converged, 306 violations at iteration 22 | runs/flow_first_full_run.rst, commit cb61333 |
-| Sign-off (routed, extracted, all modes and corners) | SIGNOFF PASS | not run: no routed database | signoff/pending |
+| Read operands per cycle (workload) | at least 4 | 4.000 | sign-off run, commit 1364097 |
+| Compressed writes per cycle (workload) | at least 2 | 2.000 | sign-off run, commit 1364097 |
+| Read latency | at most 7 cycles | 7 | sign-off run, commit 1364097 |
+| Line and branch coverage | 90% | 100% and 100% | sign-off run, commit 1364097 |
+| Mutants caught (all, control) | 85%, 70% | 93.3%, 95% (survivors 6, 10, 99, doc/spec.rst 10.2) | `signoff --only mutants`, commit c5bcf1c |
+| Cells at first synthesis | about 50,000 | 51,555 (EXPANDERS 2); 62,209 with the delivered synthesis, 5,833 of them ABC buffers | runs/sizing.rst; run of commit 1364097 |
+| Starting utilization | 50% | 49.9% | run of commit 1364097 |
+| Core outline, height to width | 1.5 | 146.772 x 220.320 um (1.501) | run of commit 1364097 |
+| Scan chains | 8, balanced within 10% | 8, 1,629 to 1,630 flops; scan flush passes on all 8 (13,038 flops) | run of commit 1364097 |
+| SLVT share of cells | at most 25% | 0.6% (441 of 68,760) at global route | run of commit 1364097 |
+| Setup WNS at placement, SS | no worse than -47 ps | -1.6 ps (TNS -5.4 ps) | run of commit 1364097 |
+| Setup and hold WNS after the clock tree | 0 ps | 0.0 ps at SS, +9.7 ps at FF | run of commit 1364097 |
+| Setup WNS at global route, SS | 0 ps | -106.4 ps; -55.0 ps with the multicycle path | runs of commits 1364097 and a627133 |
+| Detailed route | no violation | 3 M4 markers; none with the macro gap | runs of commits 1364097 and a627133 |
+| Setup and hold, routed and extracted, before ECO | 0 ps | -185.7 ps at SS, -10.2 ps at FF; -116.0 and -33.9 ps with the multicycle path | runs of commits 1364097 and a627133 |
+| Port-register skew, every corner | 46.85 ps | 74.1 ps at SS | sign-off run, commit 1364097 |
+| Clock pin slew at TT | 60 ps | 112.3 ps | sign-off run, commit 1364097 |
+| Static IR drop, each supply | at most 3% | 2.44% (estimate: macro power from the specification's figures) | sign-off run, commit 1364097 |
+| Power at TT, workload activity | none | 101.5 mW (estimate) | sign-off run, commit 1364097 |
+| Layer RC, M2 to M7 against OpenRCX | within 5% | R within 0.1%; C within 4.0% on M3 to M7, M2 -4.5% +-1.0% (undecided, fails) | `make layer-rc`, run of commit 1364097 |
+| Sign-off (routed, extracted, all modes and corners) | SIGNOFF PASS | SIGNOFF FAIL: gatesim, routing, drc, slack, clocks, electrical and record miss | sign-off run, commit 1364097; signoff/pending |
 
 ## Status
+
+The RTL is frozen at commit 1364097. The outline is a core of 146.772 x
+220.320 um and a die of 159.732 x 233.280 um (50% starting utilization,
+height 1.5 times the width). After the freeze an RTL change needs a reason
+from a report, a review or a failing test.
 
 Closed: the interface description and specification (doc/), the design
 review table with the second review's cases, the Murphi protocol models, the
 full-size RTL and its self-checking testbench with reference model and
 directed review cases, the constraints by mode, the technology set-up
 generated from the kit, scan insertion and stitching by clock gate and
-placement, the clock tree stage with the macros' clocks on the register
-tree, and the flow stages through global route. The stages for detailed
-route, ECO on extracted parasitics, hand-off views and GDS are written and
-run by `make signoff`.
+placement, every flow stage from synthesis through detailed route, the
+hand-off views and the GDS. The ECO stage has not yet completed on the
+block.
 
-Open: the first full run (commit cb61333) did not finish detailed routing,
-so there is no routed database, GDS or sign-off verdict, and the design is
-**not signed off**. The RTL changed after that run (commit queue read-out
-and held ring updates, commit cd17989), the rail stacks were narrowed
-(commit f417572) and the technology set-up took a layer RC table fitted to
-the block's extraction (doc/flow.rst). A run of the new RTL reached the
-clock tree, where the commit queue's head clock gates miss setup by
-115.3 ps; none of these has been routed. The RTL is not frozen. Every open
-item stands in `signoff/pending` with its figure and cause.
+Open: the design is **not signed off**. The whole sign-off run of the routed
+block of commit 1364097 gave SIGNOFF FAIL, with equivalence, crossings,
+structure, placement, grid, IR, LVS, parasitics and the constraint checks
+passing. Its misses, each in `signoff/pending` with its figure, are setup at
+SS (-185.7 ps, write port stage address), hold at FF (-10.2 ps),
+port-register skew and clock slew, max transition, three M4 spacing markers
+at the main macros, 39 M7 width markers near the side macros, and the
+gate-level bench from the all-ones start, where the reference model
+expected the ring reset one edge earlier than the interface description
+allows. The ECO stage stopped with DRT-1231 in that run, after taking setup
+to -31.7 ps, so the sign-off run read the routed database without it.
+Committed since then and not yet routed together: the multicycle path from
+the stage address (routed at a627133: setup -116.0 ps before ECO), the macro
+gap (routed clean at a627133), the clock tree balancing, the ECO stage that
+routes every net again, and the model correction. The layer RC table fails
+on M2 only, where its -4.5% capacitance error is within the fit's
+uncertainty of the 5% limit.
 
 ## Test command
 
