@@ -330,6 +330,23 @@ M6     +0.0     +2.3     0.5     PASS
 M7     -0.0     +0.7     0.3     PASS
 ====== ======== ======== ======= ======
 
+The table was then used by the flow for the first time in the run of
+commit 1364097 (run record Full Run of the Frozen RTL), and ``make
+layer-rc`` on that routed block (70,283 nets, 44,169 fitted) gave the
+differences below, in percent. M2 fails, since its capacitance error lies
+within the fit's standard error of the 5% limit.
+
+====== ======== ======== ======= =========
+Layer  R        C        C error Result
+====== ======== ======== ======= =========
+M2     +0.1     -4.5     1.0     UNDECIDED
+M3     +0.0     -0.8     0.3     PASS
+M4     +0.0     -0.6     0.4     PASS
+M5     -0.0     -3.2     0.2     PASS
+M6     +0.0     +4.0     0.5     PASS
+M7     -0.0     -2.2     0.3     PASS
+====== ======== ======== ======= =========
+
 The clock report on that routed run, extracted with the kit's rules, gave the
 figures below, in ps.
 
@@ -350,17 +367,17 @@ port skew was 170.3 ps at SS. Utilization was 31.7% at the floorplan
 (7,918 um2 of cells over 24,951 um2 of core less macros), 41.6% after the tree
 and 41.8% when routed, before fill.
 
-5.3 Not checked
----------------
+5.3 Stage margins and what is not checked
+-----------------------------------------
 
-The stage margins have not been judged, since no sign-off run of a routed
-block exists yet. The flow's first run gives ``floorplan.wns`` -7.5811,
-``place.wns`` -0.0012, ``cts.wns`` -0.0004 and ``groute.wns`` -0.0752 (ns),
-and no ``route.wns``.
+The stage margins were judged once, against the sign-off run of the routed
+block of commit 1364097 without its ECO (final setup -185.7 ps at SS), and
+failed at placement (-1.6 ps), clock tree (0.0 ps) and global route (-106.4
+ps). The write port stage address paths grew from met at the clock tree to
+their final figure after routing, and they are now a multicycle path. That
+run wrote no ``route.wns``, since its ECO stage did not complete, so the
+check also fails on the missing report. The margins have not been judged
+on a run with a completed ECO stage.
 
-The correlation has not yet been judged on a run of the flow made with the
-fitted table in place, which the technology set-up gives only once it is made
-again. Both block runs above had two detailed routing passes and kept about
-12,000 and 11,000 violations, and the shorts among them can move the coupling
-capacitance. The clock report has not been run on the final database after
-the flow's timing repair.
+The clock report has not been run on a final database after the ECO
+stage's timing repair.

@@ -213,8 +213,10 @@ setup paths now start at port 1's head slot (``head_full_q``) and end in
 port 0's urgency counter and bank 3's tag table (-116.0 ps), through the
 arbitration of both ports' commits. The worst hold paths run from port 1's
 lane registers into its commit tail slot (-33.9 ps at FF), which the ECO's
-hold repair covers. Its ECO stage (the form of commit a0b7ad4) was started
-but had not finished when this record was written.
+hold repair covers. Its ECO stage (the form of commit a0b7ad4) read the
+extraction (setup -116.0 ps, TNS -52.3 ns, 1,731 endpoints under the
+margin) and was stopped during its setup repair, after half an hour on an
+overloaded machine, to free it for the sign-off checks.
 
 7 Not run
 =========
