@@ -177,7 +177,8 @@ The ring reset is registered, so the segment clears at ``R+1`` and
 ``ring_out`` is defined from just after it (Interface Description, section
 8.2). The reference model took the reset as sampled before the first edge
 and expected 0 one edge early, which the random starts met by chance. The
-model now starts with no reset sampled.
+model now starts with no reset sampled (commit ff29998), and ``signoff run
+--only gatesim`` with it passes all 24 runs on both netlists of this run.
 
 The M7 width markers lie near the side macros, where each M4-to-M9 supply
 stack spans the pair of M9 straps, which is the suspected cause. The own

@@ -43,7 +43,7 @@ the Frozen RTL).
 | Static IR drop, each supply | at most 3% | 2.44% (estimate: macro power from the specification's figures) | sign-off run, commit 1364097 |
 | Power at TT, workload activity | none | 101.5 mW (estimate) | sign-off run, commit 1364097 |
 | Layer RC, M2 to M7 against OpenRCX | within 5% | R within 0.1%; C within 4.0% on M3 to M7, M2 -4.5% +-1.0% (undecided, fails) | `make layer-rc`, run of commit 1364097 |
-| Sign-off (routed, extracted, all modes and corners) | SIGNOFF PASS | SIGNOFF FAIL: gatesim, routing, drc, slack, clocks, electrical and record miss | sign-off run, commit 1364097; signoff/pending |
+| Sign-off (routed, extracted, all modes and corners) | SIGNOFF PASS | SIGNOFF FAIL: routing, drc, slack, clocks, electrical and record miss, and gatesim, which passes with the corrected model | sign-off run, commit 1364097; `signoff --only gatesim` with commit ff29998's model; signoff/pending |
 
 ## Status
 
@@ -67,15 +67,17 @@ structure, placement, grid, IR, LVS, parasitics and the constraint checks
 passing. Its misses, each in `signoff/pending` with its figure, are setup at
 SS (-185.7 ps, write port stage address), hold at FF (-10.2 ps),
 port-register skew and clock slew, max transition, three M4 spacing markers
-at the main macros, 39 M7 width markers near the side macros, and the
-gate-level bench from the all-ones start, where the reference model
-expected the ring reset one edge earlier than the interface description
-allows. The ECO stage stopped with DRT-1231 in that run, after taking setup
+at the main macros and 39 M7 width markers near the side macros. The
+gate-level bench also failed there from the all-ones start, where the
+reference model expected the ring reset one edge earlier than the interface
+description allows; with the model corrected (commit ff29998), all 24
+gate-level runs of both netlists of that run pass (`signoff --only
+gatesim`). The ECO stage stopped with DRT-1231 in that run, after taking setup
 to -31.7 ps, so the sign-off run read the routed database without it.
 Committed since then and not yet routed together: the multicycle path from
 the stage address (routed at a627133: setup -116.0 ps before ECO), the macro
-gap (routed clean at a627133), the clock tree balancing, the ECO stage that
-routes every net again, and the model correction. The layer RC table fails
+gap (routed clean at a627133), the clock tree balancing and the ECO stage
+that routes every net again. The layer RC table fails
 on M2 only, where its -4.5% capacitance error is within the fit's
 uncertainty of the 5% limit.
 
