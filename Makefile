@@ -18,21 +18,28 @@ all: signoff
 
 SIGNOFF_CONFIG   := signoff/$(DESIGN).toml
 CI_JOBS          := 4
+BENCH_JOBS       := 2
 FUNCTION_THREADS := 6
 
-.PHONY: ci ci-function ci-bench
+.PHONY: ci ci-function ci-bench ci-flow
 
 # The function checks, the bench runs and the flow go side by side. Each
 # tool keeps its own fixed thread count, so the results do not depend on
-# which parts overlap.
+# which parts overlap. The bench and the flow each get a job server of their
+# own (make warns that -j is forced in a sub-make): with one server for all
+# three, the bench builds held every job slot and the flow's first stage
+# waited five minutes for one.
 ci:
-	$(MAKE) -j $(CI_JOBS) --output-sync=target --no-print-directory ci-function ci-bench flow-ci
+	$(MAKE) -j 3 --output-sync=target --no-print-directory ci-function ci-bench ci-flow
 
 ci-function:
 	nice signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(FUNCTION_THREADS) --out $(BUILD)/signoff-ci
 
 ci-bench:
-	$(MAKE) bench xcheck verify-fault-xcheck bench-faults
+	$(MAKE) -j $(BENCH_JOBS) --no-print-directory bench xcheck verify-fault-xcheck bench-faults
+
+ci-flow:
+	$(MAKE) -j $(CI_JOBS) --no-print-directory flow-ci
 
 # ----------------------------------------------------------------------------
 # Sign-off
