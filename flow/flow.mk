@@ -211,7 +211,7 @@ integration-tables: $(TABLES_DB)
 	    $(OPENROAD) scripts/integration_tables.tcl > $(BUILD)/integration_tables.log 2>&1 \
 	    || { tail -20 $(BUILD)/integration_tables.log; exit 1; }
 
-.PHONY: synth floorplan scan taps pdn place chains repair detail cts groute route final clean views gds
+.PHONY: synth floorplan scan taps pdn place chains repair detail cts groute route final route-clean views gds
 synth:     $(STAGE_DIR)/1_synth.v
 floorplan: $(STAGE_DIR)/2_floorplan.odb
 scan:      $(STAGE_DIR)/3_scan.odb
@@ -225,7 +225,7 @@ cts:       $(STAGE_DIR)/10_cts.odb
 groute:    $(STAGE_DIR)/11_groute.odb
 route:     $(STAGE_DIR)/12_route.odb
 final:     $(STAGE_DIR)/13_final.odb
-clean:     $(STAGE_DIR)/14_clean.odb
+route-clean: $(STAGE_DIR)/14_clean.odb
 views:     $(VIEW_DIR)/$(DESIGN).def
 gds:       $(STAGE_DIR)/14_clean.gds
 
