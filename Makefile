@@ -70,9 +70,9 @@ include scripts/own.mk
 include scripts/tech.mk
 
 # Picture of the routed block for the records
-ROUTE_PICTURE ?= $(REPORT_DIR)/14_clean_routed.png
+ROUTE_PICTURE ?= $(REPORT_DIR)/13_final_routed.png
 
 .PHONY: route-picture
 route-picture: $(TECH_SETUP)
-	PICTURE_DB=$(STAGE_DIR)/14_clean.odb PICTURE=$(ROUTE_PICTURE) TECH_DIR=$(TECH_DIR) QT_QPA_PLATFORM=offscreen \
-	    $(OPENROAD) scripts/route_picture.tcl > $(LOG_DIR)/14_route_picture.log 2>&1
+	PICTURE_DB=$(STAGE_DIR)/13_final.odb PICTURE=$(ROUTE_PICTURE) TECH_DIR=$(TECH_DIR) QT_QPA_PLATFORM=offscreen \
+	    $(OPENROAD) scripts/route_picture.tcl > $(LOG_DIR)/13_route_picture.log 2>&1

@@ -73,7 +73,7 @@ TIMED      = $(COMMON) $(call stamps,$(SDC_FILES))
 
 # Stage outputs are stamped too, once they exist.
 STAGE_OUTPUTS := 1_synth.v 2_floorplan.odb 3_scan.odb 4_taps.odb 5_pdn.odb 6_place.odb 7_chains.odb \
-                 8_repair.odb 9_detail.odb 10_cts.odb 11_groute.odb 12_route.odb 13_final.odb 14_clean.odb
+                 8_repair.odb 9_detail.odb 10_cts.odb 11_groute.odb 12_route.odb 13_final.odb
 $(foreach output,$(STAGE_OUTPUTS),$(eval $(STAMP_DIR)/$(STAGE_DIR)/$(output).sha: $(STAGE_DIR)/$(output)))
 
 define run_openroad
@@ -141,16 +141,12 @@ $(STAGE_DIR)/13_final.odb: $(call stamps,$(STAGE_DIR)/12_route.odb flow/extract.
 	PICTURE_DB=$@ PICTURE=$(REPORT_DIR)/13_final.png TECH_DIR=$(TECH_DIR) QT_QPA_PLATFORM=offscreen \
 	    $(OPENROAD) flow/picture.tcl > $(LOG_DIR)/13_picture.log 2>&1
 
-$(STAGE_DIR)/14_clean.odb: $(call stamps,$(STAGE_DIR)/13_final.odb flow/clean.tcl) \
-                           $(STAMP_DIR)/settings.clean.sha $(STAMP_DIR)/settings.route.sha $(TIMED)
-	$(call run_openroad,flow/clean.tcl,14_clean)
-
 # Hand-off views: layout views and parasitics first, then one session a
 # mode and one a corner. The DEF stands for them all, so it goes when a
 # later session fails.
 VIEW_DIR := $(STAGE_DIR)/views
 
-$(VIEW_DIR)/$(DESIGN).def: $(call stamps,$(STAGE_DIR)/14_clean.odb flow/views.tcl) $(TIMED)
+$(VIEW_DIR)/$(DESIGN).def: $(call stamps,$(STAGE_DIR)/13_final.odb flow/views.tcl) $(TIMED)
 	$(call run_openroad,flow/views.tcl,14_views)
 	for mode in func shift; do \
 	    VIEW_MODE=$$mode $(STAGE_ENV) $(OPENROAD) flow/views.tcl > $(LOG_DIR)/14_views_$$mode.log 2>&1 \
@@ -161,7 +157,7 @@ $(VIEW_DIR)/$(DESIGN).def: $(call stamps,$(STAGE_DIR)/14_clean.odb flow/views.tc
 	        || { tail -20 $(LOG_DIR)/14_views_$$corner.log; rm -f $@; exit 1; }; \
 	done
 
-$(STAGE_DIR)/14_clean.gds: $(call stamps,flow/gds.py) $(VIEW_DIR)/$(DESIGN).def
+$(STAGE_DIR)/13_final.gds: $(call stamps,flow/gds.py) $(VIEW_DIR)/$(DESIGN).def
 	$${PYTHON_EXE:-python3} flow/gds.py $(KIT)/KLayout/asap7.lyt $(CURDIR)/$(TECH_DIR)/asap7_merged.lef \
 	    $(VIEW_DIR)/$(DESIGN).def $@ $$(echo 'source $(TECH_SETUP); puts $$tech(gds)' | tclsh) > $(LOG_DIR)/14_gds.log 2>&1 \
 	    || { tail -20 $(LOG_DIR)/14_gds.log; exit 1; }
@@ -171,7 +167,7 @@ $(STAGE_DIR)/14_clean.gds: $(call stamps,flow/gds.py) $(VIEW_DIR)/$(DESIGN).def
 HANDOFF_DIR  := $(BUILD)/handoff
 HANDOFF_READ := $(BUILD)/handoff-read
 
-$(HANDOFF_DIR)/README.txt: $(call stamps,flow/handoff.py) $(STAGE_DIR)/14_clean.gds $(VIEW_DIR)/$(DESIGN).def
+$(HANDOFF_DIR)/README.txt: $(call stamps,flow/handoff.py) $(STAGE_DIR)/13_final.gds $(VIEW_DIR)/$(DESIGN).def
 	$(PYTHON) flow/handoff.py $(DESIGN) $(VIEW_DIR) $(HANDOFF_DIR)
 
 # The folder read back as a parent would: LEF and Liberty into OpenROAD, the
@@ -202,7 +198,7 @@ handoff-route: handoff-read
 
 # Pin, supply and scan tables of the integration notes, from a final
 # database and the run that made it (RUN='commit 034a432')
-TABLES_DB ?= $(STAGE_DIR)/14_clean.odb
+TABLES_DB ?= $(STAGE_DIR)/13_final.odb
 
 .PHONY: integration-tables
 integration-tables: $(TABLES_DB)
@@ -211,7 +207,7 @@ integration-tables: $(TABLES_DB)
 	    $(OPENROAD) scripts/integration_tables.tcl > $(BUILD)/integration_tables.log 2>&1 \
 	    || { tail -20 $(BUILD)/integration_tables.log; exit 1; }
 
-.PHONY: synth floorplan scan taps pdn place chains repair detail cts groute route final route-clean views gds
+.PHONY: synth floorplan scan taps pdn place chains repair detail cts groute route final views gds
 synth:     $(STAGE_DIR)/1_synth.v
 floorplan: $(STAGE_DIR)/2_floorplan.odb
 scan:      $(STAGE_DIR)/3_scan.odb
@@ -225,9 +221,8 @@ cts:       $(STAGE_DIR)/10_cts.odb
 groute:    $(STAGE_DIR)/11_groute.odb
 route:     $(STAGE_DIR)/12_route.odb
 final:     $(STAGE_DIR)/13_final.odb
-route-clean: $(STAGE_DIR)/14_clean.odb
 views:     $(VIEW_DIR)/$(DESIGN).def
-gds:       $(STAGE_DIR)/14_clean.gds
+gds:       $(STAGE_DIR)/13_final.gds
 
 # ----------------------------------------------------------------------------
 # CI: the flow through placement, own checks, early sign-off

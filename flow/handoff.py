@@ -72,7 +72,7 @@ lines = [
     f"{design} hand-off views",
     "",
     f"Written by make handoff at commit {commit} from the final database",
-    f"{os.path.normpath(os.path.join(view_dir, os.pardir, '14_clean.odb'))}. Outline {size.group(1)} x {size.group(2)} um.",
+    f"{os.path.normpath(os.path.join(view_dir, os.pardir, '13_final.odb'))}. Outline {size.group(1)} x {size.group(2)} um.",
     "Timing rests on the macros' typical-only views, so every corner's",
     "figures through a macro are estimates.",
     "",

@@ -126,14 +126,6 @@ set eco(cap_margin)    20
 set eco(access_rounds) 3
 
 # ----------------------------------------------------------------------------
-# Router clean-up on the ECO's database
-# ----------------------------------------------------------------------------
-
-# New router calls while the last report lists markers. One call cleared the
-# 221 markers that the ECO's route of commit f50c4bc held to its end.
-set clean(rounds)      2
-
-# ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
 

@@ -19,8 +19,8 @@ file mkdir $view_dir
 if {[info exists ::env(VIEW_MODE)]} {
     set mode $::env(VIEW_MODE)
     read_libraries
-    read_db $stage_dir/14_clean.odb
-    read_spef $stage_dir/14_clean.spef
+    read_db $stage_dir/13_final.odb
+    read_spef $stage_dir/13_final.spef
     set ::env(SIGNOFF_MODE) $mode
     read_sdc constraints/amethyst_vrf.sdc
     write_sdc -no_timestamp $view_dir/${design}_$mode.sdc
@@ -38,8 +38,8 @@ if {[info exists ::env(VIEW_CORNER)]} {
     set corner_name [string toupper $corner]
     read_liberty -corner $corner $tech(lib,$corner_name)
     foreach lib $tech(macro_libs,$corner_name) { read_liberty -corner $corner $lib }
-    read_db $stage_dir/14_clean.odb
-    read_spef $stage_dir/14_clean.spef
+    read_db $stage_dir/13_final.odb
+    read_spef $stage_dir/13_final.spef
 
     # write_timing_model counts the driving cell of the clock port into every
     # arc, and set_drive does not remove it. The model is therefore timed from
@@ -67,7 +67,7 @@ if {[info exists ::env(VIEW_CORNER)]} {
 # ----------------------------------------------------------------------------
 
 read_libraries
-read_db $stage_dir/14_clean.odb
+read_db $stage_dir/13_final.odb
 
 write_def $view_dir/$design.def
 write_verilog $view_dir/$design.v
@@ -119,5 +119,5 @@ file delete $view_dir/abstract_raw.lef
 
 define_process_corner -ext_model_index 0 rules
 extract_parasitics -ext_model_file $tech(kit)/rcx_patterns.rules
-write_spef $stage_dir/14_clean.spef
-file copy -force $stage_dir/14_clean.spef $view_dir/$design.spef
+write_spef $stage_dir/13_final.spef
+file copy -force $stage_dir/13_final.spef $view_dir/$design.spef

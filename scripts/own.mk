@@ -7,8 +7,8 @@ OWN_DIR      := $(BUILD)/own
 OWN_OPENROAD := nice openroad -no_init -exit
 OWN_LINES    := '^(layer_rc|clock_report|stage_margins|layer |corner|stage |M[0-9] |R in|SS |TT |FF |start|final|LAYER RC|CLOCK REPORT)'
 
-RC_DB       ?= $(STAGE_DIR)/14_clean.odb
-CLOCK_DB    ?= $(STAGE_DIR)/14_clean.odb
+RC_DB       ?= $(STAGE_DIR)/13_final.odb
+CLOCK_DB    ?= $(STAGE_DIR)/13_final.odb
 START_DB    ?= $(STAGE_DIR)/2_floorplan.odb
 SIGNOFF_OUT ?= $(BUILD)/signoff/$(DESIGN)
 

@@ -2,7 +2,7 @@
 # route_picture.tcl
 # Small picture of the routed block
 # ============================================================================
-# Usage: PICTURE_DB=14_clean.odb PICTURE=x.png TECH_DIR=build/tech \
+# Usage: PICTURE_DB=13_final.odb PICTURE=x.png TECH_DIR=build/tech \
 #        QT_QPA_PLATFORM=offscreen openroad -no_init -exit scripts/route_picture.tcl
 
 source $::env(TECH_DIR)/setup.tcl

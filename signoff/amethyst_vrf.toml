@@ -9,8 +9,8 @@ patience = 3
 
 [files]
 synth = "build/amethyst_vrf/1_synth.v"
-odb   = "build/amethyst_vrf/14_clean.odb"
-gds   = "build/amethyst_vrf/14_clean.gds"
+odb   = "build/amethyst_vrf/13_final.odb"
+gds   = "build/amethyst_vrf/13_final.gds"
 
 # ----------------------------------------------------------------------------
 # Macros
