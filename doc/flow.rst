@@ -95,7 +95,12 @@ which also made new global routes, ended with 353 router markers and undid
 the slew repair (3 pins at 345.6 ps). In the closing run of commit a1cb6a4
 the router on the kept wires ended at 0 violations with no stop (8,102 at
 its first iteration, 0 at its fifth), so neither the rounds nor the
-fallback have yet run on a real stop.
+fallback ran. In the closing run of commit f50c4bc the router stopped on
+``op2_data[112]_reg/SE``, and one round gave that flop's five nets new
+routes. The router then ended with 221 markers in its report, unchanged
+from its fifth iteration to its 64th, which sign-off's routing and DRC
+checks and a new router call on the written database did not find. The
+fallback did not run.
 
 The earlier form also sized cells up, so the changed cells had to be
 legalized and every net routed again. On the routed block of commit a627133
@@ -263,7 +268,10 @@ repair times the enables on the wires that they will have. From that run's
 chained placement, repair, detailed placement and the clock tree were run
 again with the move (four threads): repair reached +55.0 ps, the tree
 started at -23.6 ps and ended at -19.8 ps, a loss of 78.6 ps within the 130
-ps margin. No whole run has yet been made with the move.
+ps margin. The closing run of commit f50c4bc, the first whole run with the
+move, repeated those figures, ended global routing at -16.2 ps and the
+detailed route at -12.7 ps before the ECO, and passed every stage margin
+(run record Closing and Release Run of Commit f50c4bc).
 
 The ECO budget is the setup that the ECO stage can recover by Vt swap. In
 the run of commit 034a432 the swap of 2,388 cells took setup from -59.5 to

@@ -12,30 +12,29 @@ Amethyst-VRF Integration Notes
 
 Amethyst-VRF is delivered as one hard block, ``amethyst_vrf``, placed once
 in each slice of the shader core, forty times in a chip. The figures in
-these notes come from the closing sign-off run of commit a1cb6a4 (run
-record Closing Sign-off Run of Commit a1cb6a4) and from the hand-off views
+these notes come from the closing sign-off run of commit f50c4bc (run
+record Closing and Release Run of Commit f50c4bc) and from the hand-off views
 that ``make handoff`` wrote from that run's final database. Each table
 names the run it comes from, and figures that rest on the macros'
 typical-only views are marked as estimates.
 
-The block is not signed off. That run met timing in every mode and corner
-and passed routing, IR drop, clock, electrical and DRC limits, but its
-verdict was SIGNOFF FAIL because two rows of the pending list had no
-failure left under them, and the project's stage margin check failed.
+The block is signed off: that run gave SIGNOFF PASS with nothing pending,
+and the project's own checks and stage margin check passed. The same build
+passed ``signoff run --release``, and commit f50c4bc is release 1.0.
 
-The block's main figures in the run of commit a1cb6a4 are listed below.
+The block's main figures in the run of commit f50c4bc are listed below.
 
 ======================== ===========================================================
 Item                     Value
 ======================== ===========================================================
 outline (die)            159.732 x 233.280 um, origin at the south-west corner
 core                     146.772 x 220.320 um, 6.48 um inside each die edge
-standard cells           71,397 placed, 10,524.0 um2, of which 13,038 scan flops
+standard cells           71,436 placed, 10,519.1 um2, of which 13,038 scan flops
 macros                   four fakeram7_64x256 and four fakeregfile_64x64, 7,160.7 um2
-signal wire              784,288 um on M2 to M7 at detailed route, none on M1, M8 or M9
+signal wire              779,110 um on M2 to M7 at detailed route, none on M1, M8 or M9
 supply layers            M8 ring in the margin, M9 straps that are the supply pins
 supply                   0.63 V at SS (100 C), 0.70 V at TT (25 C), 0.77 V at FF (0 C)
-setup and hold           +24.4 ps at SS, +9.5 ps at FF, every mode (estimates)
+setup and hold           +11.4 ps at SS, +7.9 ps at FF, every mode (estimates)
 ======================== ===========================================================
 
 2 Pins
@@ -80,7 +79,7 @@ which is kept for the grid.
 
 The specification limits the static drop to 3% of the 0.70 V typical supply
 (21 mV) on each rail, for the block and the chip's grid together. The
-block's own share in the run of commit a1cb6a4 is listed below. It is an
+block's own share in the run of commit f50c4bc is listed below. It is an
 estimate, since the macros' power is taken from the specification's figures
 (8 mW for each main macro and 2 mW for each side macro).
 
@@ -99,8 +98,8 @@ on VSS.
 3.4 Power
 ---------
 
-Power at TT on the workload run in func mode was 102.2 mW in the run of
-commit a1cb6a4. It is an estimate, because the macros' share comes from the
+Power at TT on the workload run in func mode was 102.1 mW in the run of
+commit f50c4bc. It is an estimate, because the macros' share comes from the
 specification's figures and the activity from a simulation without cell
 delays, which leaves glitch power out. Its parts are listed below.
 
@@ -111,7 +110,7 @@ macros                     75.8       Liberty and specification figures
 sequential cells           10.1
 combinational cells        11.0
 clock tree                 5.3        clock buffers and clock gates
-total                      102.2      490.3 nJ over a 4,798 ns run
+total                      102.1      489.9 nJ over a 4,798 ns run
 ========================== ========== ===============================
 
 4 Clocks
@@ -140,29 +139,29 @@ Pin          x (um)   Layer     Period func              Period shift
 
 Each clock has its own tree inside the block, from its pin to every
 register and macro clock pin. The insertion delays and skews of the run of
-commit a1cb6a4 are listed below, in ps. The mean arrival is the sign-off
+commit f50c4bc are listed below, in ps. The mean arrival is the sign-off
 figure, taken midway between early and late arrival over every register. The
 register range is the late arrival with the SDC's derates, from the clock
 report (Amethyst-VRF Flow and Technology Set-up, section 4.3) for ``clk``
 and from the OpenSTA read of the hand-off views for ``clk_ring`` (run record
-Hand-off Views of Commit 034a432, section 6). The port-register spread is the largest
+Hand-off Views of Commit 034a432, section 7). The port-register spread is the largest
 distance of a port register from the mean, which sign-off holds to 5% of
 the period for ``clk``.
 
 ============ ====== ============ ================ ========== ======================
 Clock        Corner Mean arrival Register range   Skew       Port-register spread
 ============ ====== ============ ================ ========== ======================
-``clk``      SS     366.2        369.4 to 423.7   54.3       20.3 (limit 46.85)
-``clk``      TT     270.1        272.0 to 316.7   44.7       15.0
-``clk``      FF     215.7        216.4 to 259.3   42.9       13.4
-``clk_ring`` SS     200.0        199.6 to 216.9   17.3       11.6 (limit 500)
-``clk_ring`` TT     147.0        not reported     -          9.9
-``clk_ring`` FF     117.5        114.6 to 128.1   13.5       9.2
+``clk``      SS     371.1        368.0 to 435.2   67.2       26.4 (limit 46.85)
+``clk``      TT     274.5        274.6 to 321.2   46.6       17.1
+``clk``      FF     220.2        219.3 to 260.8   41.5       20.8
+``clk_ring`` SS     199.9        198.5 to 216.5   18.0       12.7 (limit 500)
+``clk_ring`` TT     147.0        not reported     -          10.8
+``clk_ring`` FF     117.5        113.8 to 128.2   14.4       10.1
 ============ ====== ============ ================ ========== ======================
 
-The macros' clock pins lie between 307.6 and 372.6 ps at SS and between
-181.3 and 220.3 ps at FF. Clock pin slew at TT is at most 42.0 ps, within
-the 60 ps limit, and 53.7 ps at SS.
+The macros' clock pins lie between 314.4 and 381.1 ps at SS and between
+186.6 and 227.4 ps at FF. Clock pin slew at TT is at most 43.5 ps, within
+the 60 ps limit, and 56.3 ps at SS.
 
 4.3 Clock at the parent
 -----------------------
@@ -172,16 +171,16 @@ block's own registers, not from the clock pin. A parent register that
 launches into the block or captures from it must therefore see its clock
 edge at that mean arrival. The parent's tree must reach the block's
 ``clk`` pin earlier than its own registers by the mean insertion delay
-(366.2 ps at SS and 215.7 ps at FF in the run of commit a1cb6a4), and the
+(371.1 ps at SS and 220.2 ps at FF in the run of commit f50c4bc), and the
 same holds for ``clk_ring``. The Liberty views carry the block's insertion
 delay as ``min_clock_tree_path`` and ``max_clock_tree_path`` on both clock
 pins, so that a parent clock tree can balance against it.
 
 With the block's clock pin at the parent's clock edge instead, the models
-of the run of commit a1cb6a4 ask for up to 253.7 ps of hold at SS and
-156.2 ps at FF at the west inputs, and up to 106.4 ps at SS at the inputs
+of the run of commit f50c4bc ask for up to 249.4 ps of hold at SS and
+159.6 ps at FF at the west inputs, and up to 105.1 ps at SS at the inputs
 timed on ``clk_ring`` (run record Hand-off Views of Commit 034a432,
-section 6). Note
+section 7). Note
 that OpenSTA takes the clock tree path off the clock-to-output arcs when
 the parent's clocks are ideal, so the parent must time the block with
 propagated clocks.
@@ -356,5 +355,5 @@ Every figure through a macro is an estimate, since the macros have a
 typical view only. A parent timed with propagated clocks, the SS model for
 setup and the FF model for hold sees the block as sign-off saw it. The views were read back
 into OpenROAD and OpenSTA as recorded in the run record Hand-off Views of
-Commit 034a432, whose section 6 reads the views of the run of commit
-a1cb6a4.
+Commit 034a432, whose section 7 reads the views of the run of commit
+f50c4bc.

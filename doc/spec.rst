@@ -538,7 +538,7 @@ kit's deck on this grid alone (5_pdn, before placement) found no M5.W.3 and
 no M7 width marker. In the closing run of commit a1cb6a4 sign-off's DRC
 passed on this grid and the drop was again 2.85% (20.0 mV) on VSS and 2.16%
 (15.1 mV) on VDD, so the block uses 2.85% of the 3% and leaves 0.15% to the
-chip's grid.
+chip's grid. The closing run of commit f50c4bc gave the same figures.
 
 The rails' stacks stay two columns wide, so that their M3 to M8 pads leave
 most tracks under a strap free. The worst standard cells in the run of

@@ -179,3 +179,40 @@ The clone of commit 5fc2bf5 is the first with the clock gate move in the
 repair stage. Its detailed placement came out as in the trial of that move
 on the closing run's chained placement (64,235 cells, setup +45.8 ps at SS),
 which was made at four threads against CI's eight.
+
+6 Job Servers Apart
+===================
+
+In the clean clone of commit 6fb4f73 (39 minutes, beside the closing run of
+commit f50c4bc at twelve threads) the technology set-up, the flow's first
+step, ended 5 min 42 s after the start, against 16 s in the later run. All
+three parts of ``make ci`` shared one job server of four slots, and the
+set-up started only once the bench's Verilator build had ended (its folder
+at 16:35:55, the set-up's LEF at 16:36:08), which points at the bench's
+sub-make holding the free slots. Commit d92cd64 gives the bench part and the flow part each
+a job server of their own (``-j 2`` and ``-j 4``; make warns that ``-j`` is
+forced in a sub-make). In its clean clone the set-up ended 16 s after the
+start.
+
+Step times are given in minutes and seconds from the start of
+``bash .ci/run``. Both runs shared the machine with the closing run of
+commit f50c4bc: the first with its synthesis to global routing, the second
+with its global and detailed routing at twelve threads.
+
+========================================== ========= =========
+Step                                       6fb4f73   d92cd64
+========================================== ========= =========
+technology set-up ends                     5:42      0:16
+synthesis to power grid                    4:35      9:34
+global placement                           17:15     20:34
+chains, repair, detail                     8:21      10:28
+early sign-off and placed checks           3:14      3:57
+whole run                                  39:07     44:49
+========================================== ========= =========
+
+The second run started the flow five minutes earlier but took 45 minutes,
+since the router beside it held twelve cores for most of its placement,
+against the lighter stages that the first run met. Neither run was made
+alone, so the gain of the change on an idle machine was not measured. The
+20-minute aim is not met: global placement alone takes 17 to 21 minutes,
+most of it in its timing-driven repair on one core.

@@ -206,3 +206,48 @@ hold, FF     +9.5              +9.5              ``skid_data_q[236]`` to ``head_
 The 0.2 ps setup difference at SS and FF was not traced. ``make
 handoff-route`` was not run on these views.
 
+
+7 Views of Commit f50c4bc
+=========================
+
+``make handoff-read`` was run again in the clone of the closing and release
+run of commit f50c4bc, on that run's views, beside the release run at
+twelve threads. The OpenROAD read gave the lines below.
+
+.. code-block:: text
+
+    handoff_read: macro amethyst_vrf, class BLOCK, 159.732 x 233.280 um
+    handoff_read: pin shapes SIGNAL M5: 27
+    handoff_read: pin shapes SIGNAL M4: 1622
+    handoff_read: pin shapes POWER M9: 11
+    handoff_read: pin shapes GROUND M9: 11
+    handoff_read: obstructions on M1 M2 M3 M4 M5 M6 M7 M8
+    handoff_read: ss Liberty has 1651 pins, LEF 1651 with the supplies, 0 missing from the Liberty, 0 not in the LEF
+    handoff_read: ff Liberty has 1651 pins, LEF 1651 with the supplies, 0 missing from the Liberty, 0 not in the LEF
+    handoff_read: ss setup WNS 195.1 ps, hold WNS -249.4 ps
+    handoff_read: ff setup WNS 507.0 ps, hold WNS -159.6 ps
+
+The worst hold in the parent without a clock tree is at ``rd3_addr[5]`` at
+SS (249.4 ps) and at ``wb0_data[206]`` at FF (159.6 ps), and at
+``scan_in[0]`` among the inputs timed on ``clk_ring`` (105.1 ps at SS, 54.9
+ps at FF). The OpenSTA read of the netlist with its SPEF and func SDC gave
+the figures below against sign-off's of the same run, in ps.
+
+============ ================= ================= ====================
+Item         OpenSTA, hand-off Sign-off, f50c4bc Worst path
+============ ================= ================= ====================
+setup, SS    +12.0             +11.4             ``wb1_valid`` to port 1's head gate enable
+hold, SS     +25.1             +25.1             shift path into ``head_data_q[179]``
+setup, FF    +195.4            +194.5            port 1's head gate enable
+hold, FF     +7.9              +7.9              shift path into ``head_data_q[131]``
+============ ================= ================= ====================
+
+.. code-block:: text
+
+    handoff_sta: SS clk 12804 register clock pins, late arrival 314.4 to 435.2 ps, mean 395.7 ps
+    handoff_sta: SS clk_ring 243 register clock pins, late arrival 198.5 to 216.5 ps, mean 213.7 ps
+    handoff_sta: FF clk 12804 register clock pins, late arrival 186.6 to 260.8 ps, mean 234.3 ps
+    handoff_sta: FF clk_ring 243 register clock pins, late arrival 113.8 to 128.2 ps, mean 125.3 ps
+
+The setup differences of 0.6 ps at SS and 0.9 ps at FF were not traced.
+``make handoff-route`` was not run on these views.

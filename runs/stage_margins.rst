@@ -138,3 +138,26 @@ the closing run. The detailed route of the trial was stopped in its first
 iteration, so the move's effect on the routed block and on sign-off is not
 known. The closing run of commit a1cb6a4 does not contain it.
 
+
+5 Whole Run with the Gate Move
+==============================
+
+The closing run of commit f50c4bc is the first whole run with the gate move
+(run record Closing and Release Run of Commit f50c4bc). Its stages up to the
+clock tree repeated the trial's figures at twelve threads, global routing
+ended at -16.2 ps on the same enable, and the routed and extracted block
+was at -12.7 ps before the ECO, against -22.9 ps in the run of commit
+a1cb6a4. The check passed at every stage:
+
+.. code-block:: text
+
+   stage      before    after     next    loss  margin  result
+   repair     -172.2     55.0    -23.6    78.6   130.0  PASS
+   cts         -23.6    -19.8    -16.2    -3.6    40.0  PASS
+   groute      -16.2    -16.2    -12.7    -3.5    90.0  PASS
+   routed      -12.7                             -80.0  PASS
+   stage_margins: PASS
+
+Repair still stops short of its 130 ps target (+55.0 ps), and the clock
+tree and global route end below zero on that enable, so the ECO's Vt swap
+carries the last 12.7 ps; sign-off's setup slack was +11.4 ps at SS.

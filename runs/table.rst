@@ -17,7 +17,9 @@ extracted timing of the routed block before the ECO stage. The rows of
 commit f03aa4e give the sign-off timing and the markers of the ECO stage's
 router, which the sign-off deck did not find; that deck found 75 M5.W.3
 markers on the macro stacks instead. The row of commit a1cb6a4 gives the
-sign-off timing and the markers of its ECO router (none).
+sign-off timing and the markers of its ECO router (none). The row of
+commit f50c4bc gives the sign-off timing and the 221 markers in its ECO
+router's report, which sign-off's routing and DRC checks did not find.
 
 ====================== =================== ======== ======== ========= ======== ======= ============ ===================
 Run                    Stage reached       WNS (ps) TNS (ps) Hold (ps) Overflow DRC     Area (um2)   Record
@@ -79,4 +81,6 @@ Gates moved to their   clock tree          -19.8    not kept not kept  not run  
 registers, a1cb6a4's
 7_chains
 Closing run, a1cb6a4   ECO, sign-off run   +24.4    0        +9.5      0        0       10,524.0     flow_closing_a1cb6a4.rst
+Closing and release    ECO, sign-off run   +11.4    0        +7.9      0        221     10,519.1     flow_closing_f50c4bc.rst
+run, f50c4bc
 ====================== =================== ======== ======== ========= ======== ======= ============ ===================

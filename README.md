@@ -10,46 +10,46 @@ writeback ports, and carries a daisy-chained ring of enables and counters on
 its own clock. The RTL, its testbench, the constraints and a Yosys and
 OpenROAD Tcl flow driven by make are in this repository.
 
-![Routed block, closing sign-off run of commit a1cb6a4](runs/flow_closing_a1cb6a4.png)
+![Routed block, closing sign-off run of commit f50c4bc](runs/flow_closing_f50c4bc.png)
 
 ## Targets and results
 
 The figures below come from the closing run, one `make signoff` of commit
-a1cb6a4 on a clean clone with an empty build folder, through the ECO stage,
-views, GDS, own checks and `signoff run --record` (run record Closing
-Sign-off Run of Commit a1cb6a4). Timing, power and IR figures rest on the
+f50c4bc on a clean clone with an empty build folder, through the ECO stage,
+views, GDS, own checks and `signoff run --record` (run record Closing and
+Release Run of Commit f50c4bc). Timing, power and IR figures rest on the
 macros' typical-only views and the specification's macro power, so they are
 estimates. Figures before the clock tree use ideal clocks, and figures
 before routing use estimated parasitics.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Read operands per cycle (workload) | at least 4 | 4 | closing run, a1cb6a4 |
-| Compressed writes per cycle (workload) | at least 2 | 2 | closing run, a1cb6a4 |
-| Read latency | at most 7 cycles | 7 | closing run, a1cb6a4 |
-| Line and branch coverage | 90% | 100% (433 of 433) and 100% (120 of 120) | closing run, a1cb6a4 |
-| Mutants caught (all, control) | 85%, 70% | 93.3%, 95% (survivors 6, 10, 99, doc/spec.rst 10.2) | closing run, a1cb6a4 |
-| Cells at first synthesis | about 50,000 | 51,555 (EXPANDERS 2); 62,201 with the delivered synthesis | runs/sizing.rst; closing run, a1cb6a4 |
-| Die area | at most 37,263 um2 | 37,262 um2 (159.732 x 233.280 um) | closing run, a1cb6a4 |
+| Read operands per cycle (workload) | at least 4 | 4 | closing run, f50c4bc |
+| Compressed writes per cycle (workload) | at least 2 | 2 | closing run, f50c4bc |
+| Read latency | at most 7 cycles | 7 | closing run, f50c4bc |
+| Line and branch coverage | 90% | 100% (433 of 433) and 100% (120 of 120) | closing run, f50c4bc |
+| Mutants caught (all, control) | 85%, 70% | 93.3%, 95% (survivors 6, 10, 99, doc/spec.rst 10.2) | closing run, f50c4bc |
+| Cells at first synthesis | about 50,000 | 51,555 (EXPANDERS 2); 62,201 with the delivered synthesis | runs/sizing.rst; closing run, f50c4bc |
+| Die area | at most 37,263 um2 | 37,262 um2 (159.732 x 233.280 um) | closing run, f50c4bc |
 | Starting utilization | 50% | 49.9% | closing run, f03aa4e (same floorplan) |
-| Scan chains | 8, balanced within 10% | 8 of 1,628 to 1,632 flops (spread 0.2%); scan flush passes on all 8 (13,038 flops) | closing run, a1cb6a4 |
-| SLVT share of cells | at most 25% | 5.0% (3,572 of 71,397) after the ECO | closing run, a1cb6a4 |
-| Setup WNS at placement, SS | no worse than -47 ps | +96.3 ps | closing run, a1cb6a4 |
-| Setup and hold WNS after the clock tree | 0 ps | -6.6 ps at SS (one clock gate enable), +9.8 ps at FF | closing run, a1cb6a4 |
-| Setup WNS at global route, SS | 0 ps | +0.3 ps, no overflow | closing run, a1cb6a4 |
-| Detailed route | no violation | 0 at the routed stage and 0 after the ECO stage | closing run, a1cb6a4 |
-| Setup and hold, routed and extracted, before ECO | 0 ps | -22.9 ps at SS (within the ECO's 80 ps budget); hold -3.8 ps at FF | closing run, a1cb6a4 |
-| Setup and hold, sign-off, every mode and corner | 0 ps | setup +24.4 ps at SS, hold +9.5 ps at FF | closing run, a1cb6a4 |
-| Port-register skew, every corner | 46.85 ps | 20.3 ps at SS | closing run, a1cb6a4 |
-| Clock pin slew at TT | 60 ps | 42.0 ps, no pin over | closing run, a1cb6a4 |
-| Max transition | 320 ps | 261.2 ps at SS, no pin over | closing run, a1cb6a4 |
-| DRC (sign-off deck, 77 windows) | no judged marker | none | closing run, a1cb6a4 |
-| Static IR drop, each supply | at most 3% | 2.85% VSS, 2.16% VDD (estimate) | closing run, a1cb6a4 |
-| Power at TT, workload activity | none | 102.2 mW (estimate) | closing run, a1cb6a4 |
-| Layer RC, M2 to M7 against OpenRCX | within 5% | R within 0.1%, C within 1.7% (M4 +1.7%) | `make layer-rc`, closing run, a1cb6a4 |
-| Stage margins | each stage's loss within its margin | fails at placement: 201.5 ps lost on one clock gate enable against 130 ps; the other stages pass | `make stage-margins`, closing run, a1cb6a4 |
-| Sign-off (routed, extracted, all modes and corners) | SIGNOFF PASS | SIGNOFF FAIL on drc and electrical, each only because a pending row had nothing under it; every other check passes | closing run, a1cb6a4 |
-| Sign-off of the same build, stale rows removed | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed (not a closing run) | `signoff run` with the pending file of 5fc2bf5 on the build of a1cb6a4 |
+| Scan chains | 8, balanced within 10% | 8 of 1,628 to 1,632 flops (spread 0.2%); scan flush passes on all 8 (13,038 flops) | closing run, f50c4bc |
+| SLVT share of cells | at most 25% | 4.2% (2,982 of 71,436) after the ECO | closing run, f50c4bc |
+| Setup WNS at placement, SS | no worse than -47 ps | +45.8 ps | closing run, f50c4bc |
+| Setup and hold WNS after the clock tree | 0 ps | -19.8 ps at SS (one clock gate enable), +9.8 ps at FF | closing run, f50c4bc |
+| Setup WNS at global route, SS | 0 ps | -16.2 ps on the same enable, no overflow | closing run, f50c4bc |
+| Detailed route | no violation | 0 at the routed stage; the ECO router's report lists 221 markers that sign-off's routing check does not find | closing run, f50c4bc |
+| Setup and hold, routed and extracted, before ECO | 0 ps | -12.7 ps at SS (within the ECO's 80 ps budget); hold +3.2 ps at FF | closing run, f50c4bc |
+| Setup and hold, sign-off, every mode and corner | 0 ps | setup +11.4 ps at SS, hold +7.9 ps at FF | closing run, f50c4bc |
+| Port-register skew, every corner | 46.85 ps | 26.4 ps at SS | closing run, f50c4bc |
+| Clock pin slew at TT | 60 ps | 43.5 ps, no pin over | closing run, f50c4bc |
+| Max transition | 320 ps | 289 ps at SS, no pin over | closing run, f50c4bc |
+| DRC (sign-off deck, 77 windows) | no judged marker | none | closing run, f50c4bc |
+| Static IR drop, each supply | at most 3% | 2.85% VSS, 2.16% VDD (estimate) | closing run, f50c4bc |
+| Power at TT, workload activity | none | 102.1 mW (estimate) | closing run, f50c4bc |
+| Layer RC, M2 to M7 against OpenRCX | within 5% | R within 0.1%, C within 2.1% (M7 +2.1%, M4 +1.3%) | `make layer-rc`, closing run, f50c4bc |
+| Stage margins | each stage's loss within its margin | pass: 78.6 ps from placement repair to the clock tree against 130 ps, the other stages within theirs | `make stage-margins`, closing run, f50c4bc |
+| Sign-off (routed, extracted, all modes and corners) | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed, nothing pending | closing run, f50c4bc |
+| Release bars | SIGNOFF PASS with `--release` | SIGNOFF PASS, 29 checks passed, record included | `signoff run --release` on the build of the closing run, f50c4bc |
 
 ## Status
 
@@ -57,45 +57,56 @@ The RTL is frozen at commit 1364097, and the outline (die 159.732 x 233.280
 um) is the specification's limit. After the freeze an RTL change needs a
 reason from a report, a review or a failing test.
 
-The design is **not signed off**. The closing run of commit a1cb6a4 gave
-SIGNOFF FAIL, and the stage margin check failed. The two failing sign-off
-checks, drc and electrical, failed only on their pending rows, which had
-been written for the misses of the run of commit f03aa4e and had nothing
-under them any more; commit 5fc2bf5 removes them. Sign-off run again on the same build with that commit's
-pending file gave SIGNOFF PASS (28 checks passed, the rest not applicable),
-but that is not a closing run, since the build was not made from that
-commit.
+The design is **signed off**. The closing run of commit f50c4bc gave
+SIGNOFF PASS with an empty pending list, and the project's own checks and
+the stage margin check passed, so `make signoff` ended with exit status 0.
+It met every limit that sign-off judges: timing in every mode and corner,
+routing, DRC on the windows drawn, max transition and capacitance, IR drop,
+clock pin slew, port-register skew, power, coverage, mutants and the bench.
 
-The block met every limit that sign-off judges in that run: timing in
-every mode and corner, routing, DRC on the windows drawn, max transition
-and capacitance, IR drop, clock pin slew, port-register skew, power,
-coverage, mutants and the bench. One miss stayed open after that run. Its
-row is out of `signoff/pending` from this README's commit on, ahead of the
-first whole run with the gate move, whose record says whether it closed:
+### Release 1.0
 
-| Miss | Figure | Cause | Next step |
-|---|---|---|---|
-| Stage margins | 201.5 ps lost from placement repair to the clock tree against 130 ps | the tree builder moves each clock gate to its registers, up to 104 um, and the enable of write port 1's head gate gains that wire | the repair stage now moves the gates there first (commit bc48f8a), which lost 78.6 ps up to the clock tree in a trial; no whole run has been made with it |
+Release 1.0 is commit f50c4bc. Its closing run above was judged again with
+`signoff run --release` on the same build and the runs/signoff.csv that
+the run wrote, and gave SIGNOFF PASS (29 checks passed, the record check
+among them; frozen, antenna, rebuilt, levels and faults not applicable).
+What is signed off is the block `amethyst_vrf` as built by `make signoff`
+from that commit: its GDS, sign-off netlist and hand-off views, in func and
+shift modes at SS, TT and FF. The commits after it hold the run's records,
+the integration notes' figures, and a change of the CI recipe (commit
+d92cd64, the bench and flow parts each with a job server of their own); a
+clean-up stage after the ECO was added and taken out again (commits 261d403
+and 3b42335), so the flow's stage scripts equal the release's. The git tag
+`v1.0` marks the release commit.
 
-Closed in this run: DRC M5.W.3 on the macro stacks (cut pitch 0.112 um),
-the max transition after the ECO (261.2 ps, the ECO's router finished on
-the kept wires), and the ECO router's markers (none). Closed before: the
-static IR drop, the clock pin slew at TT, the layer RC table and the record.
-Also closed: the specification, interface and design review, the protocol
+What stays open or unchecked is listed plainly:
+
+| Item | Figure | Cause or reason |
+|---|---|---|
+| ECO router markers | 221 in the ECO's router report (13_eco.drc.rpt) | the router stopped once on a pin without access point (DRT-1231), the flop's nets were routed again, and its later iterations did not reduce the count; sign-off's routing and DRC checks and a new router call on the written database found none; not traced further |
+| DRC coverage | 77 of the die's 384 windows | sign-off draws a sample of windows; the others were not checked |
+| Macro timing, power and IR | estimates | the macros have typical-only timing views, and their power is the specification's figure |
+| Mutant survivors | 6, 10 and 99 | listed in doc/spec.rst 10.2 |
+| CI time | 39 to 45 minutes on a shared machine | global placement's timing-driven repair runs on one core for about 17 minutes; the 20-minute aim is not met |
+
+Closed in this run: the stage margins (the repair stage moves each clock
+gate to its registers before it repairs, commit bc48f8a). Closed before: DRC
+M5.W.3 on the macro stacks, the max transition after the ECO, the static IR
+drop, the clock pin slew at TT, the layer RC table and the record. Also
+closed: the specification, interface and design review, the protocol
 models, the RTL and its self-checking testbench, the constraints by mode,
 the technology set-up and its check against the kit, scan insertion and
 stitching, every flow stage through the ECO, the hand-off views (`make
 handoff`) and the integration notes, which give the figures of the run of
-commit a1cb6a4. Release 1.0 waits for a closing run that gives SIGNOFF
-PASS. The CI time is 36 to 55 minutes on a shared machine, against the
-20-minute aim.
+commit f50c4bc.
 
 ## Test command
 
     bash .ci/run
 
 It installs what it needs, then runs `make ci`, which starts three parts side
-by side, each tool at a fixed thread count:
+by side, each tool at a fixed thread count and the bench and flow parts each
+with a job server of their own:
 
 - the sign-off command's lock, design, bench, coverage and mutant checks, at
   six threads
@@ -113,8 +124,10 @@ side by side. A clean clone of commit dea54a4 passed in 36
 minutes on a 15-core machine shared with other flows, against 52 minutes
 for the parts one after another. Global placement takes about 20 of them
 (run record CI on a Clean Clone, section 3). Clean clones of commits
-6d0dac6, a1cb6a4 and 5fc2bf5 passed in 46, 38 and 55 minutes, each with a
-sign-off run beside it.
+6d0dac6, a1cb6a4, 5fc2bf5 and 6fb4f73 passed in 46, 38, 55 and 39 minutes,
+and of commit d92cd64, the first with the job servers apart, in 45 minutes,
+each with a sign-off run beside it (run record CI on a Clean Clone, section
+6).
 
 ## Required tools
 
@@ -154,5 +167,5 @@ when the content of their inputs changes.
 - doc/design_review.rst: faults found in the plan and their coverage
 - doc/models.rst: the protocol models and what they found
 - doc/flow.rst: the flow and technology set-up for the next block, the layer RC table, the stage margins and the own checks
-- doc/integration.rst: integration notes for the chip, from the routed block of commit a1cb6a4
+- doc/integration.rst: integration notes for the chip, from the routed block of commit f50c4bc
 - runs/: the run table and a record of each run that decided something
