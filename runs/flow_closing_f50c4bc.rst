@@ -84,7 +84,8 @@ time:
 The five nets on the flop were given new global routes and the router ran
 again. It ended with 221 markers in its report (13_eco.drc.rpt): 90
 Lef58EolKeepOut, 67 Short, 22 Lef58CutSpacingTable, 15 Metal Spacing, 13
-Lef58SpacingEndOfLine and 14 Recheck. From its sixth iteration on, each
+Lef58SpacingEndOfLine and 14 Recheck, spread over the whole die rather than
+around the flop at (148.6, 99.9) um. From its sixth iteration on, each
 iteration took less than a second and changed nothing. Sign-off's routing
 check on the written database found 0 opens, 0 shorts and 0 rule violations
 (section 4), and its DRC deck found no judged marker.
