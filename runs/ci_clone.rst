@@ -195,24 +195,31 @@ forced in a sub-make). In its clean clone the set-up ended 16 s after the
 start.
 
 Step times are given in minutes and seconds from the start of
-``bash .ci/run``. Both runs shared the machine with the closing run of
-commit f50c4bc: the first with its synthesis to global routing, the second
-with its global and detailed routing at twelve threads.
+``bash .ci/run``. The first two runs shared the machine with the closing
+run of commit f50c4bc: the first with its synthesis to global routing, the
+second with its global and detailed routing at twelve threads. The clean
+clone of commit 12dd2cb, which holds the same recipe, ran with the machine
+to itself (one-minute load at most 3.7).
 
-========================================== ========= =========
-Step                                       6fb4f73   d92cd64
-========================================== ========= =========
-technology set-up ends                     5:42      0:16
-synthesis to power grid                    4:35      9:34
-global placement                           17:15     20:34
-chains, repair, detail                     8:21      10:28
-early sign-off and placed checks           3:14      3:57
-whole run                                  39:07     44:49
-========================================== ========= =========
+========================================== ========= ========= =========
+Step                                       6fb4f73   d92cd64   12dd2cb
+========================================== ========= ========= =========
+technology set-up ends                     5:42      0:16      0:14
+synthesis to power grid                    4:35      9:34      4:01
+global placement                           17:15     20:34     16:12
+chains, repair, detail                     8:21      10:28     7:45
+early sign-off and placed checks           3:14      3:57      2:24
+whole run                                  39:07     44:49     30:36
+========================================== ========= ========= =========
 
 The second run started the flow five minutes earlier but took 45 minutes,
 since the router beside it held twelve cores for most of its placement,
-against the lighter stages that the first run met. Neither run was made
-alone, so the gain of the change on an idle machine was not measured. The
-20-minute aim is not met: global placement alone takes 17 to 21 minutes,
-most of it in its timing-driven repair on one core.
+against the lighter stages that the first run met. Alone, the run took 30
+min 36 s, and its flow never waited for a job slot: the function checks and
+the bench part had ended before global placement did. The 20-minute aim is
+not met. Global placement alone takes 16 minutes, and its log shows where:
+the first of its two timing-driven passes, at an overflow of 0.632, repairs
+the spread netlist (1,416 buffers in 337 nets) and then rebuffers it pin by
+pin over 57,305 pins, on one core whatever the thread count. Repair and
+detailed placement take another 8 minutes. Neither can be shortened in CI
+alone without CI placing the block differently from ``make signoff``.

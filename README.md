@@ -87,7 +87,7 @@ What stays open or unchecked is listed plainly:
 | DRC coverage | 77 of the die's 384 windows | sign-off draws a sample of windows; the others were not checked |
 | Macro timing, power and IR | estimates | the macros have typical-only timing views, and their power is the specification's figure |
 | Mutant survivors | 6, 10 and 99 | listed in doc/spec.rst 10.2 |
-| CI time | 39 to 45 minutes on a shared machine | global placement's timing-driven repair runs on one core for about 17 minutes; the 20-minute aim is not met |
+| CI time | 30.6 minutes alone, 39 to 45 beside a sign-off run | global placement's timing-driven repair runs on one core for about 16 minutes; the 20-minute aim is not met |
 
 Closed in this run: the stage margins (the repair stage moves each clock
 gate to its registers before it repairs, commit bc48f8a). Closed before: DRC
@@ -126,8 +126,9 @@ for the parts one after another. Global placement takes about 20 of them
 (run record CI on a Clean Clone, section 3). Clean clones of commits
 6d0dac6, a1cb6a4, 5fc2bf5 and 6fb4f73 passed in 46, 38, 55 and 39 minutes,
 and of commit d92cd64, the first with the job servers apart, in 45 minutes,
-each with a sign-off run beside it (run record CI on a Clean Clone, section
-6).
+each with a sign-off run beside it. A clean clone of commit 12dd2cb, alone
+on the machine, passed in 30 min 36 s, 16 minutes of it in global placement
+(run record CI on a Clean Clone, section 6).
 
 ## Required tools
 
