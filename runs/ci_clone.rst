@@ -223,3 +223,29 @@ the spread netlist (1,416 buffers in 337 nets) and then rebuffers it pin by
 pin over 57,305 pins, on one core whatever the thread count. Repair and
 detailed placement take another 8 minutes. Neither can be shortened in CI
 alone without CI placing the block differently from ``make signoff``.
+
+A trial placed the power-grid database of the closing run of commit f50c4bc
+with a single timing-driven pass at an overflow of 0.29 instead of the two
+passes (``-timing_driven_net_reweight_overflow {29}``, four threads, not a
+flow change). Its repair had not ended after 19 minutes, longer than the
+whole stage in CI, and the trial was stopped. Three stack samples of the
+running tool taken with gdb in that pass were all in the same calls:
+
+.. code-block:: text
+
+   pdr::primDijkstra
+   stt::SteinerTreeBuilder::makeSteinerTree
+   est::EstimateParasitics::estimateWireParasiticSteiner
+   est::EstimateParasitics::updateParasitics
+   rsz::RepairDesign::repairNet
+   rsz::RepairDesign::repairDriver
+   rsz::Resizer::findResizeSlacks
+   gpl::TimingBase::executeTimingDriven
+
+So the time goes into building Steiner trees while nets are repaired,
+which the spread of the cells alone does not explain. Which nets they are
+was not found; nets with thousands of loads, such as the scan enable and
+the resets, are the likely ones, and buffering them before global placement
+is the next thing to try. Any such change alters the placement and needs a
+whole run of its own.
+
