@@ -227,8 +227,8 @@ alone without CI placing the block differently from ``make signoff``.
 A trial placed the power-grid database of the closing run of commit f50c4bc
 with a single timing-driven pass at an overflow of 0.29 instead of the two
 passes (``-timing_driven_net_reweight_overflow {29}``, four threads, not a
-flow change). Its repair had not ended after 19 minutes, longer than the
-whole stage in CI, and the trial was stopped. Three stack samples of the
+flow change). The stage was stopped after 22 minutes, still in that pass's
+repair, which is longer than the whole stage takes in CI. Three stack samples of the
 running tool taken with gdb in that pass were all in the same calls:
 
 .. code-block:: text
