@@ -83,4 +83,10 @@ registers, a1cb6a4's
 Closing run, a1cb6a4   ECO, sign-off run   +24.4    0        +9.5      0        0       10,524.0     flow_closing_a1cb6a4.rst
 Closing and release    ECO, sign-off run   +11.4    0        +7.9      0        221     10,519.1     flow_closing_f50c4bc.rst
 run, f50c4bc
+New router call on     ECO route, trial    not run  not run  not run   not run  0       not kept     flow_closing_f50c4bc.rst
+f50c4bc's ECO database
+CI, own job servers    detailed placement  +45.8    0        -14.2     not run  not run 9,807.7      ci_clone.rst
+(d92cd64, 12dd2cb)
+One timing-driven      global placement,   not run  not run  not run   not run  not run not kept     ci_clone.rst
+placement pass, trial  stopped
 ====================== =================== ======== ======== ========= ======== ======= ============ ===================
