@@ -228,11 +228,19 @@ gds:       $(STAGE_DIR)/13_final.gds
 # CI: the flow through placement, own checks, early sign-off
 # ----------------------------------------------------------------------------
 
-# The checks start only once the placed netlist exists, since scan_flush
-# takes the newest stage netlist it finds. The long ones are listed first.
-.PHONY: flow-ci signoff-early
-flow-ci: $(STAGE_DIR)/9_detail.odb
-	$(MAKE) signoff-early scan-flush verify-fault-scan check-cases check-floorplan check-slvt check-tech check-tech-faults
+# CI stops after the chain stage and legalizes that placement for its
+# checks. Repair, detailed placement and the SLVT share belong to the whole
+# flow. scan_flush writes its own netlist from the chain database.
+CI_DB := $(STAGE_DIR)/ci_legal.odb
 
-signoff-early: $(STAGE_DIR)/9_detail.odb
+$(CI_DB): $(call stamps,$(STAGE_DIR)/7_chains.odb flow/legalize.tcl) $(COMMON)
+	$(call run_openroad,flow/legalize.tcl,ci_legal)
+
+.PHONY: flow-ci signoff-early
+flow-ci: $(CI_DB)
+	$(MAKE) CHECK_DB=$(CI_DB) EARLY_DB=$(CI_DB) \
+	    signoff-early scan-flush verify-fault-scan check-cases check-floorplan check-tech check-tech-faults
+
+EARLY_DB ?= $(STAGE_DIR)/9_detail.odb
+signoff-early: $(EARLY_DB)
 	nice signoff run -j $(THREADS) signoff/$(DESIGN).toml --early $< --out $(BUILD)/signoff-early
