@@ -39,6 +39,27 @@ before their repair (electrical repair at groute), and the ECO stage writes
 anything. Sign-off extracts the final database afresh and times each mode and
 corner in a session of its own.
 
+Global placement starts with a buffer tree on ``scan_en``, which reaches all
+13,038 scan flops. The flops are split by their location in the initial
+placement into groups of 20, each driven by a BUFx4 at its centre, and the
+buffers again, until the port drives at most 20. The placer's first
+timing-driven repair resizes about 280 flops. While ``scan_en`` was one net,
+each resize rebuilt its Steiner tree and delay, which took 11 of the
+stage's 16 minutes on the power-grid database of commit f50c4bc. With the
+tree, the stage took 6 min 40 s on that database at seven threads beside two
+other runs. The figures of the two placements from that database are
+listed below. Those without the tree are the closing run's, which a rerun
+at seven threads repeated through repair.
+
+================================ ============ ============
+Figure                           Without tree With tree
+================================ ============ ============
+setup WNS before repair, SS      -172.2 ps    -170.5 ps
+setup WNS after repair, SS       +55.0 ps     +69.4 ps
+setup WNS after detail, SS       +45.8 ps     +69.2 ps
+cells after repair               64,235       63,494
+================================ ============ ============
+
 The clock tree stage builds the trees with the macros' clock pins off the
 net, hangs each macro on a buffer of its own above its bank's write data
 gate, and then balances the tree around the mean arrival of all

@@ -76,8 +76,11 @@ shift modes at SS, TT and FF. The commits after it hold the run's records,
 the integration notes' figures, and a change of the CI recipe (commit
 d92cd64, the bench and flow parts each with a job server of their own); a
 clean-up stage after the ECO was added and taken out again (commits 261d403
-and 3b42335), so the flow's stage scripts equal the release's. The git tag
-`v1.0` marks the release commit.
+and 3b42335). The git tag `v1.0` marks the release commit. Commit 7b47160
+changes global placement after the release (a buffer tree on `scan_en`
+before the timing-driven placer, doc/flow.rst section 1), so the flow no
+longer places the block as the release did, and what is signed off stays
+the release's build until a closing run of the new flow passes.
 
 What stays open or unchecked is listed plainly:
 
@@ -113,14 +116,16 @@ with a job server of their own:
 - every bench run with the capture clock gating check bound into the banks,
   the four-state reset check, and each bench assertion and the reset check on
   its bad input
-- the flow through detailed placement at eight threads, with the stages and
-  settings of `make signoff`
+- the flow through global placement and scan chain stitching at eight
+  threads, with the stages and settings of `make signoff`, and a
+  legalization of that placement for the checks (`flow/legalize.tcl`)
 
-Once the block is placed, `signoff run --early` on the placed database, the
-scan flush of the placed netlist, the floorplan and scan target check, the
-SLVT share check, the technology set-up against the kit's own files, and the
-scan flush, floorplan, SLVT and technology checks on their bad inputs run
-side by side. A clean clone of commit dea54a4 passed in 36
+Once the block is placed, `signoff run --early` on the legalized database,
+the scan flush of the chained netlist, the floorplan and scan target check,
+the technology set-up against the kit's own files, and the scan flush,
+floorplan, SLVT and technology checks on their bad inputs run side by side.
+Repair, detailed placement and the SLVT share check run only in `make
+signoff`, since SLVT cells come in with repair. A clean clone of commit dea54a4 passed in 36
 minutes on a 15-core machine shared with other flows, against 52 minutes
 for the parts one after another. Global placement takes about 20 of them
 (run record CI on a Clean Clone, section 3). Clean clones of commits
