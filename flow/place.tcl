@@ -50,7 +50,7 @@ while {1} {
         set y [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 2}]] / [llength $group]}]
         insert_buffer -buffer_cell $place(scan_enable_buffer) -net $net \
             -load_pins [lmap load $group {lindex $load 0}] -location [list $x $y] \
-            -buffer_name scan_enable_${level}_$index -net_name scan_enable_${level}_$index
+            -buffer_name scan_enable_buffer_${level}_$index -net_name scan_enable_${level}_$index
         incr index
     }
     puts "scan enable tree: level $level, [llength $loads] loads, $index buffers"
