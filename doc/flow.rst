@@ -46,7 +46,7 @@ buffers again, until the port drives at most 20. The placer's first
 timing-driven repair resizes about 280 flops. While ``scan_en`` was one net,
 each resize rebuilt its Steiner tree and delay, which took 11 of the
 stage's 16 minutes on the power-grid database of commit f50c4bc. With the
-tree, the stage took 6 min 40 s on that database at seven threads beside two
+tree, the stage took 6 min 16 s on that database at seven threads beside two
 other runs. The figures of the two placements from that database are
 listed below. Those without the tree are the closing run's, which a rerun
 at seven threads repeated through repair.

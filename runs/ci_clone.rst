@@ -249,3 +249,82 @@ the resets, are the likely ones, and buffering them before global placement
 is the next thing to try. Any such change alters the placement and needs a
 whole run of its own.
 
+
+7 Scan Enable Tree and the Chain Stage
+======================================
+
+Placement trials on the power-grid database of the closing run of commit
+f50c4bc (seven threads, two or three trials side by side) found where the
+first timing-driven pass spends its time. With repair's debug output on, the
+nets went by at about 500 a second except the outputs of flops, and 256 of
+the write commit head's data flops took 3 to 6 s each. A flop resized there
+changes a load of ``scan_en``, which then still reached all 13,038 scan flops
+as one net, and each change rebuilt that net's Steiner tree and its delay:
+
+.. code-block:: text
+
+   pdr::primDijkstra
+   stt::SteinerTreeBuilder::makeSteinerTree
+   est::EstimateParasitics::makeSteinerTree
+   est::EstimateParasitics::estimateWireParasiticSteiner
+   est::EstimateParasitics::updateParasitics
+   rsz::RepairDesign::repairNet
+
+With ``set_dont_touch`` on ``scan_en`` the first pass's repair still took 11
+min 49 s. A trial with ``set_case_analysis 0`` on the port was stopped 3
+minutes into that pass, and both gdb samples taken in it were still in
+Steiner tree building under ``updateParasitics``. The trials of the stage
+are listed below, with the time from the start of the stage's session and
+from the first timing-driven pass to the end of its repair.
+
+=================================== ============ ================ ===========
+Trial                               Stage        First repair     Setup after
+                                                                  repair, SS
+=================================== ============ ================ ===========
+flow as released                    15:48        11:56            +55.0 ps
+``set_dont_touch`` on ``scan_en``   15:41        11:49            not run
+``set_case_analysis 0``             stopped      stopped at 3:05  not run
+tree of 12- and 13-load groups      5:12         1:18             +72.9 ps
+tree of 20-load groups (committed)  6:16         1:36             +69.4 ps
+=================================== ============ ================ ===========
+
+Commit 7b47160 builds the tree of 20-load groups before the timing-driven
+placer (doc/flow.rst section 1). The closing run of commit b9db2fb placed
+and repaired the block with it exactly as the trial did (63,494 cells,
++69.4 ps after repair). Commit 5eea58d ends CI's flow after the chain stage:
+``flow/legalize.tcl`` legalizes the chained placement without repair, and
+the early sign-off and the floorplan check read that database. The scan
+flush writes its own netlist from the chain database. Repair, detailed
+placement and the SLVT share check, whose SLVT cells come in with repair,
+run only in ``make signoff``; the SLVT check's bad case stays in CI.
+
+The clean clone of commit 5eea58d failed. The placer had named each tree
+buffer like its output net, and Verilator rejected the chained netlist in the
+scan flush's build:
+
+.. code-block:: text
+
+   %Error: build/verify/scan_flush/7_chains.v:261892:20: Unsupported in C:
+   Instance has the same name as variable: 'scan_enable_0_01'
+
+Commit b9db2fb names the buffers apart. Its clean clone passed beside the
+first half hour of the closing run at twelve threads. Step times are given
+in minutes and seconds from the start of ``bash .ci/run``, against the clone
+of commit 12dd2cb, which had the machine to itself.
+
+========================================== ========= =========
+Step                                       12dd2cb   b9db2fb
+========================================== ========= =========
+technology set-up ends                     0:14      0:19
+synthesis to power grid                    4:01      4:38
+global placement                           16:12     5:08
+chains, then repair and detail (12dd2cb)   7:45      0:34
+or legalization (b9db2fb)
+early sign-off and placed checks           2:24      2:33
+whole run                                  30:36     13:12
+========================================== ========= =========
+
+The function checks ended 4 min 26 s after the start, and the bench part
+before global placement did, so the flow remains the longest part. The
+early sign-off's SDC check (129 s) is now the longest of the checks on the
+placed block.

@@ -89,4 +89,9 @@ CI, own job servers    detailed placement  +45.8    0        -14.2     not run  
 (d92cd64, 12dd2cb)
 One timing-driven      global placement,   not run  not run  not run   not run  not run not kept     ci_clone.rst
 placement pass, trial  stopped
+Scan enable tree,      detailed placement  +69.2    0        -14.2     not run  not run 9,596.5      ci_clone.rst
+trial on f50c4bc's
+power grid
+CI through the chain   legalized chain     not run  not run  not run   not run  not run not recorded ci_clone.rst
+stage (b9db2fb)        placement
 ====================== =================== ======== ======== ========= ======== ======= ============ ===================
