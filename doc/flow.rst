@@ -39,21 +39,21 @@ before their repair (electrical repair at groute), and the ECO stage writes
 anything. Sign-off extracts the final database afresh and times each mode and
 corner in a session of its own.
 
-Global placement starts with a buffer tree on ``scan_en``, which reaches all
-13,038 scan flops. The flops are split by their location in the initial
-placement into groups of 20, each driven by a BUFx4 at its centre, and the
-buffers again, until the port drives at most 20. The placer's first
-timing-driven repair resizes about 280 flops. While ``scan_en`` was one net,
-each resize rebuilt its Steiner tree and delay, which took 11 of the
-stage's 16 minutes on the power-grid database of commit f50c4bc. With the
-tree, the stage took 6 min 16 s on that database at seven threads beside two
-other runs. The figures of the two placements from that database are
-listed below. Those without the tree are the closing run's, which a rerun
-at seven threads repeated through repair.
+Global placement takes about 16 minutes, 11 of them in its first
+timing-driven repair. That repair resizes about 280 flops while ``scan_en``
+is still one net of 13,038 loads, and each resize rebuilds the net's Steiner
+tree and delay. A buffer tree on ``scan_en`` of 20-load groups, built from
+the initial placement before the timing-driven placer (commit 7b47160),
+cut the stage to about 6 minutes and improved the repaired placement, as
+listed below for the power-grid database of commit f50c4bc. Its closing
+run (commit b9db2fb, run record Closing Run of Commit b9db2fb) then missed
+the static IR drop limit on VSS, 3.416% against 3%, at the clock buffer of
+bank 1's side macro, so the tree was taken out again (commit baec5b9).
 
 ================================ ============ ============
 Figure                           Without tree With tree
 ================================ ============ ============
+global placement (7 threads)     15 min 48 s  6 min 16 s
 setup WNS before repair, SS      -172.2 ps    -170.5 ps
 setup WNS after repair, SS       +55.0 ps     +69.4 ps
 setup WNS after detail, SS       +45.8 ps     +69.2 ps

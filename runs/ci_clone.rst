@@ -288,10 +288,13 @@ tree of 12- and 13-load groups      5:12         1:18             +72.9 ps
 tree of 20-load groups (committed)  6:16         1:36             +69.4 ps
 =================================== ============ ================ ===========
 
-Commit 7b47160 builds the tree of 20-load groups before the timing-driven
+Commit 7b47160 built the tree of 20-load groups before the timing-driven
 placer (doc/flow.rst section 1). The closing run of commit b9db2fb placed
 and repaired the block with it exactly as the trial did (63,494 cells,
-+69.4 ps after repair). Commit 5eea58d ends CI's flow after the chain stage:
++69.4 ps after repair), but missed the static IR drop limit on VSS (3.416%)
+at the row end beside bank 1's side macro (run record Closing Run of Commit
+b9db2fb). Commit baec5b9 took the tree out again, so CI's global placement
+is again the release's. Commit 5eea58d ends CI's flow after the chain stage:
 ``flow/legalize.tcl`` legalizes the chained placement without repair, and
 the early sign-off and the floorplan check read that database. The scan
 flush writes its own netlist from the chain database. Repair, detailed

@@ -19,7 +19,9 @@ router, which the sign-off deck did not find; that deck found 75 M5.W.3
 markers on the macro stacks instead. The row of commit a1cb6a4 gives the
 sign-off timing and the markers of its ECO router (none). The row of
 commit f50c4bc gives the sign-off timing and the 221 markers in its ECO
-router's report, which sign-off's routing and DRC checks did not find.
+router's report, which sign-off's routing and DRC checks did not find. The
+row of commit b9db2fb gives its sign-off timing; that run failed sign-off
+on the static IR drop.
 
 ====================== =================== ======== ======== ========= ======== ======= ============ ===================
 Run                    Stage reached       WNS (ps) TNS (ps) Hold (ps) Overflow DRC     Area (um2)   Record
@@ -92,6 +94,8 @@ placement pass, trial  stopped
 Scan enable tree,      detailed placement  +69.2    0        -14.2     not run  not run 9,596.5      ci_clone.rst
 trial on f50c4bc's
 power grid
+Closing run, b9db2fb   ECO, sign-off run,  +18.3    0        +9.8      0        0       10,311.9     flow_closing_b9db2fb.rst
+(scan enable tree)     IR failed
 CI through the chain   legalized chain     not run  not run  not run   not run  not run not recorded ci_clone.rst
 stage (b9db2fb)        placement
 ====================== =================== ======== ======== ========= ======== ======= ============ ===================
