@@ -76,11 +76,12 @@ shift modes at SS, TT and FF. The commits after it hold the run's records,
 the integration notes' figures, and a change of the CI recipe (commit
 d92cd64, the bench and flow parts each with a job server of their own); a
 clean-up stage after the ECO was added and taken out again (commits 261d403
-and 3b42335). The git tag `v1.0` marks the release commit. Commit 7b47160
-changes global placement after the release (a buffer tree on `scan_en`
-before the timing-driven placer, doc/flow.rst section 1), so the flow no
-longer places the block as the release did, and what is signed off stays
-the release's build until a closing run of the new flow passes.
+and 3b42335). The git tag `v1.0` marks the release commit. A buffer tree
+on `scan_en` before global placement (commit 7b47160) cut that stage from 16
+to 5 minutes, but the closing run of commit b9db2fb, which used it, missed
+the static IR drop limit (below), and commit baec5b9 took it out again, so
+the flow's stage scripts equal the release's. CI now stops after the chain
+stage (commit 5eea58d), which changes no stage of `make signoff`.
 
 What stays open or unchecked is listed plainly:
 
@@ -90,7 +91,8 @@ What stays open or unchecked is listed plainly:
 | DRC coverage | 77 of the die's 384 windows | sign-off draws a sample of windows; the others were not checked |
 | Macro timing, power and IR | estimates | the macros have typical-only timing views, and their power is the specification's figure |
 | Mutant survivors | 6, 10 and 99 | listed in doc/spec.rst 10.2 |
-| CI time | 30.6 minutes alone, 39 to 45 beside a sign-off run | global placement's timing-driven repair runs on one core for about 16 minutes; the 20-minute aim is not met |
+| CI time | 32.1 minutes for commit baec5b9, 22 of them in global placement; 30.6 for commit 12dd2cb; 13.2 with the scan enable tree of commit b9db2fb | global placement's first timing-driven repair rebuilds the Steiner tree of `scan_en` (13,038 loads) at each of about 280 flop resizes, 11 of its 16 minutes; the 20-minute aim is not met |
+| Scan enable tree before placement | IR drop 3.416% on VSS (limit 3%) in the closing run of commit b9db2fb; layer RC on M2 undecided (C -5.2% +-0.9%) | the tree cut global placement to 5 minutes and CI to 13, but three clock-tree buffers shared the row end beside bank 1's side macro clock buffer; taken out again (commit baec5b9), run record Closing Run of Commit b9db2fb |
 
 Closed in this run: the stage margins (the repair stage moves each clock
 gate to its registers before it repairs, commit bc48f8a). Closed before: DRC
@@ -133,7 +135,11 @@ for the parts one after another. Global placement takes about 20 of them
 and of commit d92cd64, the first with the job servers apart, in 45 minutes,
 each with a sign-off run beside it. A clean clone of commit 12dd2cb, alone
 on the machine, passed in 30 min 36 s, 16 minutes of it in global placement
-(run record CI on a Clean Clone, section 6).
+(run record CI on a Clean Clone, section 6). With the scan enable tree of
+commit b9db2fb, since taken out, a clean clone passed in 13 min 12 s beside
+a sign-off run (section 7). A clean clone of commit baec5b9, which stops
+CI's flow after the chain stage, passed in 32 min 5 s, 22 minutes of it in
+global placement.
 
 ## Required tools
 
