@@ -82,7 +82,11 @@ buffers of write port 0 now sit on the same row within 4 um of it (8.6, 4.5
 and 4.4 uW). In the run of f50c4bc the same spot held that buffer alone, at
 16.2 mV. The cells in the window draw 98.6 uW against 70.7 uW there, so
 more current flows along that row's rails to its end beside the macro.
-Where the nearest supply stack lies on that row was not looked up.
+In the power-grid database the row has VSS vias near it at x = 57.9, 60.7
+and 73.1 um. The nearest VSS stripe on M9 west of the buffer is the pair at
+the channel's middle (x 57.1 to 58.7 um), about 10.5 um away, and the next
+one east (x 72.3 to 73.9 um) lies over the side macro. Which of those vias
+reach the rows was not traced.
 
 3 Layer RC Check
 ================
