@@ -313,29 +313,32 @@ scan flush's build:
 Commit b9db2fb named the buffers apart. Its clean clone passed beside the
 first quarter hour of that closing run at twelve threads. The clean clone of
 commit baec5b9, with the release's placement and CI's stop after the chain
-stage, passed as well; the closing run's last six minutes ran beside it.
+stage, passed as well; the closing run's last six minutes ran beside it,
+and a second clone, of commit efcd57d, followed alone.
 Step times are given in minutes and seconds from the start of ``bash
 .ci/run``, against the clone of commit 12dd2cb, which had the machine to
 itself.
 
-========================================== ========= ========= =========
-Step                                       12dd2cb   b9db2fb   baec5b9
-========================================== ========= ========= =========
-technology set-up ends                     0:14      0:19      0:21
-synthesis to power grid                    4:01      4:38      5:39
-global placement                           16:12     5:08      22:12
-chains, then repair and detail (12dd2cb)   7:45      0:34      0:47
+========================================== ========= ========= ========= =========
+Step                                       12dd2cb   b9db2fb   baec5b9   efcd57d
+========================================== ========= ========= ========= =========
+technology set-up ends                     0:14      0:19      0:21      0:22
+synthesis to power grid                    4:01      4:38      5:39      6:17
+global placement                           16:12     5:08      22:12     22:07
+chains, then repair and detail (12dd2cb)   7:45      0:34      0:47      0:40
 or legalization
-early sign-off and placed checks           2:24      2:33      3:06
-whole run                                  30:36     13:12     32:05
-========================================== ========= ========= =========
+early sign-off and placed checks           2:24      2:33      3:06      2:59
+whole run                                  30:36     13:12     32:05     32:25
+========================================== ========= ========= ========= =========
 
-The stop after the chain stage saves about 7 minutes, but the run of commit
-baec5b9 still took 32 minutes: its global placement, whose log equals the
-one of commit 12dd2cb line for line, ran 6 minutes longer on a machine that
-was nearly idle (load averages 2.3, 1.8 and 3.1 at its end), so the stage's
-time varies by that much between runs. The function checks ended 4 to 5 minutes after the start
-and the bench part before global placement did, so the flow remains the
-longest part, and global placement its longest step. The 20-minute aim is
-met only with the scan enable tree, which the flow does not use until a
-closing run with it passes.
+The clone of commit efcd57d, which differs from baec5b9 only in documents,
+ran with the machine to itself. The stop after the chain stage saves about 7
+minutes, but both later clones took 32 minutes. Their global placement logs
+equal the one of commit 12dd2cb line for line, yet the stage ran 6 minutes
+longer, and synthesis to the power grid 2 minutes longer, so the machine
+ran these tools about a third slower than during the clone of commit
+12dd2cb. The function checks ended 4 to 6 minutes after the start and the
+bench part before global placement did, so the flow remains the longest
+part, and global placement its longest step. The 20-minute aim is met only
+with the scan enable tree, which the flow does not use until a closing run
+with it passes.

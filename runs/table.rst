@@ -97,5 +97,6 @@ power grid
 Closing run, b9db2fb   ECO, sign-off run,  +18.3    0        +9.8      0        0       10,311.9     flow_closing_b9db2fb.rst
 (scan enable tree)     IR failed
 CI through the chain   legalized chain     not run  not run  not run   not run  not run not recorded ci_clone.rst
-stage (b9db2fb)        placement
+stage (b9db2fb,        placement
+baec5b9, efcd57d)
 ====================== =================== ======== ======== ========= ======== ======= ============ ===================

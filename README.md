@@ -91,7 +91,7 @@ What stays open or unchecked is listed plainly:
 | DRC coverage | 77 of the die's 384 windows | sign-off draws a sample of windows; the others were not checked |
 | Macro timing, power and IR | estimates | the macros have typical-only timing views, and their power is the specification's figure |
 | Mutant survivors | 6, 10 and 99 | listed in doc/spec.rst 10.2 |
-| CI time | 32.1 minutes for commit baec5b9, 22 of them in global placement; 30.6 for commit 12dd2cb; 13.2 with the scan enable tree of commit b9db2fb | global placement's first timing-driven repair rebuilds the Steiner tree of `scan_en` (13,038 loads) at each of about 280 flop resizes, 11 of its 16 minutes; the 20-minute aim is not met |
+| CI time | 32.4 minutes alone for commit efcd57d, 22 of them in global placement; 30.6 for commit 12dd2cb; 13.2 with the scan enable tree of commit b9db2fb | global placement's first timing-driven repair rebuilds the Steiner tree of `scan_en` (13,038 loads) at each of about 280 flop resizes, 11 of its 16 minutes; the 20-minute aim is not met |
 | Scan enable tree before placement | IR drop 3.416% on VSS (limit 3%) in the closing run of commit b9db2fb; layer RC on M2 undecided (C -5.2% +-0.9%) | the tree cut global placement to 5 minutes and CI to 13, but three clock-tree buffers shared the row end beside bank 1's side macro clock buffer; taken out again (commit baec5b9), run record Closing Run of Commit b9db2fb |
 
 Closed in this run: the stage margins (the repair stage moves each clock
@@ -127,19 +127,17 @@ the scan flush of the chained netlist, the floorplan and scan target check,
 the technology set-up against the kit's own files, and the scan flush,
 floorplan, SLVT and technology checks on their bad inputs run side by side.
 Repair, detailed placement and the SLVT share check run only in `make
-signoff`, since SLVT cells come in with repair. A clean clone of commit dea54a4 passed in 36
-minutes on a 15-core machine shared with other flows, against 52 minutes
-for the parts one after another. Global placement takes about 20 of them
-(run record CI on a Clean Clone, section 3). Clean clones of commits
-6d0dac6, a1cb6a4, 5fc2bf5 and 6fb4f73 passed in 46, 38, 55 and 39 minutes,
-and of commit d92cd64, the first with the job servers apart, in 45 minutes,
-each with a sign-off run beside it. A clean clone of commit 12dd2cb, alone
-on the machine, passed in 30 min 36 s, 16 minutes of it in global placement
-(run record CI on a Clean Clone, section 6). With the scan enable tree of
-commit b9db2fb, since taken out, a clean clone passed in 13 min 12 s beside
-a sign-off run (section 7). A clean clone of commit baec5b9, which stops
-CI's flow after the chain stage, passed in 32 min 5 s, 22 minutes of it in
-global placement.
+signoff`, since SLVT cells come in with repair.
+
+A clean clone of commit 12dd2cb, which still ran repair and detailed
+placement in CI, passed alone in 30 min 36 s, 16 minutes of it in global
+placement. Clean clones of commits baec5b9 and efcd57d passed in 32 min 5 s
+and 32 min 25 s (the second alone), 22 minutes of each in global placement
+with results identical to 12dd2cb's, so the tools' time on this machine
+varies by about a third between runs. With the scan enable tree of commit
+b9db2fb, since taken out, a clean clone passed in 13 min 12 s beside a
+sign-off run. The clones and their step times are in run record CI on a
+Clean Clone.
 
 ## Required tools
 
