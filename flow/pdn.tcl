@@ -27,8 +27,12 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # The macros cut the rows into three columns of rails (west strip, bank
 # channel, east logic), and each must be crossed by both nets. So M9 comes in
 # VDD and VSS pairs, set column by column from the macro positions: one pair
-# over the west strip, the channel and the side macros each, two over the
-# main macros, and pairs at most the M9 pitch apart over the east logic.
+# over the west strip and the side macros each, two over the main macros, two
+# over the channel, and pairs at most the M9 pitch apart over the east logic.
+# The channel's pairs stand at the two ends of its rows, over the macros'
+# clock buffers: with one pair in its middle, the row end beside bank 1's
+# side macro dropped 3.4% on VSS once clock-tree buffers shared it (run
+# record Closing Run of Commit b9db2fb).
 proc column {master} {
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
     set edges {}
@@ -50,7 +54,8 @@ set centres [list \
     [expr {($core_llx + $main_llx - $halo_x) / 2}] \
     [expr {$main_llx + 0.25 * ($main_urx - $main_llx)}] \
     [expr {$main_llx + 0.75 * ($main_urx - $main_llx)}] \
-    [expr {($main_urx + $side_llx) / 2}] \
+    [expr {$main_urx + $halo_x + $pair_width / 2}] \
+    [expr {$side_llx - $halo_x - $pair_width / 2}] \
     [expr {($side_llx + $side_urx) / 2}]]
 set east_llx [expr {$side_urx + $halo_x}]
 set east_pairs [expr {int(ceil(($core_urx - $east_llx) / $pdn(m9_pitch)))}]

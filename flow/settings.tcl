@@ -55,6 +55,9 @@ set place(max_util)       0.80
 # a buffer with 106 loads on M2 and M3 reached 405 ps of transition after
 # routing (run of commit 1364097), where placement estimates saw less.
 set place(max_fanout)     24
+# Scan enable tree before placement (flow/place.tcl): loads per buffer
+set place(scan_enable_loads)  20
+set place(scan_enable_buffer) BUFx4_ASAP7_75t_L
 
 # ----------------------------------------------------------------------------
 # Setup margins
