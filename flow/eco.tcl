@@ -32,43 +32,52 @@ foreach corner {ss ff} { read_spef -corner $corner $stage_dir/12_route.spef }
 report_stage 13_eco_before
 report_stage_wns route before
 
+# Widths of the cells before a repair, by name.
+proc cell_widths {} {
+    set widths [dict create]
+    foreach inst [[ord::get_db_block] getInsts] { dict set widths [$inst getName] [[$inst getMaster] getWidth] }
+    return $widths
+}
+
+# Place the new buffers with every cell that was there before locked, the
+# Vt-swapped ones too, since they keep their footprint. A cell that electrical
+# repair sized up may move, and its nets are routed again.
+proc place_repairs {before} {
+    set locked {}
+    set added 0
+    set resized {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![dict exists $before [$inst getName]]} { incr added; continue }
+        if {[$inst getPlacementStatus] ne "PLACED"} continue
+        if {[[$inst getMaster] getWidth] != [dict get $before [$inst getName]]} { lappend resized $inst; continue }
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+    detailed_placement
+    foreach inst $locked { $inst setPlacementStatus PLACED }
+    foreach inst $resized {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net isSpecial]} continue
+            set wire [$net getWire]
+            if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+        }
+    }
+    global_route -end_incremental -allow_congestion
+    puts "eco: $added new cells, [llength $resized] cells sized up"
+}
+
 # Slew and capacitance are repaired first, with the same margins as after
 # placement. Global route's repair works on estimates, and one net it had
 # left under its 20% margin reached 324.2 ps at SS once routed (place7110/A,
 # run of 034a432), over the specification's 320 ps.
-set before [dict create]
-foreach inst [$block getInsts] { dict set before [$inst getName] [[$inst getMaster] getWidth] }
+set before [cell_widths]
 remove_fillers
 global_route -start_incremental
 repair_design -slew_margin $eco(slew_margin) -cap_margin $eco(cap_margin)
 repair_timing -setup -sequence vt_swap -setup_margin $eco(setup_margin)
 repair_timing -hold -hold_margin $eco(hold_margin) -max_buffer_percent $cts(hold_buffer_percent)
-
-# Place the new buffers with every cell that was there before locked, the
-# Vt-swapped ones too, since they keep their footprint. A cell that electrical
-# repair sized up may move, and its nets are routed again.
-set locked {}
-set added 0
-set resized {}
-foreach inst [$block getInsts] {
-    if {![dict exists $before [$inst getName]]} { incr added; continue }
-    if {[$inst getPlacementStatus] ne "PLACED"} continue
-    if {[[$inst getMaster] getWidth] != [dict get $before [$inst getName]]} { lappend resized $inst; continue }
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-}
-detailed_placement
-foreach inst $locked { $inst setPlacementStatus PLACED }
-foreach inst $resized {
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net isSpecial]} continue
-        set wire [$net getWire]
-        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-    }
-}
-global_route -end_incremental -allow_congestion
-puts "eco: $added new cells, [llength $resized] cells sized up"
+place_repairs $before
 
 
 # The router keeps the wires it finds and routes the new nets. It can stop
@@ -118,26 +127,33 @@ proc reroute_cell_nets {pins} {
     global_route -end_incremental -allow_congestion
 }
 
-set round 0
-while {[set stopped [eco_route]] ne {}} {
-    incr round
-    puts "eco: round $round, the router found no access point on: $stopped"
-    if {$round > $eco(access_rounds)} break
-    reroute_cell_nets $stopped
-}
-if {$stopped ne {}} {
-    puts "eco: every signal wire is destroyed and routed again on the kept global routes"
-    foreach net [$block getNets] {
-        if {[$net isSpecial]} continue
-        set wire [$net getWire]
-        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+# Routes what the repair left unrouted, with the pin access rounds above.
+proc route_eco {} {
+    global eco
+    set block [ord::get_db_block]
+    set round 0
+    while {[set stopped [eco_route]] ne {}} {
+        incr round
+        puts "eco: round $round, the router found no access point on: $stopped"
+        if {$round > $eco(access_rounds)} break
+        reroute_cell_nets $stopped
     }
-    detailed_route -output_drc $report_dir/13_eco.drc.rpt \
-        -droute_end_iter $route(end_iteration) -verbose 1
+    if {$stopped ne {}} {
+        puts "eco: every signal wire is destroyed and routed again on the kept global routes"
+        foreach net [$block getNets] {
+            if {[$net isSpecial]} continue
+            set wire [$net getWire]
+            if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+        }
+        detailed_route -output_drc $::report_dir/13_eco.drc.rpt \
+            -droute_end_iter $::route(end_iteration) -verbose 1
+    }
+    puts "eco: $round rounds of pin access repair"
+    filler_placement $::route(fillers)
+    global_connect
 }
-puts "eco: $round rounds of pin access repair"
-filler_placement $route(fillers)
-global_connect
+
+route_eco
 
 # ----------------------------------------------------------------------------
 # Final database and its extraction
@@ -145,13 +161,45 @@ global_connect
 
 # The database is written before extraction, which drops the router's
 # patches from the wires it reads.
-check_placement
-write_db $stage_dir/13_final.odb
-write_verilog $stage_dir/13_final.v
-
 define_process_corner -ext_model_index 0 rules
-extract_parasitics -ext_model_file $tech(kit)/rcx_patterns.rules
-write_spef $stage_dir/13_final.spef
-foreach corner {ss ff} { read_spef -corner $corner $stage_dir/13_final.spef }
+proc write_final {} {
+    global stage_dir tech
+    check_placement
+    write_db $stage_dir/13_final.odb
+    write_verilog $stage_dir/13_final.v
+    extract_parasitics -ext_model_file $tech(kit)/rcx_patterns.rules
+    write_spef $stage_dir/13_final.spef
+    foreach corner {ss ff} { read_spef -corner $corner $stage_dir/13_final.spef }
+}
+write_final
+
+# ----------------------------------------------------------------------------
+# Hold on the final extraction
+# ----------------------------------------------------------------------------
+
+# The hold repair above times the routed stage's extraction, and the ECO's
+# own placement, routing and extraction can move a path past its margin: in
+# the closing run of commit 9c71d77 the scan path from head_data_q[136] to
+# head_data_q[165] of port 1's commit head, which the repair had left at 10
+# ps or more, missed hold by 6.0 ps at FF on the final extraction, which
+# sign-off repeated. So while hold misses at FF on the final extraction,
+# hold is repaired again on it, the new buffers are placed with every other
+# cell locked, their nets are routed, and the block is extracted again, up
+# to eco(hold_rounds) times.
+set hold_round 0
+while {[worst_slack -min -corner ff] < 0 && $hold_round < $eco(hold_rounds)} {
+    incr hold_round
+    puts [format "eco: hold round %d, hold WNS %.1f ps at FF on the final extraction" \
+        $hold_round [worst_slack -min -corner ff]]
+    set before [cell_widths]
+    remove_fillers
+    global_route -start_incremental
+    repair_timing -hold -hold_margin $eco(hold_margin) -max_buffer_percent $cts(hold_buffer_percent)
+    place_repairs $before
+    route_eco
+    write_final
+}
+puts [format "eco: %d hold rounds on the final extraction, hold WNS %.1f ps at FF" \
+    $hold_round [worst_slack -min -corner ff]]
 report_stage 13_final
 report_stage_wns route

@@ -127,6 +127,10 @@ set eco(cap_margin)    20
 # Rounds of new routes for the nets of a cell whose pin the router found no
 # access point for (DRT-1231), before every signal net is routed again.
 set eco(access_rounds) 3
+# Rounds of hold repair on the final extraction while hold misses at FF
+# (flow/eco.tcl): in the closing run of commit 9c71d77 one scan path lost 16
+# ps of hold between the repair's extraction and the final one.
+set eco(hold_rounds)   2
 
 # ----------------------------------------------------------------------------
 # Scan
