@@ -39,16 +39,17 @@ before their repair (electrical repair at groute), and the ECO stage writes
 anything. Sign-off extracts the final database afresh and times each mode and
 corner in a session of its own.
 
-Global placement takes about 16 minutes, 11 of them in its first
-timing-driven repair. That repair resizes about 280 flops while ``scan_en``
-is still one net of 13,038 loads, and each resize rebuilds the net's Steiner
-tree and delay. A buffer tree on ``scan_en`` of 20-load groups, built from
-the initial placement before the timing-driven placer (commit 7b47160),
-cut the stage to about 6 minutes and improved the repaired placement, as
-listed below for the power-grid database of commit f50c4bc. Its closing
-run (commit b9db2fb, run record Closing Run of Commit b9db2fb) then missed
-the static IR drop limit on VSS, 3.416% against 3%, at the clock buffer of
-bank 1's side macro, so the tree was taken out again (commit baec5b9).
+Global placement starts with a buffer tree on ``scan_en``, which reaches all
+13,038 scan flops. The flops are split by their location in the initial
+placement into groups of 20, each driven by a BUFx4 at its centre, and the
+buffers again, until the port drives at most 20. Without the tree, the
+placer's first timing-driven repair resized about 280 flops while
+``scan_en`` was one net, and each resize rebuilt its Steiner tree and delay,
+which took 11 of the stage's 16 minutes on the power-grid database of
+commit f50c4bc. With the tree the stage took 6 min 16 s on that database at
+seven threads beside two other runs, and the repaired placement improved,
+as listed below. Those figures without the tree are the closing run's of
+commit f50c4bc, which a rerun at seven threads repeated through repair.
 
 ================================ ============ ============
 Figure                           Without tree With tree
@@ -59,6 +60,18 @@ setup WNS after repair, SS       +55.0 ps     +69.4 ps
 setup WNS after detail, SS       +45.8 ps     +69.2 ps
 cells after repair               64,235       63,494
 ================================ ============ ============
+
+The tree was first used in the closing run of commit b9db2fb, which missed
+the static IR drop limit on VSS (3.416%) at the clock buffer of bank 1's
+side macro, where three clock-tree buffers shared the end of the channel's
+rows (run record Closing Run of Commit b9db2fb). Commit 9c71d77 brought the
+tree back with two M9 pairs in the bank channel, one at each end of its
+rows (doc/spec.rst section 8.3), and the layer RC table refitted on that
+run's routed block (section 5.2). Its closing run passed the IR check, with
+8.4 mV on VSS at that buffer, but missed hold by 6.0 ps at FF on one scan
+path after the ECO's routing (run record Closing Run of Commit 9c71d77), so
+the ECO stage now repairs hold again on its final extraction, as
+described below.
 
 The clock tree stage builds the trees with the macros' clock pins off the
 net, hangs each macro on a buffer of its own above its bank's write data
@@ -135,6 +148,17 @@ parasitic estimator is never called, since after the fillers are removed it
 stops repair with EST-0104. The final database is written before its own
 extraction.
 
+The hold repair times the routed stage's extraction, and the ECO's own
+placement, routing and extraction can move a path past its 10 ps margin. In
+the closing run of commit 9c71d77 the scan path from ``head_data_q[136]``
+to ``head_data_q[165]`` of port 1's commit head, not among the ten worst of
+``clk`` before the ECO, missed hold by 6.0 ps at FF on the stage's final
+extraction, and sign-off found the same figure. So the stage times its
+final extraction, and while hold misses at FF it repairs hold again on that
+extraction, places the new buffers with every other cell locked, routes
+them with the same pin access rounds, and extracts again, for up to
+``eco(hold_rounds)`` rounds (two).
+
 2 Technology Set-up
 ===================
 
@@ -188,7 +212,8 @@ density. A lone crossbar routed as a test block agreed with the block within
 0.2% in resistance but differed by up to 23% in capacitance (M6), so the
 table is fitted on a routed run of the block itself.
 
-The committed table was fitted on the routed run described in section 5.2.
+The committed table was fitted on the routed block of the closing run of
+commit b9db2fb, the last of the fits described in section 5.2.
 A check on that same run would be circular, so the correlation is judged on
 the next routed run of the flow, which is made with the table in place.
 
@@ -552,6 +577,29 @@ M4     -0.2     -4.3     0.3     UNDECIDED
 M5     -0.1     -0.6     0.2     PASS
 M6     -0.1     -2.3     0.5     PASS
 M7     -0.1     -2.6     0.3     PASS
+====== ======== ======== ======= =========
+
+The table was fitted again on the routed block of commit 034a432 (commit
+e65cc75, run record Layer RC Refit for M4), and every layer passed on the
+next routed run. The closing run of commit b9db2fb, the first with the scan
+enable tree of section 1, put M2's capacitance 5.2% +- 0.9% above the
+table, which is undecided, and the table was fitted again on that run's
+routed block (45,116 nets, 97.25% of the capacitance explained; commit
+9c71d77, run record Closing Run of Commit 9c71d77). M2's capacitance rose
+from 0.1525 to 0.1606 fF/um, the other layers moved by at most 2.9%, and the
+signal wire became 23.22 ohm/um and 0.1752 fF/um. On the final block of the
+closing run of commit 9c71d77 (44,981 nets fitted) every layer passed, as
+listed below in percent.
+
+====== ======== ======== ======= =========
+Layer  R        C        C error Result
+====== ======== ======== ======= =========
+M2     -0.0     +1.2     0.9     PASS
+M3     +0.0     +0.9     0.3     PASS
+M4     -0.0     -0.1     0.3     PASS
+M5     +0.0     +0.7     0.2     PASS
+M6     +0.0     +0.7     0.5     PASS
+M7     -0.0     -0.7     0.3     PASS
 ====== ======== ======== ======= =========
 
 The clock report on the routed run of commit 1364097, extracted with the

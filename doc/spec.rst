@@ -490,15 +490,15 @@ macros have only a typical model). The sign-off drop analysis charges each
 macro with more than the specification's 8 mW and 2 mW, and the grid is
 sized to its figures.
 
-=================== ============= ============== ================================
+=================== ============= ============== =====================================
 Column              Power         Current        Fed by
-=================== ============= ============== ================================
+=================== ============= ============== =====================================
 west strip          logic         part of 37 mA  one M9 pair
 main macros         4 x 11.1 mW   4 x 15.8 mA    two M9 pairs over each macro
-bank channel        logic         part of 37 mA  one M9 pair
+bank channel        logic         part of 37 mA  two M9 pairs, at the ends of its rows
 side macros         4 x 7.9 mW    4 x 11.3 mA    one M9 pair over each macro
 east logic          logic         most of 37 mA  M9 pairs at most 21.6 um apart
-=================== ============= ============== ================================
+=================== ============= ============== =====================================
 
 The logic draws the remaining 26.1 mW (37 mA), most of it in the east
 column.
@@ -544,6 +544,17 @@ The rails' stacks stay two columns wide, so that their M3 to M8 pads leave
 most tracks under a strap free. The worst standard cells in the run of
 034a432 sat in the bank channel and beside the side macros, at 15.5 mV
 (2.2%) on VSS and 14.0 mV (2.0%) on VDD, within the block's 2.5%.
+
+The bank channel had one pair in its middle at first. Its rows end at the
+macros' halos, and the macros' clock buffers (BUFx12) stand at those ends,
+about 10.5 um from that pair. In the closing run of commit b9db2fb, whose
+placement put three clock-tree buffers beside the clock buffer of bank 1's
+side macro, that buffer dropped 23.9 mV (3.416%) on VSS. The channel
+therefore has two pairs, one at each end of its rows (commit 9c71d77). In
+that commit's closing run the same buffer dropped 8.4 mV on VSS, the worst
+standard cell 10.5 mV, and the block's worst points were again the side
+macros at 2.85% on VSS and 2.16% on VDD (run record Closing Run of Commit
+9c71d77). The block still uses more than its 2.5% there.
 
 9 Timing Budget
 ===============

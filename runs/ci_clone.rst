@@ -319,17 +319,17 @@ Step times are given in minutes and seconds from the start of ``bash
 .ci/run``, against the clone of commit 12dd2cb, which had the machine to
 itself.
 
-========================================== ========= ========= ========= =========
-Step                                       12dd2cb   b9db2fb   baec5b9   efcd57d
-========================================== ========= ========= ========= =========
-technology set-up ends                     0:14      0:19      0:21      0:22
-synthesis to power grid                    4:01      4:38      5:39      6:17
-global placement                           16:12     5:08      22:12     22:07
-chains, then repair and detail (12dd2cb)   7:45      0:34      0:47      0:40
+========================================== ========= ========= ========= ========= ========= =========
+Step                                       12dd2cb   b9db2fb   baec5b9   efcd57d   9c71d77   3d4ceda
+========================================== ========= ========= ========= ========= ========= =========
+technology set-up ends                     0:14      0:19      0:21      0:22      0:18      0:14
+synthesis to power grid                    4:01      4:38      5:39      6:17      5:04      4:48
+global placement                           16:12     5:08      22:12     22:07     5:48      5:12
+chains, then repair and detail (12dd2cb)   7:45      0:34      0:47      0:40      0:47      0:44
 or legalization
-early sign-off and placed checks           2:24      2:33      3:06      2:59
-whole run                                  30:36     13:12     32:05     32:25
-========================================== ========= ========= ========= =========
+early sign-off and placed checks           2:24      2:33      3:06      2:59      2:49      2:29
+whole run                                  30:36     13:12     32:05     32:25     14:46     13:27
+========================================== ========= ========= ========= ========= ========= =========
 
 The clone of commit efcd57d, which differs from baec5b9 only in documents,
 ran with the machine to itself. The stop after the chain stage saves about 7
@@ -339,6 +339,15 @@ longer, and synthesis to the power grid 2 minutes longer, so the machine
 ran these tools about a third slower than during the clone of commit
 12dd2cb. The function checks ended 4 to 6 minutes after the start and the
 bench part before global placement did, so the flow remains the longest
-part, and global placement its longest step. The 20-minute aim is met only
-with the scan enable tree, which the flow does not use until a closing run
-with it passes.
+part, and global placement its longest step. The 20-minute aim was met
+only with the scan enable tree, which was out of the flow at those commits.
+
+Commit 9c71d77 brought the tree back, with two M9 pairs in the bank channel
+against the IR drop at its row ends and the layer RC table refitted on the
+routed block of commit b9db2fb (doc/flow.rst section 1). Its clean clone
+passed in 14 min 46 s beside the first quarter hour of that commit's
+closing run at twelve threads, with global placement at 5 min 48 s. Commit
+3d4ceda changed only the ECO stage, which CI does not run. Its clean clone
+passed in 13 min 27 s beside the ECO stage of a sign-off run at twelve
+threads and a three-thread trial of that stage's hold round, with global
+placement at 5 min 12 s.

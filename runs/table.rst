@@ -21,7 +21,8 @@ sign-off timing and the markers of its ECO router (none). The row of
 commit f50c4bc gives the sign-off timing and the 221 markers in its ECO
 router's report, which sign-off's routing and DRC checks did not find. The
 row of commit b9db2fb gives its sign-off timing; that run failed sign-off
-on the static IR drop.
+on the static IR drop. The row of commit 9c71d77 gives its sign-off timing;
+that run failed sign-off on hold.
 
 ====================== =================== ======== ======== ========= ======== ======= ============ ===================
 Run                    Stage reached       WNS (ps) TNS (ps) Hold (ps) Overflow DRC     Area (um2)   Record
@@ -96,7 +97,11 @@ trial on f50c4bc's
 power grid
 Closing run, b9db2fb   ECO, sign-off run,  +18.3    0        +9.8      0        0       10,311.9     flow_closing_b9db2fb.rst
 (scan enable tree)     IR failed
+Closing run, 9c71d77   ECO, sign-off run,  +24.0    0        -6.0      0        0       10,313.7     flow_closing_9c71d77.rst
+(tree, channel pairs,  hold failed
+refitted layer RC)
 CI through the chain   legalized chain     not run  not run  not run   not run  not run not recorded ci_clone.rst
 stage (b9db2fb,        placement
-baec5b9, efcd57d)
+baec5b9, efcd57d,
+9c71d77, 3d4ceda)
 ====================== =================== ======== ======== ========= ======== ======= ============ ===================

@@ -76,12 +76,23 @@ shift modes at SS, TT and FF. The commits after it hold the run's records,
 the integration notes' figures, and a change of the CI recipe (commit
 d92cd64, the bench and flow parts each with a job server of their own); a
 clean-up stage after the ECO was added and taken out again (commits 261d403
-and 3b42335). The git tag `v1.0` marks the release commit. A buffer tree
-on `scan_en` before global placement (commit 7b47160) cut that stage from 16
-to 5 minutes, but the closing run of commit b9db2fb, which used it, missed
-the static IR drop limit (below), and commit baec5b9 took it out again, so
-the flow's stage scripts equal the release's. CI now stops after the chain
-stage (commit 5eea58d), which changes no stage of `make signoff`.
+and 3b42335). The git tag `v1.0` marks the release commit. CI stops after
+the chain stage since commit 5eea58d, which changes no stage of `make
+signoff`.
+
+The flow at the head is not the release's and is **not signed off**. It
+builds a buffer tree on `scan_en` before global placement (commit 7b47160,
+again since commit 9c71d77), which cuts that stage from 16 to 5 minutes and
+CI to about 14. The first closing run with the tree (commit b9db2fb) missed
+the static IR drop limit at the east end of the bank channel's rows, so the
+channel now has two M9 pairs, one at each end of its rows, and the layer RC
+table is refitted on that run's routed block (commit 9c71d77). The closing
+run of commit 9c71d77 passed IR (2.85% on VSS, 2.16% on VDD, the release's
+figures) and the layer RC check, but missed hold by 6.0 ps at FF on one scan
+path after the ECO's routing (run record Closing Run of Commit 9c71d77).
+Commit 3d4ceda makes the ECO stage repair hold again on its final
+extraction while hold misses at FF. A block built from the head has 24 M9
+straps, not the 22 of release 1.0 that the integration notes describe.
 
 What stays open or unchecked is listed plainly:
 
@@ -91,8 +102,8 @@ What stays open or unchecked is listed plainly:
 | DRC coverage | 77 of the die's 384 windows | sign-off draws a sample of windows; the others were not checked |
 | Macro timing, power and IR | estimates | the macros have typical-only timing views, and their power is the specification's figure |
 | Mutant survivors | 6, 10 and 99 | listed in doc/spec.rst 10.2 |
-| CI time | 32.4 minutes alone for commit efcd57d, 22 of them in global placement; 30.6 for commit 12dd2cb; 13.2 with the scan enable tree of commit b9db2fb | global placement's first timing-driven repair rebuilds the Steiner tree of `scan_en` (13,038 loads) at each of about 280 flop resizes, 11 of its 16 minutes; the 20-minute aim is not met |
-| Scan enable tree before placement | IR drop 3.416% on VSS (limit 3%) in the closing run of commit b9db2fb; layer RC on M2 undecided (C -5.2% +-0.9%) | the tree cut global placement to 5 minutes and CI to 13, but three clock-tree buffers shared the row end beside bank 1's side macro clock buffer; taken out again (commit baec5b9), run record Closing Run of Commit b9db2fb |
+| CI time | 13.5 minutes for commit 3d4ceda and 14.8 for commit 9c71d77, each beside a sign-off run, with the scan enable tree; 32.4 minutes alone for commit efcd57d without it | the 20-minute aim is met by the head's CI, whose flow has the tree; without the tree, global placement's first timing-driven repair rebuilt the Steiner tree of `scan_en` (13,038 loads) at each of about 280 flop resizes, 11 of its 16 minutes |
+| Head's flow (scan enable tree, two channel M9 pairs, refitted layer RC table) | SIGNOFF FAIL in the closing run of commit 9c71d77: hold -6.0 ps at FF (-2.2 ps at TT) on `head_data_q[136]` QN to `head_data_q[165]` SI, every other check passing; the run of commit b9db2fb before it missed IR (3.416% on VSS) | the ECO's hold repair, timed on the routed stage's extraction, left the path at 10 ps or more, and the ECO's routing and final extraction moved it by 16 ps, not traced further; commit 3d4ceda repairs hold again on the final extraction, and no closing run of it has ended yet; run records Closing Run of Commit 9c71d77 and of Commit b9db2fb |
 
 Closed in this run: the stage margins (the repair stage moves each clock
 gate to its registers before it repairs, commit bc48f8a). Closed before: DRC
@@ -134,10 +145,10 @@ placement in CI, passed alone in 30 min 36 s, 16 minutes of it in global
 placement. Clean clones of commits baec5b9 and efcd57d passed in 32 min 5 s
 and 32 min 25 s (the second alone), 22 minutes of each in global placement
 with results identical to 12dd2cb's, so the tools' time on this machine
-varies by about a third between runs. With the scan enable tree of commit
-b9db2fb, since taken out, a clean clone passed in 13 min 12 s beside a
-sign-off run. The clones and their step times are in run record CI on a
-Clean Clone.
+varies by about a third between runs. With the scan enable tree, clean
+clones passed in 13 min 12 s (commit b9db2fb), 14 min 46 s (commit 9c71d77)
+and 13 min 27 s (commit 3d4ceda), each beside a sign-off run. The clones
+and their step times are in run record CI on a Clean Clone.
 
 ## Required tools
 
