@@ -157,7 +157,13 @@ extraction, and sign-off found the same figure. So the stage times its
 final extraction, and while hold misses at FF it repairs hold again on that
 extraction, places the new buffers with every other cell locked, routes
 them with the same pin access rounds, and extracts again, for up to
-``eco(hold_rounds)`` rounds (two).
+``eco(hold_rounds)`` rounds (two). Run once by hand on that run's final
+database at three threads, one round found 43 endpoints under the margin,
+inserted 44 hold buffers, routed them with no pin access round, and ended at
++9.9 ps of hold at FF with setup unchanged at SS (-1.9 ps). In the ECO stage
+of commit 3d4ceda, restarted on the routed block of commit 9c71d77's run,
+the stage again stopped once with DRT-1231 on the same flop, and then one
+hold round took hold at FF from -6.0 to +9.4 ps with 44 hold buffers.
 
 2 Technology Set-up
 ===================
