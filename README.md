@@ -103,7 +103,7 @@ What stays open or unchecked is listed plainly:
 | Macro timing, power and IR | estimates | the macros have typical-only timing views, and their power is the specification's figure |
 | Mutant survivors | 6, 10 and 99 | listed in doc/spec.rst 10.2 |
 | CI time | 13.5 minutes for commit 3d4ceda and 14.8 for commit 9c71d77, each beside a sign-off run, with the scan enable tree; 32.4 minutes alone for commit efcd57d without it | the 20-minute aim is met by the head's CI, whose flow has the tree; without the tree, global placement's first timing-driven repair rebuilt the Steiner tree of `scan_en` (13,038 loads) at each of about 280 flop resizes, 11 of its 16 minutes |
-| Head's flow (scan enable tree, two channel M9 pairs, refitted layer RC table) | SIGNOFF FAIL in the closing run of commit 9c71d77: hold -6.0 ps at FF (-2.2 ps at TT) on `head_data_q[136]` QN to `head_data_q[165]` SI, every other check passing; the run of commit b9db2fb before it missed IR (3.416% on VSS) | the ECO's hold repair, timed on the routed stage's extraction, left the path at 10 ps or more, and the ECO's routing and final extraction moved it by 16 ps, not traced further; commit 3d4ceda repairs hold again on the final extraction, and its ECO stage, restarted on the routed block of the run of 9c71d77, ended at +9.4 ps of hold at FF after one round (44 buffers); that run's sign-off had not ended when this was written; run records Closing Run of Commit 9c71d77 and of Commit b9db2fb |
+| Head's flow (scan enable tree, two channel M9 pairs, refitted layer RC table) | SIGNOFF FAIL in the closing run of commit 9c71d77: hold -6.0 ps at FF (-2.2 ps at TT) on `head_data_q[136]` QN to `head_data_q[165]` SI, every other check passing; the run of commit b9db2fb before it missed IR (3.416% on VSS) | the ECO's hold repair, timed on the routed stage's extraction, left the path at 10 ps or more, and the ECO's routing and final extraction moved it by 16 ps, not traced further; commit 3d4ceda repairs hold again on the final extraction, and its ECO stage, restarted on the routed block of the run of 9c71d77, ended at +9.4 ps of hold at FF after one round (44 buffers); that run's sign-off slack check then failed hold on input paths instead, wb0_addr[0] to skid_addr_q[0] at -2.3 ps at FF (3 endpoints) and -0.4 ps at SS, which the closing run of 9c71d77 had also shown at -2.3 ps and which the ECO's own timing does not see; not traced further; run records Closing Run of Commit 9c71d77 and of Commit b9db2fb |
 
 Closed in this run: the stage margins (the repair stage moves each clock
 gate to its registers before it repairs, commit bc48f8a). Closed before: DRC
