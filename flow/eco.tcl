@@ -5,7 +5,20 @@
 
 source flow/common.tcl
 set ::clock_tree_built 1
-open_stage $stage_dir/12_route.odb
+
+# The extraction is read before the constraints. The port budgets take as
+# reference the register pin nearest the mean clock arrival, chosen when the
+# constraints are read; read before the extraction, they chose it on a tree
+# without wires, and the ECO timed the inputs against another register than
+# sign-off, which reads them on the extracted block. In the closing run of
+# commit 9c71d77 and in the ECO of commit 3d4ceda restarted on its routed
+# block, sign-off then missed hold on wb0_addr[0] to
+# u_write_path.u_port0.u_buffer.skid_addr_q[0] by 2.3 ps at FF and 0.4 ps at
+# SS, a path the ECO timed with hold to spare.
+read_libraries
+read_db $stage_dir/12_route.odb
+foreach corner {ss ff} { read_spef -corner $corner $stage_dir/12_route.spef }
+read_constraints
 
 set block [ord::get_db_block]
 set_routing_layers -signal [join $tech(signal_layers) -] -clock $route(clock_layers)
@@ -28,7 +41,6 @@ foreach {layer adjustment} $route(adjustments) {
 # every net routed again, and the new routes cost the repaired block 50 ps
 # of setup and 30 ps of hold (a627133's routed block: +5.3 ps after repair,
 # -45.0 ps after the reroute).
-foreach corner {ss ff} { read_spef -corner $corner $stage_dir/12_route.spef }
 report_stage 13_eco_before
 report_stage_wns route before
 
@@ -182,15 +194,15 @@ write_final
 # the closing run of commit 9c71d77 the scan path from head_data_q[136] to
 # head_data_q[165] of port 1's commit head, which the repair had left at 10
 # ps or more, missed hold by 6.0 ps at FF on the final extraction, which
-# sign-off repeated. So while hold misses at FF on the final extraction,
-# hold is repaired again on it, the new buffers are placed with every other
-# cell locked, their nets are routed, and the block is extracted again, up
-# to eco(hold_rounds) times.
+# sign-off repeated. So while hold at SS or FF on the final extraction is
+# under eco(hold_guard), hold is repaired again on it, the new buffers are
+# placed with every other cell locked, their nets are routed, and the block
+# is extracted again, up to eco(hold_rounds) times.
 set hold_round 0
-while {[worst_slack -min -corner ff] < 0 && $hold_round < $eco(hold_rounds)} {
+while {[worst_slack -min] < $eco(hold_guard) && $hold_round < $eco(hold_rounds)} {
     incr hold_round
-    puts [format "eco: hold round %d, hold WNS %.1f ps at FF on the final extraction" \
-        $hold_round [worst_slack -min -corner ff]]
+    puts [format "eco: hold round %d, hold WNS %.1f ps at SS, %.1f ps at FF on the final extraction" \
+        $hold_round [worst_slack -min -corner ss] [worst_slack -min -corner ff]]
     set before [cell_widths]
     remove_fillers
     global_route -start_incremental
@@ -199,7 +211,7 @@ while {[worst_slack -min -corner ff] < 0 && $hold_round < $eco(hold_rounds)} {
     route_eco
     write_final
 }
-puts [format "eco: %d hold rounds on the final extraction, hold WNS %.1f ps at FF" \
-    $hold_round [worst_slack -min -corner ff]]
+puts [format "eco: %d hold rounds on the final extraction, hold WNS %.1f ps at SS, %.1f ps at FF" \
+    $hold_round [worst_slack -min -corner ss] [worst_slack -min -corner ff]]
 report_stage 13_final
 report_stage_wns route

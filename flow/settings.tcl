@@ -131,6 +131,12 @@ set eco(access_rounds) 3
 # (flow/eco.tcl): in the closing run of commit 9c71d77 one scan path lost 16
 # ps of hold between the repair's extraction and the final one.
 set eco(hold_rounds)   2
+# A hold round also starts while the worst hold at either corner on the
+# final extraction is under this guard, in ps. The ECO loads both corners
+# and takes as the ports' reference the register nearest the mean arrival
+# at both; sign-off loads one corner and takes the one nearest that corner's
+# mean, so input paths can read a few ps worse there.
+set eco(hold_guard)    3
 
 # ----------------------------------------------------------------------------
 # Scan
