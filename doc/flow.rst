@@ -165,6 +165,34 @@ of commit 3d4ceda, restarted on the routed block of commit 9c71d77's run,
 the stage again stopped once with DRT-1231 on the same flop, and then one
 hold round took hold at FF from -6.0 to +9.4 ps with 44 hold buffers.
 
+The sign-off slack check of that restarted stage still failed hold, on input
+paths: ``wb0_addr[0]`` to ``u_write_path.u_port0.u_buffer.skid_addr_q[0]``
+by 2.3 ps at FF (three endpoints) and by 0.4 ps at SS, a path on which the
+closing run of commit 9c71d77 had also shown -2.3 ps and which the ECO's
+own timing had with hold to spare. The port budgets take as their
+reference the register clock pin nearest the mean clock arrival
+(``at_mean_arrival`` of the sign-off command's SDC helper), and that pin is
+chosen at the moment the constraints are read. The ECO session read the
+constraints right after the database and only then the extraction, so it
+chose the pin on a clock tree without wires, while sign-off chooses it on
+the extracted block; the input delays of the two then count from different
+registers. Since commit 958aeb9 the ECO session reads the routed stage's
+extraction before the constraints. Two differences remain: the session
+loads SS and FF together and takes the pin nearest the mean at both, where
+sign-off loads one corner at a time, and the hold rounds on the final
+extraction keep the pin chosen on the routed stage's extraction. A hold
+round therefore also starts while the worst hold at SS or FF is under
+``eco(hold_guard)`` (3 ps), not only below zero.
+
+On the routed block of the closing run of commit 958aeb9, the register that
+the constraints took when read before the extraction had its clock 14.3 ps
+later at FF than the one sign-off takes, and every west input read that
+much more hold; read after the extraction with both corners loaded, it was
+0.15 ps off sign-off's (``scripts/reference_pin.tcl``, run record Closing
+Run of Commit 958aeb9, section 3). In that run one hold round took the
+final extraction from -6.0 to +9.4 ps at FF with 31 buffers, and sign-off
+found the same +9.4 ps on the same path and passed.
+
 2 Technology Set-up
 ===================
 

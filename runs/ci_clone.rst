@@ -319,17 +319,17 @@ Step times are given in minutes and seconds from the start of ``bash
 .ci/run``, against the clone of commit 12dd2cb, which had the machine to
 itself.
 
-========================================== ========= ========= ========= ========= ========= =========
-Step                                       12dd2cb   b9db2fb   baec5b9   efcd57d   9c71d77   3d4ceda
-========================================== ========= ========= ========= ========= ========= =========
-technology set-up ends                     0:14      0:19      0:21      0:22      0:18      0:14
-synthesis to power grid                    4:01      4:38      5:39      6:17      5:04      4:48
-global placement                           16:12     5:08      22:12     22:07     5:48      5:12
-chains, then repair and detail (12dd2cb)   7:45      0:34      0:47      0:40      0:47      0:44
+========================================== ========= ========= ========= ========= ========= ========= =========
+Step                                       12dd2cb   b9db2fb   baec5b9   efcd57d   9c71d77   3d4ceda   958aeb9
+========================================== ========= ========= ========= ========= ========= ========= =========
+technology set-up ends                     0:14      0:19      0:21      0:22      0:18      0:14      0:12
+synthesis to power grid                    4:01      4:38      5:39      6:17      5:04      4:48      2:15
+global placement                           16:12     5:08      22:12     22:07     5:48      5:12      2:59
+chains, then repair and detail (12dd2cb)   7:45      0:34      0:47      0:40      0:47      0:44      0:20
 or legalization
-early sign-off and placed checks           2:24      2:33      3:06      2:59      2:49      2:29
-whole run                                  30:36     13:12     32:05     32:25     14:46     13:27
-========================================== ========= ========= ========= ========= ========= =========
+early sign-off and placed checks           2:24      2:33      3:06      2:59      2:49      2:29      1:17
+whole run                                  30:36     13:12     32:05     32:25     14:46     13:27     7:03
+========================================== ========= ========= ========= ========= ========= ========= =========
 
 The clone of commit efcd57d, which differs from baec5b9 only in documents,
 ran with the machine to itself. The stop after the chain stage saves about 7
@@ -351,3 +351,14 @@ closing run at twelve threads, with global placement at 5 min 48 s. Commit
 passed in 13 min 27 s beside the ECO stage of a sign-off run at twelve
 threads and a three-thread trial of that stage's hold round, with global
 placement at 5 min 12 s.
+
+Commit 958aeb9 changed only the ECO stage and the flow's settings for it.
+Its clean clone passed in 7 min 3 s, on the machine as restarted on
+2026-12-22, beside the first seven minutes of that commit's closing run at
+twelve threads (synthesis to detailed placement). The closing run's stages
+to the clock tree gave the same cells and slacks as the closing run of
+commit 9c71d77 in about half of that run's time (global placement 3 min 9
+s against 5 min 30 s), so the machine ran the tools about twice as fast as
+before its restart. The step times of this clone are therefore not
+comparable with the others, and the CI time of about 14 minutes, measured
+on the machine as it was, is the figure that the README gives.

@@ -160,3 +160,28 @@ signed off: one scan path missed hold by 6.0 ps at FF after the ECO's
 routing. Commit 3d4ceda makes the ECO stage repair hold again on its final
 extraction while hold misses at FF. The run's signoff.csv was not taken
 into the repository, which keeps the release run's.
+
+6 ECO of Commit 3d4ceda on This Run's Routed Block
+===================================================
+
+Commit 3d4ceda makes the ECO stage repair hold again on its final
+extraction while hold misses at FF. Its ECO stage was restarted on this
+run's routed database and extraction, and then the GDS, views and the
+sign-off command's slack check were run on its result. The stage stopped
+once with DRT-1231 on the same flop as above, and one round gave that
+flop's nets new routes. One hold round on the final extraction then took
+hold at FF from -6.0 to +9.4 ps with 44 hold buffers, and the head scan
+path above no longer missed. The slack check still failed, on input paths:
+``wb0_addr[0]`` to ``u_write_path.u_port0.u_buffer.skid_addr_q[0]`` missed
+hold by 2.3 ps at FF (three endpoints) and by 0.4 ps at SS. The sign-off
+run of section 3 had shown the same path at -2.3 ps among its four missing
+endpoints, which the ECO's own timing had with hold to spare.
+
+The cause is the order in which the ECO session read its inputs. The port
+budgets count from the register clock pin nearest the mean clock arrival,
+which the sign-off command's SDC helper chooses at the moment the
+constraints are read. The ECO session read them before the extraction, on
+a clock tree without wires, and chose another register than sign-off does
+on the extracted block. Commit 958aeb9 reads the extraction first. Run
+record Closing Run of Commit 958aeb9 gives the measured difference.
+

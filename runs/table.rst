@@ -22,7 +22,8 @@ commit f50c4bc gives the sign-off timing and the 221 markers in its ECO
 router's report, which sign-off's routing and DRC checks did not find. The
 row of commit b9db2fb gives its sign-off timing; that run failed sign-off
 on the static IR drop. The row of commit 9c71d77 gives its sign-off timing;
-that run failed sign-off on hold.
+that run failed sign-off on hold. The row of commit 958aeb9 gives its
+sign-off timing and the markers of its ECO router (none).
 
 ====================== =================== ======== ======== ========= ======== ======= ============ ===================
 Run                    Stage reached       WNS (ps) TNS (ps) Hold (ps) Overflow DRC     Area (um2)   Record
@@ -100,6 +101,9 @@ Closing run, b9db2fb   ECO, sign-off run,  +18.3    0        +9.8      0        
 Closing run, 9c71d77   ECO, sign-off run,  +24.0    0        -6.0      0        0       10,313.7     flow_closing_9c71d77.rst
 (tree, channel pairs,  hold failed
 refitted layer RC)
+Closing run, 958aeb9   ECO, sign-off run,  +23.3    0        +9.4      0        0       10,317.1     flow_closing_958aeb9.rst
+(ECO reads the         SIGNOFF PASS
+extraction first)
 CI through the chain   legalized chain     not run  not run  not run   not run  not run not recorded ci_clone.rst
 stage (b9db2fb,        placement
 baec5b9, efcd57d,

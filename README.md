@@ -80,33 +80,49 @@ and 3b42335). The git tag `v1.0` marks the release commit. CI stops after
 the chain stage since commit 5eea58d, which changes no stage of `make
 signoff`.
 
-The flow at the head is not the release's and is **not signed off**. It
-builds a buffer tree on `scan_en` before global placement (commit 7b47160,
-again since commit 9c71d77), which cuts that stage from 16 to 5 minutes and
-CI to about 14. The first closing run with the tree (commit b9db2fb) missed
-the static IR drop limit at the east end of the bank channel's rows, so the
-channel now has two M9 pairs, one at each end of its rows, and the layer RC
-table is refitted on that run's routed block (commit 9c71d77). The closing
-run of commit 9c71d77 passed IR (2.85% on VSS, 2.16% on VDD, the release's
-figures) and the layer RC check, but missed hold by 6.0 ps at FF on one scan
-path after the ECO's routing (run record Closing Run of Commit 9c71d77).
-Commit 3d4ceda makes the ECO stage repair hold again on its final
-extraction while hold misses at FF. A block built from the head has 24 M9
-straps, not the 22 of release 1.0 that the integration notes describe.
+### The head
+
+The flow at the head differs from the release's and is **signed off** as
+well. One `make signoff` of commit 958aeb9 on a clean clone with an empty
+build folder gave SIGNOFF PASS with nothing pending, its own checks and the
+stage margin check passed (run record Closing Run of Commit 958aeb9, 1 h 44
+min at twelve threads), the same build passed `signoff run --release` (29
+checks, the record check among them), and its hand-off views were read back.
+The runs/signoff.csv at the head is that run's record; release 1.0's is the
+one at the tag `v1.0`. The head's flow builds a buffer tree on `scan_en`
+before global placement (commit 9c71d77), which cuts that stage from 16 to 5
+minutes and CI to about 14; the bank channel has two M9 pairs, one at each
+end of its rows, against the static IR drop there, and the layer RC table is
+refitted on a routed block of the head's flow. The ECO stage repairs hold
+again on its final extraction (commit 3d4ceda) and reads the routed block's
+extraction before the constraints (commit 958aeb9). Before that order, the
+port budgets' reference register was chosen on a clock tree without wires;
+on the head's routed block its clock arrived 14.3 ps after the one that
+sign-off chooses at FF, so the ECO saw the west inputs with that much more
+hold than sign-off, and the closing run of commit 9c71d77 missed hold by 2.3
+ps at FF on `wb0_addr[0]` besides 6.0 ps on one scan path. In the head's
+closing run sign-off found setup +23.3 ps at SS and hold +9.4 ps at FF, the
+same hold figure and path as the ECO's final report, with IR drop 2.85% on
+VSS and 2.16% on VDD (estimates), power 101.5 mW at TT (an estimate),
+port-register skew 21.6 ps at SS and 5.3% SLVT cells. A block built from the
+head has 24 M9 straps, not the 22 of release 1.0 that the integration notes
+describe; release 1.0 stays the delivered block.
 
 What stays open or unchecked is listed plainly:
 
 | Item | Figure | Cause or reason |
 |---|---|---|
-| ECO router markers | 221 in the ECO's router report (13_eco.drc.rpt) | the router stopped once on a pin without access point (DRT-1231), the flop's nets were routed again, and its later iterations did not reduce the count; sign-off's routing and DRC checks and a new router call on the written database found none; not traced further |
+| ECO router markers | 221 in the ECO's router report (13_eco.drc.rpt) of the release run; none in the closing run of commit 958aeb9 | the router stopped once on a pin without access point (DRT-1231), the flop's nets were routed again, and its later iterations did not reduce the count; sign-off's routing and DRC checks and a new router call on the written database found none; not traced further |
 | DRC coverage | 77 of the die's 384 windows | sign-off draws a sample of windows; the others were not checked |
 | Macro timing, power and IR | estimates | the macros have typical-only timing views, and their power is the specification's figure |
 | Mutant survivors | 6, 10 and 99 | listed in doc/spec.rst 10.2 |
-| CI time | 13.5 minutes for commit 3d4ceda and 14.8 for commit 9c71d77, each beside a sign-off run, with the scan enable tree; 32.4 minutes alone for commit efcd57d without it | the 20-minute aim is met by the head's CI, whose flow has the tree; without the tree, global placement's first timing-driven repair rebuilt the Steiner tree of `scan_en` (13,038 loads) at each of about 280 flop resizes, 11 of its 16 minutes |
-| Head's flow (scan enable tree, two channel M9 pairs, refitted layer RC table) | SIGNOFF FAIL in the closing run of commit 9c71d77: hold -6.0 ps at FF (-2.2 ps at TT) on `head_data_q[136]` QN to `head_data_q[165]` SI, every other check passing; the run of commit b9db2fb before it missed IR (3.416% on VSS) | the ECO's hold repair, timed on the routed stage's extraction, left the path at 10 ps or more, and the ECO's routing and final extraction moved it by 16 ps, not traced further; commit 3d4ceda repairs hold again on the final extraction, and its ECO stage, restarted on the routed block of the run of 9c71d77, ended at +9.4 ps of hold at FF after one round (44 buffers); that run's sign-off slack check then failed hold on input paths instead, wb0_addr[0] to skid_addr_q[0] at -2.3 ps at FF (3 endpoints) and -0.4 ps at SS, which the closing run of 9c71d77 had also shown at -2.3 ps and which the ECO's own timing does not see; not traced further; run records Closing Run of Commit 9c71d77 and of Commit b9db2fb |
+| CI time | 13.5 minutes for commit 3d4ceda and 14.8 for commit 9c71d77, each beside a sign-off run; 7.1 minutes for commit 958aeb9 on the machine as restarted, which ran the tools about twice as fast; 32.4 minutes alone for commit efcd57d without the scan enable tree | the 20-minute aim is met by the head's CI, whose flow has the tree and is signed off in the closing run of commit 958aeb9; without the tree, global placement's first timing-driven repair rebuilt the Steiner tree of `scan_en` (13,038 loads) at each of about 280 flop resizes, 11 of its 16 minutes |
 
-Closed in this run: the stage margins (the repair stage moves each clock
-gate to its registers before it repairs, commit bc48f8a). Closed before: DRC
+Closed in the release run: the stage margins (the repair stage moves each
+clock gate to its registers before it repairs, commit bc48f8a). Closed in
+the head's closing run: the hold misses of the run of commit 9c71d77, on
+one scan path after the ECO's routing and on the west inputs, which the ECO
+had timed from another reference register than sign-off. Closed before: DRC
 M5.W.3 on the macro stacks, the max transition after the ECO, the static IR
 drop, the clock pin slew at TT, the layer RC table and the record. Also
 closed: the specification, interface and design review, the protocol
