@@ -210,7 +210,7 @@ gave SIGNOFF PASS under the release bars:
    SIGNOFF PASS amethyst_vrf: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 The repository's runs/signoff.csv is now this run's; release 1.0's is the
-one at the tag ``v1.0``.
+one at commit f50c4bc (tag ``v1.0``).
 
 8 Misses and Weaknesses
 =======================

@@ -89,7 +89,7 @@ stage margin check passed (run record Closing Run of Commit 958aeb9, 1 h 44
 min at twelve threads), the same build passed `signoff run --release` (29
 checks, the record check among them), and its hand-off views were read back.
 The runs/signoff.csv at the head is that run's record; release 1.0's is the
-one at the tag `v1.0`. The head's flow builds a buffer tree on `scan_en`
+one at commit f50c4bc (tag `v1.0`). The head's flow builds a buffer tree on `scan_en`
 before global placement (commit 9c71d77), which cuts that stage from 16 to 5
 minutes and CI to about 14; the bank channel has two M9 pairs, one at each
 end of its rows, against the static IR drop there, and the layer RC table is
