@@ -362,3 +362,7 @@ s against 5 min 30 s), so the machine ran the tools about twice as fast as
 before its restart. The step times of this clone are therefore not
 comparable with the others, and the CI time of about 14 minutes, measured
 on the machine as it was, is the figure that the README gives.
+
+A clean clone of commit a06f507, which differs from 958aeb9 only in
+records and documents, passed alone on the restarted machine in 6 min 35
+s.

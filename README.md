@@ -113,6 +113,8 @@ What stays open or unchecked is listed plainly:
 | Item | Figure | Cause or reason |
 |---|---|---|
 | ECO router markers | 221 in the ECO's router report (13_eco.drc.rpt) of the release run; none in the closing run of commit 958aeb9 | the router stopped once on a pin without access point (DRT-1231), the flop's nets were routed again, and its later iterations did not reduce the count; sign-off's routing and DRC checks and a new router call on the written database found none; not traced further |
+| ECO hold rounds' reference register | the ECO's hold rounds on its final extraction keep the port budgets' reference register chosen on the routed stage's extraction | the register is chosen when the constraints are read, and the rounds do not read them again; in the closing run of commit 958aeb9 the ECO's final hold (+9.4 ps at FF) equalled sign-off's, and the 3 ps hold guard is the margin left for a difference |
+| Port budgets before the ECO | the global-route and route stages time the port paths from a reference register chosen before any parasitics are read | both stages read the constraints when they open their database; on the routed block of commit 958aeb9 such a register arrived 14.3 ps later at FF than sign-off's (run record Closing Run of Commit 958aeb9, section 3); the ECO stage, which reads the extraction first, repairs what they leave |
 | DRC coverage | 77 of the die's 384 windows | sign-off draws a sample of windows; the others were not checked |
 | Macro timing, power and IR | estimates | the macros have typical-only timing views, and their power is the specification's figure |
 | Mutant survivors | 6, 10 and 99 | listed in doc/spec.rst 10.2 |
