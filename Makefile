@@ -17,6 +17,7 @@ all: signoff
 # ----------------------------------------------------------------------------
 
 SIGNOFF_CONFIG   := signoff/$(DESIGN).toml
+ECO_CONFIG       := signoff/$(DESIGN)_eco.toml
 CI_JOBS          := 4
 BENCH_JOBS       := 2
 FUNCTION_THREADS := 6
@@ -32,11 +33,15 @@ FUNCTION_THREADS := 6
 ci:
 	$(MAKE) -j 3 --output-sync=target --no-print-directory ci-function ci-bench ci-flow
 
-ci-function:
-	nice signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(FUNCTION_THREADS) --out $(BUILD)/signoff-ci
+ci-function: eco-src
+	nice signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(FUNCTION_THREADS) --out $(BUILD)/signoff-ci; \
+	frozen=$$?; \
+	nice signoff run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants -j $(FUNCTION_THREADS) --out $(BUILD)/signoff-ci-eco; \
+	eco=$$?; \
+	test $$frozen -eq 0 -a $$eco -eq 0
 
 ci-bench:
-	$(MAKE) -j $(BENCH_JOBS) --no-print-directory bench xcheck verify-fault-xcheck bench-faults
+	$(MAKE) -j $(BENCH_JOBS) --no-print-directory bench xcheck verify-fault-xcheck bench-faults eco-formal eco-formal-faults drc-draws-case
 
 ci-flow:
 	$(MAKE) -j $(CI_JOBS) --no-print-directory flow-ci
@@ -45,21 +50,36 @@ ci-flow:
 # Sign-off
 # ----------------------------------------------------------------------------
 
-# Every result from the committed files: the flow to GDS and the views, the
-# project's own checks, the whole sign-off run, and the stage margins on the
+# Every result from the committed files: the frozen flow to GDS and the
+# views, the counter ECO on its routed block, the project's own checks on
+# both, both sign-off runs side by side, and the stage margins on the frozen
 # flow's reports. Every part runs, so that one miss does not hide another.
 # SIGNOFF_FLAGS=--record writes runs/signoff.csv for the record check.
 SIGNOFF_FLAGS ?=
+SIGNOFF_JOBS  ?= $(shell echo $$(( $(THREADS) / 2 > 1 ? $(THREADS) / 2 : 1 )))
+ECO_OUT       ?= $(BUILD)/signoff/$(DESIGN)_eco
 
-.PHONY: signoff own-checks
-signoff: gds views
+.PHONY: signoff own-checks eco-own-checks
+signoff: gds views eco-gds eco-views
 	$(MAKE) -k own-checks; own=$$?; \
-	nice signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS); run=$$?; \
+	$(MAKE) -k eco-own-checks; eco_own=$$?; \
+	nice signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) > $(BUILD)/signoff-frozen.log 2>&1 & \
+	frozen_pid=$$!; \
+	nice signoff run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) --out $(ECO_OUT) $(SIGNOFF_FLAGS) > $(BUILD)/signoff-eco.log 2>&1; eco_run=$$?; \
+	wait $$frozen_pid; run=$$?; \
+	tail -3 $(BUILD)/signoff-frozen.log; tail -3 $(BUILD)/signoff-eco.log; \
 	$(MAKE) stage-margins; margins=$$?; \
-	test $$own -eq 0 -a $$run -eq 0 -a $$margins -eq 0
+	test $$own -eq 0 -a $$eco_own -eq 0 -a $$run -eq 0 -a $$eco_run -eq 0 -a $$margins -eq 0
 
 own-checks:
 	$(MAKE) check-floorplan check-slvt xcheck scan-flush clock-report layer-rc
+
+# The ECO's block: the X check on the patched RTL, the scan flush on its
+# netlist, the clock report and the SLVT share, and the counter proof.
+eco-own-checks: eco-final
+	$(MAKE) eco-xcheck eco-scan-flush eco-formal
+	$(MAKE) clock-report CLOCK_DB=$(ECO_STAGE)/13_final.odb OWN_DIR=$(ECO_DIR)/own
+	$(MAKE) check-slvt CHECK_NETLIST=$(ECO_STAGE)/13_final.v
 
 include flow/flow.mk
 include model/model.mk
@@ -68,6 +88,9 @@ include scripts/checks.mk
 include scripts/verify.mk
 include scripts/own.mk
 include scripts/tech.mk
+include eco/eco.mk
+include eco/formal.mk
+include scripts/drc_draws.mk
 
 # Picture of the routed block for the records
 ROUTE_PICTURE ?= $(REPORT_DIR)/13_final_routed.png

@@ -208,3 +208,44 @@ Target                                Bad input                                 
                                                                                      no side macro read an edge earlier, in
                                                                                      run ``test=workload``
 ===================================== ============================================== ========================================
+
+4 Release 1.1 Counter ECO
+=========================
+
+The plan for the counter change of release 1.1 was worked through in the
+same way. The event counters become interval counters that saturate and
+restart at each capture edge (Interface Description, section 7.1), made as
+an ECO on the frozen routed block. The findings are listed below with the
+test or run that covers each one.
+
+==== ======== ======================================== ========================================== ==========================================
+Item Severity Failing case                             Fix                                        Covered by
+==== ======== ======================================== ========================================== ==========================================
+E1   serious  Four full reads an edge from a core      Each counter restarts at 0 after the       ``make eco-formal``; bench run
+              reset and a capture every 0.5 s.         capture edge, and the snapshot still takes ``test=ring_cases`` on the patched RTL,
+              ``full_reads`` saturates at 1.006 s, the the value after that edge, so all ones     items ``interval_traffic``,
+              capture at 1.5 s shows 27 million reads  marks an overflowed interval. A capture    ``interval_core_reset`` and
+              instead of 2.134e9, and every later      that a ring reset discards loses its       ``interval_ring_reset``, which fail on
+              interval shows 0 until a core reset.     interval, as the Interface Description     the wrapping RTL
+                                                       says.
+E2   serious  A counter that holds its old value at    One exact property on both next values of  ``make eco-formal`` and ``make
+              the carry, or one that saturates after   every counter (0 in reset, else the        eco-formal-faults``: the proof fails on
+              the reset select, passes "never          smaller of the old value plus the masked   the wrapping RTL, a counter held at the
+              decreases", "stays at all ones" and "sum events and all ones, and 0 for the         carry, saturation after the reset select
+              below the carry", the bench and          counter at a capture edge), proved by      and a gate shut at capture
+              equivalence.                             k-induction through the real clock gate.   (tests/cases/counters_*.patch); CI and
+                                                                                                  ``make signoff`` run both
+E3   serious  With no design file of its own, the ECO  The ECO configuration has its own design   the ECO configuration's sign-off run in
+              configuration reads the wrapping         file (eco/design.json) naming the patched  ``make signoff``; CI runs its lock,
+              counter's RTL, so its RTL check fails    copies, and restates the frozen            design, bench, coverage and mutant
+              and the bench, coverage and mutants      configuration's macros, modes, port        checks on the copies
+              never see the patched RTL.               budgets, scan and latch entries.
+E4   minor    Editing the reference model in tb/       The model's, the bench's and the           the frozen block rebuilt by ``make
+              changes release 1.0's bench.             documents' changes are patches in eco/     signoff`` of release 1.1 to the figures
+                                                       applied to copies, with the RTL's.         of release 1.0's flow
+E5   minor    ``make signoff`` runs the scan flush on  The scan flush on the ECO's netlist, the   ``make eco-own-checks`` in ``make
+              the frozen chains' database and the X    X check on the patched RTL, the clock      signoff`` of release 1.1
+              check on design.json's RTL, while the    report and the SLVT share on the ECO's
+              ECO rewires the D inputs of 449 scan     block run in ``make signoff``.
+              flops.
+==== ======== ======================================== ========================================== ==========================================

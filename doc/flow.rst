@@ -39,6 +39,20 @@ before their repair (electrical repair at groute), and the ECO stage writes
 anything. Sign-off extracts the final database afresh and times each mode and
 corner in a session of its own.
 
+At a fixed thread count the flow repeats exactly through detailed
+placement. Two builds at twelve threads wrote the same netlist and the same
+databases up to scan chain stitching byte for byte, and the same instances,
+masters, locations and connections after repair and detailed placement.
+From the clock tree on, a stage repeats only on the same input database.
+``flow/cts.tcl`` creates the macro clock buffers in the order of their
+macros' Tcl handles, which are memory addresses, so the buffers and their
+nets can take another database order in each build. In those two builds
+the clock tree and global routing still gave the same cells and slacks,
+but the detailed router parted at track assignment. Setup at SS read -0.2
+and +0.9 ps before the ECO and +24.0 and +24.7 ps after it, so figures from
+the detailed route on can differ by a few ps between builds of one commit
+(run record Flow Repeatability at 12 Threads).
+
 Global placement starts with a buffer tree on ``scan_en``, which reaches all
 13,038 scan flops. The flops are split by their location in the initial
 placement into groups of 20, each driven by a BUFx4 at its centre, and the

@@ -1,0 +1,173 @@
+# ============================================================================
+# counters_repair.tcl
+# Timing repair of the counter ECO, start cells kept
+# ============================================================================
+
+source flow/common.tcl
+source eco/settings.tcl
+source eco/route.tcl
+set ::clock_tree_built 1
+
+# Extraction first, as in the frozen ECO, so that the ports' reference
+# register is chosen on the extracted block.
+read_libraries
+read_db $stage_dir/12_edit.odb
+foreach corner {ss ff} { read_spef -corner $corner $stage_dir/12_edit.spef }
+read_constraints
+
+set block [ord::get_db_block]
+set_routing_layers -signal [join $tech(signal_layers) -] -clock $route(clock_layers)
+foreach {layer adjustment} $route(adjustments) {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# ----------------------------------------------------------------------------
+# Start cells kept
+# ----------------------------------------------------------------------------
+
+# Start cells are those of the frozen block. They and every net that
+# reaches no new cell are marked don't-touch during repair, so repair sizes
+# and buffers only the new cones and the nets into them. The marks are
+# cleared before each database is written.
+proc is_start_cell {inst} {
+    set master [[$inst getMaster] getName]
+    expr {![string match eco_* [$inst getName]] && ![string match FILLER* $master] \
+              && ![dict exists $::repair_cells [$inst getName]]}
+}
+
+set repair_cells [dict create]
+
+proc protect_start {on} {
+    set block [ord::get_db_block]
+    set open_nets [dict create]
+    foreach inst [$block getInsts] {
+        if {[is_start_cell $inst]} {
+            $inst setDoNotTouch $on
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getNet] ne "NULL"} { dict set open_nets [[$iterm getNet] getName] 1 }
+        }
+    }
+    set marked 0
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} continue
+        if {$on && [dict exists $open_nets [$net getName]]} continue
+        $net setDoNotTouch $on
+        incr marked
+    }
+    if {$on} { puts "eco: start cells and $marked nets kept, [dict size $open_nets] nets open to repair" }
+}
+
+proc cell_state {} {
+    set state [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set state [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    }
+    return $state
+}
+
+# New and resized cells are legalized with every start cell locked. Every
+# net on a cell that is not a start cell then loses its wires and gets a new
+# global route: repair sizes cells, which moves their pins, and inserts
+# buffers, which splits nets.
+proc place_repairs {before} {
+    set block [ord::get_db_block]
+    set locked {}
+    set added 0
+    foreach inst [$block getInsts] {
+        if {![dict exists $before [$inst getName]]} {
+            dict set ::repair_cells [$inst getName] 1
+            incr added
+            continue
+        }
+        if {[is_start_cell $inst] && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    remove_fillers
+    detailed_placement
+    foreach inst $locked { $inst setPlacementStatus PLACED }
+
+    set changed 0
+    set nets [dict create]
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $before $name]
+            && [list [[$inst getMaster] getName] {*}[$inst getLocation]] ne [dict get $before $name]} {
+            if {[is_start_cell $inst]} { error "eco: start cell $name changed in repair" }
+            incr changed
+        }
+        if {[is_start_cell $inst] || [string match FILLER* [[$inst getMaster] getName]]} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} { dict set nets [$net getName] $iterm }
+        }
+    }
+    global_route -start_incremental
+    dict for {name iterm} $nets {
+        set net [$block findNet $name]
+        set wire [$net getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+        $iterm disconnect
+        $iterm connect $net
+    }
+    global_route -end_incremental -allow_congestion
+    puts "eco: $added repair cells, $changed new cells sized or moved, [dict size $nets] nets routed again"
+}
+
+# Repair estimates the wires of the nets it changes from the placement.
+# Estimates from global routes stop it with RSZ-0074 once a cell is sized,
+# because the sized cell's pins leave the routes.
+proc repair_round {kinds} {
+    global eco eco_change cts
+    set before [cell_state]
+    protect_start 1
+    estimate_parasitics -placement
+    if {"design" in $kinds} {
+        repair_design -slew_margin $eco(slew_margin) -cap_margin $eco(cap_margin)
+    }
+    if {"setup" in $kinds} {
+        repair_timing -setup -setup_margin $eco_change(setup_margin)
+    }
+    repair_timing -hold -hold_margin $eco_change(hold_margin) -max_buffer_percent $cts(hold_buffer_percent)
+    protect_start 0
+    place_repairs $before
+    route_eco $::report_dir/eco_repair.drc.rpt
+}
+
+# ----------------------------------------------------------------------------
+# Repair on the extracted block
+# ----------------------------------------------------------------------------
+
+report_stage eco_before
+repair_round {design setup hold}
+
+define_process_corner -ext_model_index 0 rules
+proc write_final {} {
+    global stage_dir tech
+    check_placement
+    write_db $stage_dir/13_final.odb
+    write_verilog $stage_dir/13_final.v
+    extract_parasitics -ext_model_file $tech(kit)/rcx_patterns.rules
+    write_spef $stage_dir/13_final.spef
+    foreach corner {ss ff} { read_spef -corner $corner $stage_dir/13_final.spef }
+}
+write_final
+
+# ----------------------------------------------------------------------------
+# Hold on the final extraction
+# ----------------------------------------------------------------------------
+
+set hold_round 0
+while {[worst_slack -min] < $eco_change(hold_guard) && $hold_round < $eco_change(hold_rounds)} {
+    incr hold_round
+    puts [format "eco: hold round %d, hold WNS %.1f ps at SS, %.1f ps at FF on the final extraction" \
+        $hold_round [worst_slack -min -corner ss] [worst_slack -min -corner ff]]
+    repair_round {hold}
+    write_final
+}
+puts [format "eco: %d hold rounds, setup WNS %.1f ps at SS, hold WNS %.1f ps at SS, %.1f ps at FF" \
+    $hold_round [worst_slack -max -corner ss] [worst_slack -min -corner ss] [worst_slack -min -corner ff]]
+report_stage eco_final

@@ -1,0 +1,93 @@
+--- a/rtl/vrf_counters.sv
++++ b/rtl/vrf_counters.sv
+@@ -1,6 +1,6 @@
+ // ============================================================================
+ // vrf_counters.sv
+-// Write, read and stall event counters
++// Write, read and stall interval counters
+ // ============================================================================
+ 
+ module vrf_counters (
+@@ -8,6 +8,7 @@
+   input  logic         reset,
+   input  logic         test_mode,
+   input  logic         count_enable,
++  input  logic         capture,
+   input  logic [1:0]   commit_full,
+   input  logic [1:0]   commit_uniform,
+   input  logic [1:0]   commit_affine,
+@@ -30,26 +31,46 @@
+   assign events[5] = 3'(read_conflict[0])     + 3'(read_conflict[1])     + 3'(read_conflict[2])     + 3'(read_conflict[3]);
+   assign events[6] = {1'b0, 2'(stall[0])          + 2'(stall[1])};
+ 
+-  // Counters, wrapping at 32 bits
+-  // The capture takes the value each counter holds after this edge, so a
+-  // snapshot taken in a core reset reads 0 with no gates of its own.
++  // Interval counters, saturating at 2^32 - 1 and restarting after each
++  // capture edge. next_counts is the value a counter takes at this edge as
++  // if there were no capture: the snapshot loads it, so the events of the
++  // capture edge fall in the interval that ends there, and a core reset
++  // gives 0 with no gates of its own. The counter itself takes 0 at a
++  // capture edge. The reset select comes after the saturation, so a carry
++  // out of an unknown or full counter never reaches a register in reset.
++  //
++  // The carry out is formed from the low three bits and an AND of the rest
++  // rather than from the 33-bit sum. Synthesized from the sum, it came out
++  // as a ripple through all 32 bits, 30 ps short of the period before any
++  // wire, against 43 ps to spare this way.
+   for (genvar c = 0; c < 7; c++) begin : g_counter
+     logic        count_clk;
+     logic [31:0] count_q;
++    logic [3:0]  low_sum;
++    logic        high_full;
++    logic [31:0] sum;
++    logic [31:0] saturated;
++    logic [31:0] count_d;
++
++    assign added[c]  = events[c] & {3{count_enable}};
++
++    assign low_sum   = {1'b0, count_q[2:0]} + {1'b0, added[c]};
++    assign high_full = &count_q[31:3];
++    assign sum       = count_q + {29'd0, added[c]};
++    assign saturated = (high_full & low_sum[3]) ? 32'hFFFF_FFFF : sum;
+ 
+-    assign added[c] = events[c] & {3{count_enable}};
+-
+-    assign next_counts[32*c +: 32] = reset ? 32'd0 : count_q + {29'd0, added[c]};
++    assign next_counts[32*c +: 32] = reset ? 32'd0 : saturated;
++    assign count_d                 = capture ? 32'd0 : next_counts[32*c +: 32];
+ 
+     vrf_clock_gate u_count_gate (
+       .clk       (clk),
+-      .enable    (reset | (|added[c])),
++      .enable    (reset | capture | (|added[c])),
+       .test_mode (test_mode),
+       .gated_clk (count_clk)
+     );
+ 
+     always_ff @(posedge count_clk) begin
+-      count_q <= next_counts[32*c +: 32];
++      count_q <= count_d;
+     end
+   end
+ 
+--- a/rtl/vrf_ring.sv
++++ b/rtl/vrf_ring.sv
+@@ -222,6 +222,7 @@
+     .reset             (reset),
+     .test_mode         (test_mode),
+     .count_enable      (enables_q[2]),
++    .capture           (capture_arrived),
+     .commit_full       (commit_full),
+     .commit_uniform    (commit_uniform),
+     .commit_affine     (commit_affine),
+@@ -232,7 +233,8 @@
+     .next_counts       (next_counts)
+   );
+ 
+-  // Snapshot, held until the next capture request
++  // Snapshot, held until the next capture request. The counters restart
++  // at the edge that loads it.
+   vrf_clock_gate u_snapshot_gate (
+     .clk       (clk),
+     .enable    (capture_arrived),

@@ -1,0 +1,60 @@
+--- a/doc/spec.rst
++++ b/doc/spec.rst
+@@ -687,3 +687,57 @@
+ setup paths ran from the write ports' stage address into the merged lanes,
+ which section 9 declares a multicycle path. The sign-off state of each
+ check is listed in signoff/pending.
++
++12 Release 1.1 ECO
++==================
++
++Release 1.1 changes only the event counters (section 7 of the Interface
++Description) and is made on the frozen routed block. The RTL, bench and
++document changes are patches in eco/, applied to copies of the frozen
++files, and the copy is synthesized by the frozen synthesis script. A script
++on the frozen final database then replaces the changed cones and repairs
++the new logic, and the result has its own sign-off configuration.
++
++12.1 Changed logic
++------------------
++
++The changed endpoints are the D pins of the 224 counter bits and of
++snapshot bits 1 to 224, and the enables of the seven counter clock gates.
++Snapshot bit 0 (snapshot_valid) keeps its logic. A cone is the logic behind
++an endpoint back to registers, clock gates, macros and ports, which are
++found by name in both netlists. The table below gives the cones of both
++synthesized netlists, counted by eco/cones.py.
++
++=====================================  ===========  ===========
++Figure                                 Frozen RTL   Patched RTL
++=====================================  ===========  ===========
++changed endpoints                      455          455
++cells in the cones                     776          1,258
++start nets (registers and ports)       253          251
++=====================================  ===========  ===========
++
++The patched cones are larger because each counter bit gains a saturation
++term and a capture select. The change adds no register, so the scan chains
++and the clock tree stay as they are.
++
++12.2 ECO estimate
++-----------------
++
++The estimate below was made from the cone counts above before the first
++ECO run, and the ECO configuration holds the ECO to its bounds. In the
++frozen flow the cell count grew by 14% from synthesis to sign-off (62,201
++to 71,073 cells in the closing run of commit 958aeb9) with buffers and
++hold cells, so the old cones in the routed block are taken 14% larger than
++synthesized. The new cones gain repair and hold buffers on the same scale.
++Each new cell drives one new net, and every start net gains pins and is
++routed again. No start cell may move or change size.
++
++==================  ========  =====
++Figure              Estimate  Bound
++==================  ========  =====
++cells removed       885       1,000
++cells added         1,450     1,600
++cells moved         0         0
++cells resized       0         0
++nets rerouted       1,750     2,000
++==================  ========  =====
