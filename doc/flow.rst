@@ -51,7 +51,13 @@ the clock tree and global routing still gave the same cells and slacks,
 but the detailed router parted at track assignment. Setup at SS read -0.2
 and +0.9 ps before the ECO and +24.0 and +24.7 ps after it, so figures from
 the detailed route on can differ by a few ps between builds of one commit
-(run record Flow Repeatability at 12 Threads).
+(run record Flow Repeatability at 12 Threads). Another rebuild of commit
+37c1b21 at twelve threads had 70,656 cells after global route against
+70,654. Its databases were not kept, so whether the same buffer order moved
+its global route is not known. The counter ECO of release 1.1 therefore
+finds its cones by register and clock gate names only (specification of
+release 1.1, section 12), and the cells it removes carry names given before the
+clock tree, which every build repeats.
 
 Global placement starts with a buffer tree on ``scan_en``, which reaches all
 13,038 scan flops. The flops are split by their location in the initial

@@ -71,7 +71,7 @@ def plain(name):
 def read_netlist(path):
     text = open(path).read()
     body = text[text.index(";") + 1:text.rindex("endmodule")]
-    ports = set()
+    ports = set()  # input ports
     instances = {}
     pin_pattern = re.compile(r"\.(\w+)\s*\(\s*(\\\S+|[^()\s]*)\s*\)")
     for statement in body.split(";"):
@@ -79,7 +79,9 @@ def read_netlist(path):
         if not statement:
             continue
         head = statement.split(None, 1)[0]
-        if head in ("input", "output", "inout"):
+        if head in ("output", "inout"):
+            continue
+        if head == "input":
             match = re.match(r"\w+\s*(\[(\d+):(\d+)\])?\s*(\\\S+|\S+)$", statement)
             if not match:
                 fail(f"unparsed port line: {statement[:80]}")

@@ -16,9 +16,20 @@ foreach corner {ss ff} { read_spef -corner $corner $stage_dir/12_edit.spef }
 read_constraints
 
 set block [ord::get_db_block]
-set_routing_layers -signal [join $tech(signal_layers) -] -clock $route(clock_layers)
-foreach {layer adjustment} $route(adjustments) {
-    set_global_routing_layer_adjustment $layer $adjustment
+
+# The incremental global route is started ahead of every repair. Without
+# it the router's net callback stopped the session when repair swapped a
+# cell's master.
+proc start_routing {} {
+    global tech route
+    if {![info exists ::routing_set]} {
+        set_routing_layers -signal [join $tech(signal_layers) -] -clock $route(clock_layers)
+        foreach {layer adjustment} $route(adjustments) {
+            set_global_routing_layer_adjustment $layer $adjustment
+        }
+        set ::routing_set 1
+    }
+    global_route -start_incremental
 }
 
 # ----------------------------------------------------------------------------
@@ -86,7 +97,6 @@ proc place_repairs {before} {
             lappend locked $inst
         }
     }
-    remove_fillers
     detailed_placement
     foreach inst $locked { $inst setPlacementStatus PLACED }
 
@@ -105,7 +115,6 @@ proc place_repairs {before} {
             if {$net ne "NULL" && ![$net isSpecial]} { dict set nets [$net getName] $iterm }
         }
     }
-    global_route -start_incremental
     dict for {name iterm} $nets {
         set net [$block findNet $name]
         set wire [$net getWire]
@@ -117,32 +126,42 @@ proc place_repairs {before} {
     puts "eco: $added repair cells, $changed new cells sized or moved, [dict size $nets] nets routed again"
 }
 
-# Repair estimates the wires of the nets it changes from the placement.
-# Estimates from global routes stop it with RSZ-0074 once a cell is sized,
-# because the sized cell's pins leave the routes.
-proc repair_round {kinds} {
-    global eco eco_change cts
+# The first round repairs the new cones on wires estimated from the
+# placement, since they have no routes yet. Setup repair leaves out
+# rebuffering, which builds its trees from the global routes and stopped
+# with RSZ-0074 on a new cone's net. The estimates replace the extraction of
+# the whole block, which reads frozen scan paths a few ps short of hold, so
+# hold is left to the rounds on the extraction.
+proc estimated_round {} {
+    global eco eco_change
     set before [cell_state]
     protect_start 1
+    remove_fillers
+    start_routing
     estimate_parasitics -placement
-    if {"design" in $kinds} {
-        repair_design -slew_margin $eco(slew_margin) -cap_margin $eco(cap_margin)
-    }
-    if {"setup" in $kinds} {
-        repair_timing -setup -setup_margin $eco_change(setup_margin)
-    }
-    repair_timing -hold -hold_margin $eco_change(hold_margin) -max_buffer_percent $cts(hold_buffer_percent)
+    repair_design -slew_margin $eco(slew_margin) -cap_margin $eco(cap_margin)
+    repair_timing -setup -setup_margin $eco_change(setup_margin) -sequence $eco_change(setup_moves)
     protect_start 0
     place_repairs $before
     route_eco $::report_dir/eco_repair.drc.rpt
 }
 
-# ----------------------------------------------------------------------------
-# Repair on the extracted block
-# ----------------------------------------------------------------------------
-
-report_stage eco_before
-repair_round {design setup hold}
+# Later rounds read the extraction. Setup is repaired by Vt swap only, which
+# keeps every footprint, and hold to a small margin, so that no frozen path,
+# whose hold sign-off reads at 9 ps or more, becomes a target: a hold buffer
+# in front of a kept start cell stops repair (RSZ-3009).
+proc extracted_round {} {
+    global eco_change cts
+    set before [cell_state]
+    protect_start 1
+    remove_fillers
+    start_routing
+    repair_timing -setup -setup_margin 0 -sequence vt_swap
+    repair_timing -hold -hold_margin $eco_change(hold_margin) -max_buffer_percent $cts(hold_buffer_percent)
+    protect_start 0
+    place_repairs $before
+    route_eco $::report_dir/eco_repair.drc.rpt
+}
 
 define_process_corner -ext_model_index 0 rules
 proc write_final {} {
@@ -154,20 +173,25 @@ proc write_final {} {
     write_spef $stage_dir/13_final.spef
     foreach corner {ss ff} { read_spef -corner $corner $stage_dir/13_final.spef }
 }
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+report_stage eco_before
+estimated_round
 write_final
+report_stage eco_estimated
 
-# ----------------------------------------------------------------------------
-# Hold on the final extraction
-# ----------------------------------------------------------------------------
-
-set hold_round 0
-while {[worst_slack -min] < $eco_change(hold_guard) && $hold_round < $eco_change(hold_rounds)} {
-    incr hold_round
-    puts [format "eco: hold round %d, hold WNS %.1f ps at SS, %.1f ps at FF on the final extraction" \
-        $hold_round [worst_slack -min -corner ss] [worst_slack -min -corner ff]]
-    repair_round {hold}
+set round 0
+while {([worst_slack -max] < 0 || [worst_slack -min] < $eco_change(hold_guard))
+       && $round < $eco_change(extracted_rounds)} {
+    incr round
+    puts [format "eco: round %d on the extraction, setup WNS %.1f ps at SS, hold WNS %.1f ps at SS, %.1f ps at FF" \
+        $round [worst_slack -max -corner ss] [worst_slack -min -corner ss] [worst_slack -min -corner ff]]
+    extracted_round
     write_final
 }
-puts [format "eco: %d hold rounds, setup WNS %.1f ps at SS, hold WNS %.1f ps at SS, %.1f ps at FF" \
-    $hold_round [worst_slack -max -corner ss] [worst_slack -min -corner ss] [worst_slack -min -corner ff]]
+puts [format "eco: %d rounds on the extraction, setup WNS %.1f ps at SS, hold WNS %.1f ps at SS, %.1f ps at FF" \
+    $round [worst_slack -max -corner ss] [worst_slack -min -corner ss] [worst_slack -min -corner ff]]
 report_stage eco_final

@@ -7,7 +7,7 @@
 
 FORMAL_DIR     := $(ECO_DIR)/formal
 FORMAL_SBY     := eco/formal/vrf_counters.sby
-FORMAL_FILES   := $(FORMAL_SBY) eco/formal/vrf_counters_formal.sv
+FORMAL_FILES   := $(FORMAL_SBY) eco/formal/vrf_counters_formal.sv eco/formal/asap7_buffer.sv
 FORMAL_TIMEOUT := 600
 
 .PHONY: eco-formal eco-formal-faults eco-formal-fault-wrapping eco-formal-fault-hold-at-carry \

@@ -16,7 +16,7 @@
    input  logic [1:0]   commit_full,
    input  logic [1:0]   commit_uniform,
    input  logic [1:0]   commit_affine,
-@@ -30,26 +31,46 @@
+@@ -30,27 +31,101 @@
    assign events[5] = 3'(read_conflict[0])     + 3'(read_conflict[1])     + 3'(read_conflict[2])     + 3'(read_conflict[3]);
    assign events[6] = {1'b0, 2'(stall[0])          + 2'(stall[1])};
  
@@ -30,11 +30,6 @@
 +  // gives 0 with no gates of its own. The counter itself takes 0 at a
 +  // capture edge. The reset select comes after the saturation, so a carry
 +  // out of an unknown or full counter never reaches a register in reset.
-+  //
-+  // The carry out is formed from the low three bits and an AND of the rest
-+  // rather than from the 33-bit sum. Synthesized from the sum, it came out
-+  // as a ripple through all 32 bits, 30 ps short of the period before any
-+  // wire, against 43 ps to spare this way.
    for (genvar c = 0; c < 7; c++) begin : g_counter
      logic        count_clk;
      logic [31:0] count_q;
@@ -43,17 +38,57 @@
 +    logic [31:0] sum;
 +    logic [31:0] saturated;
 +    logic [31:0] count_d;
-+
-+    assign added[c]  = events[c] & {3{count_enable}};
-+
-+    assign low_sum   = {1'b0, count_q[2:0]} + {1'b0, added[c]};
-+    assign high_full = &count_q[31:3];
-+    assign sum       = count_q + {29'd0, added[c]};
-+    assign saturated = (high_full & low_sum[3]) ? 32'hFFFF_FFFF : sum;
++    logic [6:0]  group_ones;
++    logic [6:0]  group_ones_kept;
++    logic [7:0]  groups_below;
++    logic [7:0]  groups_below_kept;
++    logic [31:3] ones_below;
  
--    assign added[c] = events[c] & {3{count_enable}};
--
+     assign added[c] = events[c] & {3{count_enable}};
++    assign low_sum  = {1'b0, count_q[2:0]} + {1'b0, added[c]};
+ 
 -    assign next_counts[32*c +: 32] = reset ? 32'd0 : count_q + {29'd0, added[c]};
++    // Carry into each bit from 3 up: the low three bits' carry and all ones
++    // below, in groups of four bits. The group terms pass through kept
++    // buffers. Without them synthesis made a ripple through all 29 bits,
++    // whose 20 gates took 940 ps at SS on the routed block, and with them
++    // the cones' synthesized paths end at 454 ps.
++    for (genvar g = 0; g < 7; g++) begin : g_group
++      assign group_ones[g] = &count_q[4*g+6 : 4*g+3];
++
++      vrf_keep u_group_keep (
++        .in  (group_ones[g]),
++        .out (group_ones_kept[g])
++      );
++    end
++
++    assign groups_below[0] = 1'b1;
++    for (genvar g = 1; g < 8; g++) begin : g_below
++      assign groups_below[g] = groups_below[g-1] & group_ones_kept[g-1];
++    end
++
++    assign groups_below_kept[0] = 1'b1;
++    for (genvar g = 1; g < 8; g++) begin : g_below_keep
++      vrf_keep u_below_keep (
++        .in  (groups_below[g]),
++        .out (groups_below_kept[g])
++      );
++    end
++
++    for (genvar b = 3; b < 32; b++) begin : g_bit
++      localparam int Group = (b - 3) / 4;
++      localparam int First = 4 * Group + 3;
++      if (b == First) begin : g_first
++        assign ones_below[b] = groups_below_kept[Group];
++      end else begin : g_rest
++        assign ones_below[b] = groups_below_kept[Group] & (&count_q[b-1 : First]);
++      end
++    end
++
++    assign high_full = groups_below_kept[7] & count_q[31];
++    assign sum       = {count_q[31:3] ^ (ones_below & {29{low_sum[3]}}), low_sum[2:0]};
++    assign saturated = (high_full & low_sum[3]) ? 32'hFFFF_FFFF : sum;
++
 +    assign next_counts[32*c +: 32] = reset ? 32'd0 : saturated;
 +    assign count_d                 = capture ? 32'd0 : next_counts[32*c +: 32];
  
@@ -71,6 +106,24 @@
      end
    end
  
+ endmodule
++
++// Buffer that synthesis keeps, as a cut in the logic it restructures
++module vrf_keep (
++  input  logic in,
++  output logic out
++);
++
++`ifdef SYNTHESIS
++  BUFx2_ASAP7_75t_L u_buffer (
++    .A (in),
++    .Y (out)
++  );
++`else
++  assign out = in;
++`endif
++
++endmodule
 --- a/rtl/vrf_ring.sv
 +++ b/rtl/vrf_ring.sv
 @@ -222,6 +222,7 @@

@@ -1,6 +1,6 @@
 --- a/doc/spec.rst
 +++ b/doc/spec.rst
-@@ -687,3 +687,57 @@
+@@ -687,3 +687,64 @@
  setup paths ran from the write ports' stage address into the merged lanes,
  which section 9 declares a multicycle path. The sign-off state of each
  check is listed in signoff/pending.
@@ -29,19 +29,26 @@
 +Figure                                 Frozen RTL   Patched RTL
 +=====================================  ===========  ===========
 +changed endpoints                      455          455
-+cells in the cones                     776          1,258
-+start nets (registers and ports)       253          251
++cells in the cones                     780          1,459
++start nets (registers and ports)       249          251
 +=====================================  ===========  ===========
 +
 +The patched cones are larger because each counter bit gains a saturation
-+term and a capture select. The change adds no register, so the scan chains
-+and the clock tree stay as they are.
++term and a capture select, and each counter's carry terms pass through 14
++kept buffers (98 in all). Synthesized without them, the carry into the upper
++bits came out as a ripple of 20 gates, which took 940 ps at SS on the routed
++block and missed setup by 206 ps even with every gate in SLVT. With them the
++cones' synthesized paths end at 454 ps with ideal clocks and no wires. The
++change adds no register, so the scan chains and the clock tree stay as they
++are.
 +
 +12.2 ECO estimate
 +-----------------
 +
-+The estimate below was made from the cone counts above before the first
-+ECO run, and the ECO configuration holds the ECO to its bounds. In the
++The estimate below was made before any ECO run had finished, from the
++first count of the cones (776 cells in the frozen netlist's and 1,258 in
++that of the first patch, whose carry out came from the 33-bit sum), and
++the ECO configuration holds the ECO to its bounds. In the
 +frozen flow the cell count grew by 14% from synthesis to sign-off (62,201
 +to 71,073 cells in the closing run of commit 958aeb9) with buffers and
 +hold cells, so the old cones in the routed block are taken 14% larger than

@@ -15,7 +15,9 @@ empty home folder and other work beside it: first on a copy of the working
 tree before the flow was committed, then on a clean clone of commit
 ``a5d9f61``. The second run passed every step in 31 minutes. Synthesis to
 detailed placement reproduced the figures of run record Placement at SS
-exactly in both runs, so the flow repeats at a fixed thread count.
+exactly in both runs, so the flow repeats at a fixed thread count through
+detailed placement. Later stages can part between builds (run record Flow
+Repeatability at 12 Threads).
 
 The stage times of the first run are listed below.
 
