@@ -27,7 +27,7 @@
        case_fail("bench: the core was not quiet at the second capture");
        return;
      end
-@@ -3159,6 +3159,170 @@
+@@ -3159,6 +3159,201 @@
      set_enables(3'b111);
    endtask
  
@@ -195,20 +195,52 @@
 +             capture_edge, lost[FULL_READS]);
 +  endtask
 +
++  // One interval of burst traffic between two quiet captures, until
++  // full_reads passes 2^15. No other interval of the bench carries out of
++  // bit 14, which passes through the group term of bits 11 to 14.
++  localparam longint LONG_READS = 40000;
++
++  task automatic interval_long();
++    longint first;
++    longint start_edge;
++
++    set_enables(3'b111);
++    capture_counters(1'b0, ring_pattern(3'b111));
++    ring_wait();
++    if (failed) return;
++    first      = model.count_low[FULL_READS];
++    start_edge = model.core_edge_index;
++
++    start_burst();
++    while (model.count_low[FULL_READS] - first < LONG_READS && !failed) begin
++      step();
++    end
++    read_counters();
++    if (failed) return;
++    if (counters_read[FULL_READS] < LONG_READS) begin
++      case_fail($sformatf("long interval read out full_reads %0d, expected at least %0d",
++                          counters_read[FULL_READS], LONG_READS));
++      return;
++    end
++    $display("INFO %0s interval of %0d edges read out: %0s", case_name,
++             model.core_edge_index - start_edge, counter_text());
++  endtask
++
    // Review cases one after another, +item=R12 for one alone
    function automatic bit review_chosen(string item);
      case_name     = item;
-@@ -3195,6 +3359,9 @@
+@@ -3195,6 +3390,10 @@
      if (review_chosen("R14a")) ring_reset_in_update();
      if (review_chosen("R14b")) core_reset_in_ring_reset();
      if (review_chosen("R17"))  updates_while_busy();
 +    if (review_chosen("interval_traffic"))    intervals_in_traffic();
 +    if (review_chosen("interval_core_reset")) intervals_with_core_reset();
 +    if (review_chosen("interval_ring_reset")) interval_lost_to_ring_reset();
++    if (review_chosen("interval_long"))       interval_long();
      capture_counters(1'b0, ring_pattern(3'b111));
      ring_wait();
      if (!failed) begin
-@@ -3292,7 +3459,7 @@
+@@ -3292,7 +3491,7 @@
      checked = model.snapshots_checked;
      ring_wait();
  

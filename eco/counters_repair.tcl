@@ -79,9 +79,9 @@ proc cell_state {} {
 }
 
 # New and resized cells are legalized with every start cell locked. Every
-# net on a cell that is not a start cell then loses its wires and gets a new
-# global route: repair sizes cells, which moves their pins, and inserts
-# buffers, which splits nets.
+# net on a cell that repair added, sized or moved then loses its wires and
+# gets a new global route: a sized cell's pins move, and a new buffer splits
+# a net.
 proc place_repairs {before} {
     set block [ord::get_db_block]
     set locked {}
@@ -104,12 +104,16 @@ proc place_repairs {before} {
     set nets [dict create]
     foreach inst [$block getInsts] {
         set name [$inst getName]
-        if {[dict exists $before $name]
-            && [list [[$inst getMaster] getName] {*}[$inst getLocation]] ne [dict get $before $name]} {
+        if {[string match FILLER* [[$inst getMaster] getName]]} continue
+        if {[dict exists $before $name]} {
+            lassign [dict get $before $name] master x y
+            set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+            if {$now eq [dict get $before $name]} continue
             if {[is_start_cell $inst]} { error "eco: start cell $name changed in repair" }
             incr changed
+            # A Vt swap keeps the footprint and pins, so its wires stay.
+            if {[list [vt_base [lindex $now 0]] {*}[lrange $now 1 2]] eq [list [vt_base $master] $x $y]} continue
         }
-        if {[is_start_cell $inst] || [string match FILLER* [[$inst getMaster] getName]]} continue
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
             if {$net ne "NULL" && ![$net isSpecial]} { dict set nets [$net getName] $iterm }
@@ -123,7 +127,13 @@ proc place_repairs {before} {
         $iterm connect $net
     }
     global_route -end_incremental -allow_congestion
-    puts "eco: $added repair cells, $changed new cells sized or moved, [dict size $nets] nets routed again"
+    puts "eco: $added repair cells, $changed new cells swapped, sized or moved, [dict size $nets] nets routed again"
+    return [dict size $nets]
+}
+
+proc vt_base {master} {
+    regsub {_ASAP7_75t_(L|SL|R)$} $master {} base
+    return $base
 }
 
 # The first round repairs the new cones on wires estimated from the
@@ -142,8 +152,11 @@ proc estimated_round {} {
     repair_design -slew_margin $eco(slew_margin) -cap_margin $eco(cap_margin)
     repair_timing -setup -setup_margin $eco_change(setup_margin) -sequence $eco_change(setup_moves)
     protect_start 0
-    place_repairs $before
-    route_eco $::report_dir/eco_repair.drc.rpt
+    if {[place_repairs $before] > 0} {
+        route_eco $::report_dir/eco_repair.drc.rpt
+    } else {
+        finish_fill
+    }
 }
 
 # Later rounds read the extraction. Setup is repaired by Vt swap only, which
@@ -159,8 +172,11 @@ proc extracted_round {} {
     repair_timing -setup -setup_margin 0 -sequence vt_swap
     repair_timing -hold -hold_margin $eco_change(hold_margin) -max_buffer_percent $cts(hold_buffer_percent)
     protect_start 0
-    place_repairs $before
-    route_eco $::report_dir/eco_repair.drc.rpt
+    if {[place_repairs $before] > 0} {
+        route_eco $::report_dir/eco_repair.drc.rpt
+    } else {
+        finish_fill
+    }
 }
 
 define_process_corner -ext_model_index 0 rules

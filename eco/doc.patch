@@ -109,37 +109,86 @@
  snapshot                        written only on a capture, with snapshot_valid = not in reset
  =============================== =============================================================
  
-@@ -619,9 +628,18 @@
+@@ -619,9 +628,22 @@
  review              the second review's cases R12 and R16, and ``age_order``: three full
                      commits that wait for one main port go in age order; one case a run
                      with ``+item``
 -ring_cases          the second review's ring cases R13 and R14, one a run with ``+item``
 +ring_cases          the second review's ring cases R13, R14 and R17, and the counter
-+                    intervals: four captures under traffic, captures across core resets
-+                    and captures lost to a ring reset. One a run with ``+item``
++                    intervals: four captures under traffic, captures across core resets,
++                    captures lost to a ring reset and one interval of over 40,000 full
++                    reads. One a run with ``+item``
  =================== =====================================================================
  
 +The scoreboard holds each snapshot to the events of its own interval. An
 +event seen at the ports from four edges before to 16 edges after the capture
 +edge may fall on either side of it. It also holds the sum of the snapshots
 +read out in a row to the events since the capture edge before the first of
-+them, which is exact when the captures at both ends find the core quiet. No
-+run reaches 2\ :sup:`32` events, so the saturation is not simulated.
++them, which is exact when the captures at both ends find the core quiet.
++The longest interval (``interval_long``) is about 31,000 edges of burst
++traffic between two quiet captures, in which ``full_reads``,
++``compressed_reads`` and ``read_conflicts`` pass 2\ :sup:`15`. No run
++reaches 2\ :sup:`32` events, so the saturation is not simulated.
 +
  The bench cannot override parameters, so it tests the delivered value of
  ``EXPANDERS`` (2). The RTL was also run through the bench at 3 and 4.
  
-@@ -669,6 +687,14 @@
+@@ -649,26 +671,54 @@
+ 
+ Mutants that survive the bench are listed below with the reason no port-level
+ test reaches them. Each stays a known weakness. The draw is that of the
+-frozen RTL (commit 1364097), where 28 of 30 mutants over all modules and 19
+-of 20 in control logic are caught (two more control mutants are proven
+-equivalent by the check itself).
++release 1.1 RTL, where 27 of 30 mutants over all modules and 19 of 20 in
++control logic are caught (two more control mutants are proven equivalent by
++the check itself). The draw of the frozen RTL (commit 1364097) caught 28 of
++30 and 19 of 20, and its survivors 6, 10 and 99 are numbered 6, 11 and 99
++here.
+ 
+ ====== ================================================== ==========================================
+ Number Mutant                                             Reason
+ ====== ================================================== ==========================================
+ 6      age comparison threshold 32 changed to 34          stamps in flight span at most 30, so the
+                                                           two thresholds never differ
+-10     clock gate test pin inverted (bank 3 side          test_mode is 0 in every functional run,
++7      group term of bits 19 to 22 of ``full_writes``     changes the count only at a carry into
++       stuck at 0                                         bit 23, after 2\ :sup:`23` full commits in
++                                                          one interval
++11     clock gate test pin inverted (bank 3 side          test_mode is 0 in every functional run,
+        capture gate)                                      and the gate then only loads a register
+                                                           that no output reads in that cycle
+ 99     side read capture enable stuck at 1 (bank 0)       loads a register that no output reads then
+ ====== ================================================== ==========================================
+ 
+-The capture gating check of section 10.1 fails on mutants 10 and 99 at edge
++The capture gating check of section 10.1 fails on mutants 11 and 99 at edge
+ 1, in the first core reset (``make bench-faults``). The sign-off mutant check
  runs only the bench of design.json, on a flattened netlist, so both still
  survive there.
  
-+The draw on the release 1.1 RTL gives the same figures and the same three
-+survivors, and its one mutant in ``vrf_counters`` (bit 16 of a counter
-+stuck at 1) is caught. No run takes the saturating arm of a counter's sum,
-+which is the one branch the runs leave uncovered. A mutant of that arm or of
-+its all-ones constant would survive, because it shows only after
-+2\ :sup:`32` - 4 events in one interval. The saturation is therefore proved
-+formally rather than simulated.
++Four mutants of the draw are in ``vrf_counters``, all in the carry terms and
++their kept buffers. Mutants 16 and 110 invert a term, which shows at the
++first carry out of the low three bits, and are caught. Mutant 106 holds the
++kept group term of bits 11 to 14 of ``full_reads`` at 0, which changes the
++count only when it carries into bit 15. The ``interval_long`` item of the
++ring_cases run takes ``full_reads`` past 40,000 in one interval and checks
++the snapshot exactly, and the mutant check catches 106 there.
++
++Mutant 7 is the same kind of fault eight bits higher, in ``full_writes``. It
++needs 2\ :sup:`23` full commits in one interval, at least 4.2 million edges
++(3.9 ms) at two commits an edge, far longer than any run. The counter proof
++covers it instead. ``make eco-formal`` proves by k-induction that, for any
++held count, each counter's next value for the snapshot and for the register
++is the held count plus the events of the edge, saturated at all ones, 0 in
++core reset and 0 in the register at a capture edge. The kept buffers are
++modelled as wires in the proof, so a group term stuck at 0 breaks the sum at
++the carry into bit 23.
++
++No run takes the saturating arm of a counter's sum, which is the one branch
++the runs leave uncovered. A mutant of that arm or of its all-ones constant
++would survive, because it shows only after 2\ :sup:`32` - 4 events in one
++interval. The same proof covers the saturation.
 +
  11 Status
  =========

@@ -51,6 +51,11 @@ proc route_eco {report} {
         eco_reroute_cells $stopped
     }
     puts "eco: $round rounds of pin access repair"
+    finish_fill
+}
+
+proc finish_fill {} {
+    global route
     filler_placement $route(fillers)
     global_connect
 }

@@ -16,7 +16,7 @@
    input  logic [1:0]   commit_full,
    input  logic [1:0]   commit_uniform,
    input  logic [1:0]   commit_affine,
-@@ -30,27 +31,101 @@
+@@ -30,27 +31,97 @@
    assign events[5] = 3'(read_conflict[0])     + 3'(read_conflict[1])     + 3'(read_conflict[2])     + 3'(read_conflict[3]);
    assign events[6] = {1'b0, 2'(stall[0])          + 2'(stall[1])};
  
@@ -108,20 +108,16 @@
  
  endmodule
 +
-+// Buffer that synthesis keeps, as a cut in the logic it restructures
++// Buffer cell that synthesis keeps, as a cut in the logic it restructures
 +module vrf_keep (
 +  input  logic in,
 +  output logic out
 +);
 +
-+`ifdef SYNTHESIS
 +  BUFx2_ASAP7_75t_L u_buffer (
 +    .A (in),
 +    .Y (out)
 +  );
-+`else
-+  assign out = in;
-+`endif
 +
 +endmodule
 --- a/rtl/vrf_ring.sv
@@ -144,3 +140,19 @@
    vrf_clock_gate u_snapshot_gate (
      .clk       (clk),
      .enable    (capture_arrived),
+--- /dev/null
++++ b/tb/models/asap7_buffer.sv
+@@ -0,0 +1,13 @@
++// ============================================================================
++// asap7_buffer.sv
++// Behavioral model of the ASAP7 buffer cell kept in the RTL
++// ============================================================================
++
++module BUFx2_ASAP7_75t_L (
++  input  logic A,
++  output logic Y
++);
++
++  assign Y = A;
++
++endmodule

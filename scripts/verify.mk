@@ -24,7 +24,7 @@ verify-faults: verify-fault-xcheck verify-fault-scan
 
 verify-fault-xcheck:
 	@rm -rf $(XCHECK_BAD) && mkdir -p $(XCHECK_BAD)
-	@cp -r rtl $(XCHECK_BAD)/rtl
+	@cp -r rtl $(XCHECK_BAD)/rtl && mkdir -p $(XCHECK_BAD)/tb && cp -r tb/models $(XCHECK_BAD)/tb/
 	@patch -s -p1 -d $(XCHECK_BAD) < tests/cases/xcheck_no_valid_reset.patch
 	@if nice tclsh scripts/xcheck.tcl $(XCHECK_BAD) $(XCHECK_BAD)/run > $(XCHECK_BAD)/result.txt 2>&1; then \
 	    echo "verify-faults: xcheck passed the RTL without the operand valid reset"; exit 1; fi

@@ -46,10 +46,11 @@ set sources {}
 foreach name [dict get $design files] {
     lappend sources [file join $source_root $name]
 }
-foreach name {tb/models/fakeram7_64x256.sv tb/models/fakeregfile_64x64.sv tb/models/asap7_icg.sv
-              scripts/xcheck_tb.sv} {
-    lappend sources $name
-}
+# Cell and macro models come with the sources, so that a patched copy can
+# bring its own.
+set models [lsort [glob -nocomplain -directory [file join $source_root tb models] *.sv]]
+if {[llength $models] == 0} { fail "no models in [file join $source_root tb models]" }
+lappend sources {*}$models scripts/xcheck_tb.sv
 foreach name $sources {
     if {![file readable $name]} { fail "cannot read $name" }
 }
