@@ -146,10 +146,13 @@ foreach start $eco_plan(starts) {
     dict set touched [$net getName] 1
 }
 
+# New names take the prefix eco_, with brackets escaped as the database
+# holds those of the synthesized netlist. Unescaped, a net named after a
+# module port in a generate loop reached the extraction in part only.
 proc eco_name {name kind} {
     set block [ord::get_db_block]
     set base [string trim $name _]
-    set candidate "eco_$base"
+    set candidate [string map {[ \[ ] \]} "eco_$base"]
     set found [expr {$kind eq "inst" ? [$block findInst $candidate] : [$block findNet $candidate]}]
     if {$found ne "NULL"} { error "eco: $kind $candidate exists already" }
     return $candidate
