@@ -813,3 +813,51 @@ ps. The check reports this as a tightened limit, which it allows.
 from ``tests/cases/tech_*.sed`` or a deleted file, and passes only when the
 check fails on each for its planted reason. The first run on a clean clone
 is recorded in run record Technology Set-up on a Clean Clone.
+
+7 Functional ECO on the Routed Block
+====================================
+
+A change after hand-off is made on the frozen routed block, so that the
+frozen RTL, bench and scripts keep rebuilding it. Release 1.1's counter
+change (run record Counter ECO of Release 1.1) is the model. Its files are
+listed below.
+
+================================== ==========================================================
+File                               Content
+================================== ==========================================================
+``eco/*.patch``                    RTL, bench, model and document changes, applied in name
+                                   order to copies under ``build/eco/src``
+``eco/design.json``                the ECO's design file, naming the copies
+``eco/cones.py``                   changed endpoints by name pattern, their fan-in cones in
+                                   the patched netlist and the start registers
+``eco/counters_eco.tcl``           the old cones removed, the new ones copied in, placed
+                                   with every start cell locked and routed incrementally
+``eco/counters_repair.tcl``        repair of the new cones with the start cells kept
+``eco/settings.tcl``               placement spread, margins and rounds of the ECO
+``eco/frozen_except.py``           the removed cells written into the configuration
+``signoff/amethyst_vrf_eco.toml``  the ECO's configuration with its ``[frozen]`` table
+================================== ==========================================================
+
+The copy is synthesized by ``flow/synth.tcl``. Register names match
+between the frozen and the patched netlists, while gate and net names do
+not, so the cones are found from the changed registers and clock gates back
+to registers, clock gates, macros and ports. A start register is found in
+the frozen database by its name, and a port by the input buffer that it
+drives. The old cones are not listed at all: each changed endpoint is cut
+from its net, and every gate that then drives nothing is removed, whatever
+the frozen flow named it. Repair works on the new cells and on the nets that
+reach them only, since every other cell and net is marked don't-touch.
+
+Synthesis restructures what it is given, and the frozen script maps for a
+delay target that its own model meets while the placed block does not. A
+wide increment came out as a ripple of 20 gates in the ECO, with nothing
+in the flow to undo it, so timing-critical structure in an ECO's RTL must
+be cut with kept cells (``vrf_keep``). Three tool traps were met on the way:
+
+- Rebuffering in ``repair_timing`` builds its trees from global routes and
+  stops with RSZ-0074 on a new net. Setup repair leaves it out.
+- A Vt swap with no incremental global route started stops the session in
+  the router's net callback.
+- New names must escape brackets as the database holds the synthesized
+  ones (``u_ring.snapshot_q\[40\]_reg``), or the extraction reaches their
+  nets in part only.
