@@ -152,7 +152,7 @@ foreach start $eco_plan(starts) {
 proc eco_name {name kind} {
     set block [ord::get_db_block]
     set base [string trim $name _]
-    set candidate [string map {[ \[ ] \]} "eco_$base"]
+    set candidate [string map {[ \\[ ] \\]} "eco_$base"]
     set found [expr {$kind eq "inst" ? [$block findInst $candidate] : [$block findNet $candidate]}]
     if {$found ne "NULL"} { error "eco: $kind $candidate exists already" }
     return $candidate
