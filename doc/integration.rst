@@ -11,30 +11,34 @@ Amethyst-VRF Integration Notes
 =======
 
 Amethyst-VRF is delivered as one hard block, ``amethyst_vrf``, placed once
-in each slice of the shader core, forty times in a chip. The figures in
-these notes come from the closing sign-off run of commit f50c4bc (run
-record Closing and Release Run of Commit f50c4bc) and from the hand-off views
-that ``make handoff`` wrote from that run's final database. Each table
-names the run it comes from, and figures that rest on the macros'
-typical-only views are marked as estimates.
+in each slice of the shader core, forty times in a chip. These notes
+describe release 1.1, the block with interval counters that the counter ECO
+writes on the frozen routed block. Its figures come from the closing run of
+release 1.1, commit 84e7aa3 (run record Counter ECO of Release 1.1, section
+4), and from the hand-off views that ``make eco-handoff`` wrote from the
+ECO's final database. Each table names the run it comes from, and figures
+that rest on the macros' typical-only views are marked as estimates. Ports,
+pins, outline, macros, scan chains and clock tree are those of the frozen
+block, and the abstract LEF is the same file.
 
-The block is signed off: that run gave SIGNOFF PASS with nothing pending,
-and the project's own checks and stage margin check passed. The same build
-passed ``signoff run --release``, and commit f50c4bc is release 1.0.
+The ECO's block met every limit of the specification in that run, and its
+sign-off configuration passed every check but one bound that the ECO set
+itself (rerouted nets, 2,692 against 2,000), so release 1.1 is not signed
+off. Release 1.0 (commit f50c4bc) is described in the notes at that commit.
 
-The block's main figures in the run of commit f50c4bc are listed below.
+The block's main figures in the closing run of release 1.1 are listed below.
 
 ======================== ===========================================================
 Item                     Value
 ======================== ===========================================================
 outline (die)            159.732 x 233.280 um, origin at the south-west corner
 core                     146.772 x 220.320 um, 6.48 um inside each die edge
-standard cells           71,436 placed, 10,519.1 um2, of which 13,038 scan flops
+standard cells           71,739 placed, 10,378.2 um2, of which 13,038 scan flops
 macros                   four fakeram7_64x256 and four fakeregfile_64x64, 7,160.7 um2
-signal wire              779,110 um on M2 to M7 at detailed route, none on M1, M8 or M9
+signal wire              805,472 um on M2 to M7, none on M1, M8 or M9
 supply layers            M8 ring in the margin, M9 straps that are the supply pins
 supply                   0.63 V at SS (100 C), 0.70 V at TT (25 C), 0.77 V at FF (0 C)
-setup and hold           +11.4 ps at SS, +7.9 ps at FF, every mode (estimates)
+setup and hold           +24.2 ps at SS, +8.0 ps at FF, every mode (estimates)
 ======================== ===========================================================
 
 2 Pins
@@ -69,7 +73,7 @@ the macros' M4 supply pins through stacks five cuts wide.
 
 The static drop of section 3.3 was computed with every M9 strap held at the
 ideal supply along its whole length. The parent's grid must therefore
-connect to all 22 straps over their length, for example with its own M9
+connect to all 24 straps over their length, for example with its own M9
 straps laid over the block's at the same positions and widths, or with vias
 from a layer above M9. No parent signal should cross the block on M9,
 which is kept for the grid.
@@ -79,14 +83,14 @@ which is kept for the grid.
 
 The specification limits the static drop to 3% of the 0.70 V typical supply
 (21 mV) on each rail, for the block and the chip's grid together. The
-block's own share in the run of commit f50c4bc is listed below. It is an
+block's own share in the closing run of release 1.1 is listed below. It is an
 estimate, since the macros' power is taken from the specification's figures
 (8 mW for each main macro and 2 mW for each side macro).
 
 ====== ======= ================ ================================================
 Rail   Drop    Share of 3%      Worst point
 ====== ======= ================ ================================================
-VSS    20.0 mV 2.85% (95%)      side macro of bank 1, at (75.946, 140.160) um
+VSS    20.0 mV 2.85% (95%)      side macro of bank 3, at (75.946, 45.600) um
 VDD    15.1 mV 2.16% (72%)      the same
 ====== ======= ================ ================================================
 
@@ -98,19 +102,19 @@ on VSS.
 3.4 Power
 ---------
 
-Power at TT on the workload run in func mode was 102.1 mW in the run of
-commit f50c4bc. It is an estimate, because the macros' share comes from the
+Power at TT on the workload run in func mode was 101.5 mW in the closing
+run of release 1.1. It is an estimate, because the macros' share comes from the
 specification's figures and the activity from a simulation without cell
 delays, which leaves glitch power out. Its parts are listed below.
 
 ========================== ========== ===============================
 Part                       Power (mW) Note
 ========================== ========== ===============================
-macros                     75.8       Liberty and specification figures
-sequential cells           10.1
-combinational cells        11.0
-clock tree                 5.3        clock buffers and clock gates
-total                      102.1      489.9 nJ over a 4,798 ns run
+macros                     76.0       Liberty and specification figures
+sequential cells           10.0
+combinational cells        10.5
+clock tree                 5.1        clock buffers and clock gates
+total                      101.5      487.2 nJ over the workload run
 ========================== ========== ===============================
 
 4 Clocks
@@ -138,30 +142,30 @@ Pin          x (um)   Layer     Period func              Period shift
 ----------------------------
 
 Each clock has its own tree inside the block, from its pin to every
-register and macro clock pin. The insertion delays and skews of the run of
-commit f50c4bc are listed below, in ps. The mean arrival is the sign-off
+register and macro clock pin. The insertion delays and skews of the closing
+run of release 1.1 are listed below, in ps. The mean arrival is the sign-off
 figure, taken midway between early and late arrival over every register. The
 register range is the late arrival with the SDC's derates, from the clock
-report (Amethyst-VRF Flow and Technology Set-up, section 4.3) for ``clk``
-and from the OpenSTA read of the hand-off views for ``clk_ring`` (run record
-Hand-off Views of Commit 034a432, section 7). The port-register spread is the largest
+report (Amethyst-VRF Flow and Technology Set-up, section 4.3) for ``clk``,
+and from the OpenSTA read of the ECO's hand-off views for ``clk_ring``
+(``make eco-handoff-read``, at SS and FF only). The port-register spread is the largest
 distance of a port register from the mean, which sign-off holds to 5% of
 the period for ``clk``.
 
 ============ ====== ============ ================ ========== ======================
 Clock        Corner Mean arrival Register range   Skew       Port-register spread
 ============ ====== ============ ================ ========== ======================
-``clk``      SS     371.1        368.0 to 435.2   67.2       26.4 (limit 46.85)
-``clk``      TT     274.5        274.6 to 321.2   46.6       17.1
-``clk``      FF     220.2        219.3 to 260.8   41.5       20.8
-``clk_ring`` SS     199.9        198.5 to 216.5   18.0       12.7 (limit 500)
-``clk_ring`` TT     147.0        not reported     -          10.8
-``clk_ring`` FF     117.5        113.8 to 128.2   14.4       10.1
+``clk``      SS     341.3        315.1 to 409.4   94.3       21.9 (limit 46.85)
+``clk``      TT     253.1        232.0 to 301.3   69.4       15.4
+``clk``      FF     203.3        184.9 to 240.5   55.6       12.8
+``clk_ring`` SS     215.5        225.4 to 246.5   21.1       12.7 (limit 500)
+``clk_ring`` TT     159.5        not reported     -          7.1
+``clk_ring`` FF     128.2        132.1 to 143.8   11.7       6.0
 ============ ====== ============ ================ ========== ======================
 
-The macros' clock pins lie between 314.4 and 381.1 ps at SS and between
-186.6 and 227.4 ps at FF. Clock pin slew at TT is at most 43.5 ps, within
-the 60 ps limit, and 56.3 ps at SS.
+The macros' clock pins lie between 247.8 and 378.4 ps at SS and between
+146.1 and 225.2 ps at FF. Clock pin slew at TT is at most 47.4 ps, within
+the 60 ps limit.
 
 4.3 Clock at the parent
 -----------------------
@@ -171,13 +175,13 @@ block's own registers, not from the clock pin. A parent register that
 launches into the block or captures from it must therefore see its clock
 edge at that mean arrival. The parent's tree must reach the block's
 ``clk`` pin earlier than its own registers by the mean insertion delay
-(371.1 ps at SS and 220.2 ps at FF in the run of commit f50c4bc), and the
+(341.3 ps at SS and 203.3 ps at FF in the closing run of release 1.1), and the
 same holds for ``clk_ring``. The Liberty views carry the block's insertion
 delay as ``min_clock_tree_path`` and ``max_clock_tree_path`` on both clock
 pins, so that a parent clock tree can balance against it.
 
 With the block's clock pin at the parent's clock edge instead, the models
-of the run of commit f50c4bc ask for up to 249.4 ps of hold at SS and
+of release 1.0's run of commit f50c4bc asked for up to 249.4 ps of hold at SS and
 159.6 ps at FF at the west inputs, and up to 105.1 ps at SS at the inputs
 timed on ``clk_ring`` (run record Hand-off Views of Commit 034a432,
 section 7). Note
@@ -356,4 +360,5 @@ typical view only. A parent timed with propagated clocks, the SS model for
 setup and the FF model for hold sees the block as sign-off saw it. The views were read back
 into OpenROAD and OpenSTA as recorded in the run record Hand-off Views of
 Commit 034a432, whose section 7 reads the views of the run of commit
-f50c4bc.
+f50c4bc. Release 1.1's views were read back by ``make eco-handoff-read``
+(run record Counter ECO of Release 1.1, section 5).

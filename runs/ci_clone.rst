@@ -368,3 +368,11 @@ on the machine as it was, is the figure that the README gives.
 A clean clone of commit a06f507, which differs from 958aeb9 only in
 records and documents, passed alone on the restarted machine in 6 min 35
 s.
+
+Commit 91067df added the ECO's checks to CI: the patch applied to the
+copies, the ECO configuration's lock, design, bench, coverage and mutant
+checks after the frozen one's, the counter proof and its four bad inputs,
+and the DRC draw summary on its bad input. Its clean clone passed in 9 min
+48 s beside the frozen flow of a sign-off run at twelve threads. A clean
+clone of commit 84e7aa3, release 1.1, passed in 10 min 20 s beside the
+frozen ECO stage of release 1.1's closing run.

@@ -108,4 +108,17 @@ CI through the chain   legalized chain     not run  not run  not run   not run  
 stage (b9db2fb,        placement
 baec5b9, efcd57d,
 9c71d77, 3d4ceda)
+Counter ECO, first     ECO edit, before    -536.9   -139,428 +7.1      not run  not run 10,360.8     eco_counters.rst
+patch (sum carry out)  repair
+Counter ECO, kept      ECO repair,         -206.4   -22,990  +6.4      not run  0       10,368.9     eco_counters.rst
+carry, no buffers      extracted
+(second patch)
+Counter ECO, kept      ECO, trial          +22.6    0        +7.7      not run  0       10,378.3     eco_counters.rst
+buffers, trial         sign-off, failed
+                       names and goal
+Release 1.1, 84e7aa3,  frozen, sign-off    +23.8    0        +10.0     0        0       10,317.0     eco_counters.rst
+frozen block           SIGNOFF PASS
+Release 1.1, 84e7aa3,  ECO, sign-off       +24.2    0        +8.0      0        0       10,378.2     eco_counters.rst
+counter ECO            SIGNOFF OPEN
+                       (nets_rerouted)
 ====================== =================== ======== ======== ========= ======== ======= ============ ===================

@@ -10,129 +10,122 @@ writeback ports, and carries a daisy-chained ring of enables and counters on
 its own clock. The RTL, its testbench, the constraints and a Yosys and
 OpenROAD Tcl flow driven by make are in this repository.
 
-![Routed block, closing sign-off run of commit f50c4bc](runs/flow_closing_f50c4bc.png)
+In release 1.1 the seven event counters of the ring segment are interval
+counters: each saturates at 2^32 - 1 and restarts after every capture edge.
+The change is an ECO on the frozen routed block. Its RTL, bench, model and
+document changes are patches in eco/, which `make eco-src` applies to copies
+under build/eco/src (the Interface Description and specification of release
+1.1 are build/eco/src/doc/interface.rst and spec.rst), and the files in rtl/,
+tb/ and doc/spec.rst and doc/interface.rst are release 1.0's.
+
+![Routed block of release 1.1 with the ECO's new cells in red, closing run of commit 84e7aa3](runs/eco_counters_84e7aa3.png)
+
+## Releases
+
+| Release | Commit | Delivers | Closing run |
+|---|---|---|---|
+| 1.0 | f50c4bc | the block with wrapping event counters | run record Closing and Release Run of Commit f50c4bc |
+| 1.1 | 84e7aa3 | interval counters, as an ECO on the frozen block of commit 958aeb9's flow | run record Counter ECO of Release 1.1, section 4 |
+
+The flow of commit 958aeb9, which builds release 1.1's frozen block, was
+signed off on its own in run record Closing Run of Commit 958aeb9. Tags are
+not used; a release is named by its commit.
 
 ## Targets and results
 
-The figures below come from the closing run, one `make signoff` of commit
-f50c4bc on a clean clone with an empty build folder, through the ECO stage,
-views, GDS, own checks and `signoff run --record` (run record Closing and
-Release Run of Commit f50c4bc). Timing, power and IR figures rest on the
-macros' typical-only views and the specification's macro power, so they are
-estimates. Figures before the clock tree use ideal clocks, and figures
-before routing use estimated parasitics.
+The figures below come from release 1.1's closing run, one `make signoff
+THREADS=12 SIGNOFF_FLAGS=--record` of commit 84e7aa3 on a clean clone with
+an empty build folder, not restarted, from 00:48 to 02:58 UTC on 2026-12-23
+(run record Counter ECO of Release 1.1, section 4). It built the frozen
+block with the flow of commit 958aeb9, then the ECO on its final database,
+ran the own checks on both and both sign-off configurations side by side.
+Timing, power and IR figures rest on the macros' typical-only views and the
+specification's macro power, so they are estimates. Earlier releases'
+figures stay in their run records.
 
-| Target | Limit | Measured | Source |
+| Target | Limit | Frozen block | ECO block (release 1.1) |
 |---|---|---|---|
-| Read operands per cycle (workload) | at least 4 | 4 | closing run, f50c4bc |
-| Compressed writes per cycle (workload) | at least 2 | 2 | closing run, f50c4bc |
-| Read latency | at most 7 cycles | 7 | closing run, f50c4bc |
-| Line and branch coverage | 90% | 100% (433 of 433) and 100% (120 of 120) | closing run, f50c4bc |
-| Mutants caught (all, control) | 85%, 70% | 93.3%, 95% (survivors 6, 10, 99, doc/spec.rst 10.2) | closing run, f50c4bc |
-| Cells at first synthesis | about 50,000 | 51,555 (EXPANDERS 2); 62,201 with the delivered synthesis | runs/sizing.rst; closing run, f50c4bc |
-| Die area | at most 37,263 um2 | 37,262 um2 (159.732 x 233.280 um) | closing run, f50c4bc |
-| Starting utilization | 50% | 49.9% | closing run, f03aa4e (same floorplan) |
-| Scan chains | 8, balanced within 10% | 8 of 1,628 to 1,632 flops (spread 0.2%); scan flush passes on all 8 (13,038 flops) | closing run, f50c4bc |
-| SLVT share of cells | at most 25% | 4.2% (2,982 of 71,436) after the ECO | closing run, f50c4bc |
-| Setup WNS at placement, SS | no worse than -47 ps | +45.8 ps | closing run, f50c4bc |
-| Setup and hold WNS after the clock tree | 0 ps | -19.8 ps at SS (one clock gate enable), +9.8 ps at FF | closing run, f50c4bc |
-| Setup WNS at global route, SS | 0 ps | -16.2 ps on the same enable, no overflow | closing run, f50c4bc |
-| Detailed route | no violation | 0 at the routed stage; the ECO router's report lists 221 markers that sign-off's routing check does not find | closing run, f50c4bc |
-| Setup and hold, routed and extracted, before ECO | 0 ps | -12.7 ps at SS (within the ECO's 80 ps budget); hold +3.2 ps at FF | closing run, f50c4bc |
-| Setup and hold, sign-off, every mode and corner | 0 ps | setup +11.4 ps at SS, hold +7.9 ps at FF | closing run, f50c4bc |
-| Port-register skew, every corner | 46.85 ps | 26.4 ps at SS | closing run, f50c4bc |
-| Clock pin slew at TT | 60 ps | 43.5 ps, no pin over | closing run, f50c4bc |
-| Max transition | 320 ps | 289 ps at SS, no pin over | closing run, f50c4bc |
-| DRC (sign-off deck, 77 windows) | no judged marker | none | closing run, f50c4bc |
-| Static IR drop, each supply | at most 3% | 2.85% VSS, 2.16% VDD (estimate) | closing run, f50c4bc |
-| Power at TT, workload activity | none | 102.1 mW (estimate) | closing run, f50c4bc |
-| Layer RC, M2 to M7 against OpenRCX | within 5% | R within 0.1%, C within 2.1% (M7 +2.1%, M4 +1.3%) | `make layer-rc`, closing run, f50c4bc |
-| Stage margins | each stage's loss within its margin | pass: 78.6 ps from placement repair to the clock tree against 130 ps, the other stages within theirs | `make stage-margins`, closing run, f50c4bc |
-| Sign-off (routed, extracted, all modes and corners) | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed, nothing pending | closing run, f50c4bc |
-| Release bars | SIGNOFF PASS with `--release` | SIGNOFF PASS, 29 checks passed, record included | `signoff run --release` on the build of the closing run, f50c4bc |
+| Read operands per cycle (workload) | at least 4 | 4 | 4 |
+| Compressed writes per cycle (workload) | at least 2 | 2 | 2 |
+| Read latency | at most 7 cycles | 7 | 7 |
+| Line and branch coverage | 90% | 100% and 100% | 100% and 99.2% (the saturating arm, which no run reaches) |
+| Mutants caught (all, control) | 85%, 70% | 93.3%, 95% | 90%, 95% (survivors 6, 7, 11 and 99, specification of release 1.1, section 10.2) |
+| Counter proof (k-induction) | proved | not applicable | proved, and fails on its four bad inputs (`make eco-formal`, `make eco-formal-faults`) |
+| Die area | at most 37,263 um2 | 37,262 um2 | 37,262 um2, outline unchanged |
+| Cells | about 50,000 at synthesis | 71,071 placed | 71,739 placed (1,459 added, 791 removed, none moved or resized) |
+| Scan chains | 8, balanced within 10% | 8 of 1,629 to 1,630 flops, flush passes | the same chains, flush passes on the ECO's netlist |
+| SLVT share of cells | at most 25% | 3.3% at detailed placement | 4.4% (3,161 of 71,739) |
+| Setup and hold, sign-off, every mode and corner | 0 ps | +23.8 ps at SS, +10.0 ps at FF | +24.2 ps at SS, +8.0 ps at FF |
+| Port-register skew | 46.85 ps | 21.7 ps at SS | 21.9 ps at SS |
+| Clock pin slew at TT | 60 ps | 47.4 ps | 47.4 ps |
+| Max transition | 320 ps | 284 ps at SS | 284 ps at SS |
+| DRC (sign-off deck) | no judged marker | none on 77 of 384 windows | none on 77 windows; see the DRC draws below |
+| Static IR drop, each supply | at most 3% | 2.85% VSS, 2.16% VDD (estimate) | the same (estimate) |
+| Power at TT, workload activity | none | 101.5 mW (estimate) | 101.5 mW (estimate) |
+| ECO bounds of the estimate | cells added 1,600, removed 1,000, moved 0, resized 0, nets rerouted 2,000 | not applicable | 1,459, 791, 0, 0, **2,692 (over, listed)** |
+| Abstract LEF | the frozen block's | not applicable | equal byte for byte |
+| Own checks and stage margins | pass | pass | pass (X check, scan flush, proof, clock report, SLVT share) |
+| Sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks | **SIGNOFF OPEN**, 28 checks passed, goals open on `nets_rerouted` |
+| Release bars on the ECO configuration | SIGNOFF PASS with `--release` | not run | SIGNOFF FAIL: 29 checks passed, the record among them, and goals failed on the open item |
 
 ## Status
 
 The RTL is frozen at commit 1364097, and the outline (die 159.732 x 233.280
-um) is the specification's limit. After the freeze an RTL change needs a
-reason from a report, a review or a failing test.
+um) is the specification's limit. After the freeze an RTL change is made as
+an ECO, with the frozen files left as they are.
 
-The design is **signed off**. The closing run of commit f50c4bc gave
-SIGNOFF PASS with an empty pending list, and the project's own checks and
-the stage margin check passed, so `make signoff` ended with exit status 0.
-It met every limit that sign-off judges: timing in every mode and corner,
-routing, DRC on the windows drawn, max transition and capacitance, IR drop,
-clock pin slew, port-register skew, power, coverage, mutants and the bench.
+### Release 1.1
 
-### Release 1.0
+Release 1.1 is commit 84e7aa3. It delivers the block `amethyst_vrf` built by
+the ECO of `make signoff` from that commit: its GDS, sign-off netlist and
+hand-off views (build/eco/handoff), in func and shift modes at SS, TT and FF.
+Ports, pins, pin order, outline, macros, scan chains and clock tree are
+release 1.0's, and the abstract LEF equals the frozen block's. The change
+is the interval counters of the Interface Description of release 1.1,
+section 7.1. Its logic was proved by k-induction on the patched
+`vrf_counters`, and the bench's interval tests fail on the wrapping RTL.
 
-Release 1.0 is commit f50c4bc. Its closing run above was judged again with
-`signoff run --release` on the same build and the runs/signoff.csv that
-the run wrote, and gave SIGNOFF PASS (29 checks passed, the record check
-among them; frozen, antenna, rebuilt, levels and faults not applicable).
-What is signed off is the block `amethyst_vrf` as built by `make signoff`
-from that commit: its GDS, sign-off netlist and hand-off views, in func and
-shift modes at SS, TT and FF. The commits after it hold the run's records,
-the integration notes' figures, and a change of the CI recipe (commit
-d92cd64, the bench and flow parts each with a job server of their own); a
-clean-up stage after the ECO was added and taken out again (commits 261d403
-and 3b42335). The git tag `v1.0` marks the release commit. CI stops after
-the chain stage since commit 5eea58d, which changes no stage of `make
-signoff`.
+In its closing run the frozen configuration gave SIGNOFF PASS and the ECO
+configuration SIGNOFF OPEN, with every check passed but the goal on
+rerouted nets, which stands in signoff/pending. The own checks on both
+blocks and the stage margins passed, and `make signoff` ended with exit
+status 0. **Release 1.1 is therefore not signed off**: the ECO's block meets
+every limit of the specification, but one bound that the ECO set itself is
+missed, and the release bars admit no open item. On the same build `signoff run --release` on the ECO
+configuration passed 29 checks, the record check among them, and failed on
+that goal alone, as the release bars fail every open item. The hand-off
+views of the ECO's block were read back into OpenROAD and OpenSTA (`make
+eco-handoff-read`), which gave the sign-off setup and hold of +23.8 and +8.0
+ps within 0.4 ps. The drc check alone on three further window draws of the
+ECO's GDS found no judged marker.
 
-### The head
-
-The flow at the head differs from the release's and is **signed off** as
-well. One `make signoff` of commit 958aeb9 on a clean clone with an empty
-build folder gave SIGNOFF PASS with nothing pending, its own checks and the
-stage margin check passed (run record Closing Run of Commit 958aeb9, 1 h 44
-min at twelve threads), the same build passed `signoff run --release` (29
-checks, the record check among them), and its hand-off views were read back.
-The runs/signoff.csv at the head is that run's record; release 1.0's is the
-one at commit f50c4bc (tag `v1.0`). The head's flow builds a buffer tree on `scan_en`
-before global placement (commit 9c71d77), which cuts that stage from 16 to 5
-minutes and CI to about 14; the bank channel has two M9 pairs, one at each
-end of its rows, against the static IR drop there, and the layer RC table is
-refitted on a routed block of the head's flow. The ECO stage repairs hold
-again on its final extraction (commit 3d4ceda) and reads the routed block's
-extraction before the constraints (commit 958aeb9). Before that order, the
-port budgets' reference register was chosen on a clock tree without wires;
-on the head's routed block its clock arrived 14.3 ps after the one that
-sign-off chooses at FF, so the ECO saw the west inputs with that much more
-hold than sign-off, and the closing run of commit 9c71d77 missed hold by 2.3
-ps at FF on `wb0_addr[0]` besides 6.0 ps on one scan path. In the head's
-closing run sign-off found setup +23.3 ps at SS and hold +9.4 ps at FF, the
-same hold figure and path as the ECO's final report, with IR drop 2.85% on
-VSS and 2.16% on VDD (estimates), power 101.5 mW at TT (an estimate),
-port-register skew 21.6 ps at SS and 5.3% SLVT cells. A block built from the
-head has 24 M9 straps, not the 22 of release 1.0 that the integration notes
-describe; release 1.0 stays the delivered block.
-
-What stays open or unchecked is listed plainly:
+The misses and unchecked items that stay are listed below.
 
 | Item | Figure | Cause or reason |
 |---|---|---|
-| ECO router markers | 221 in the ECO's router report (13_eco.drc.rpt) of the release run; none in the closing run of commit 958aeb9 | the router stopped once on a pin without access point (DRT-1231), the flop's nets were routed again, and its later iterations did not reduce the count; sign-off's routing and DRC checks and a new router call on the written database found none; not traced further |
-| ECO hold rounds' reference register | the ECO's hold rounds on its final extraction keep the port budgets' reference register chosen on the routed stage's extraction | the register is chosen when the constraints are read, and the rounds do not read them again; in the closing run of commit 958aeb9 the ECO's final hold (+9.4 ps at FF) equalled sign-off's, and the 3 ps hold guard is the margin left for a difference |
-| Port budgets before the ECO | the global-route and route stages time the port paths from a reference register chosen before any parasitics are read | both stages read the constraints when they open their database; on the routed block of commit 958aeb9 such a register arrived 14.3 ps later at FF than sign-off's (run record Closing Run of Commit 958aeb9, section 3); the ECO stage, which reads the extraction first, repairs what they leave |
-| DRC coverage | 77 of the die's 384 windows | sign-off draws a sample of windows; the others were not checked |
+| ECO goal `nets_rerouted` | 2,692 against the estimate's bound of 2,000 | sign-off counts the new nets (1,459) and the nets of the removed cells (791) besides the kept nets routed again; the estimate, written before the first ECO run, counted new and start nets only; the bound is kept |
+| DRC coverage | 77 of 384 windows in the sign-off run; three further draws (seeds 2, 3 and 4) on the ECO's GDS found no judged marker, and the four draws together checked 195 of 384 windows (50.8%) | sign-off draws a sample of windows; the others were not checked |
 | Macro timing, power and IR | estimates | the macros have typical-only timing views, and their power is the specification's figure |
-| Mutant survivors | 6, 10 and 99 | listed in doc/spec.rst 10.2 |
-| CI time | 13.5 minutes for commit 3d4ceda and 14.8 for commit 9c71d77, each beside a sign-off run; 7.1 minutes for commit 958aeb9 on the machine as restarted, which ran the tools about twice as fast; 32.4 minutes alone for commit efcd57d without the scan enable tree | the 20-minute aim is met by the head's CI, whose flow has the tree and is signed off in the closing run of commit 958aeb9; without the tree, global placement's first timing-driven repair rebuilt the Steiner tree of `scan_en` (13,038 loads) at each of about 280 flop resizes, 11 of its 16 minutes |
+| Mutant survivors | 6, 7, 11 and 99 of the ECO draw | 7 is a carry group term that only 2^23 events in one interval reach; the counter proof covers it; the others are release 1.0's 6, 10 and 99 (specification of release 1.1, section 10.2) |
+| Saturation in simulation | not simulated | no run reaches 2^32 events; the proof covers the counters' next values |
+| Counter proof's scope | `vrf_counters` alone | the hook-up of the capture edge in `vrf_ring` is covered by the bench's interval tests and by equivalence with the patched RTL, not by the proof |
+| Interval checks under traffic | windows of 4 edges before and 16 after a capture | events in flight at a capture may fall in either interval; the sum of successive snapshots is checked exactly |
+| Repeatability of the frozen flow | builds part at detailed route | `flow/cts.tcl` creates the macro clock buffers in the order of Tcl handles, which are memory addresses (run record Flow Repeatability at 12 Threads); the frozen flow is left as it is, and the ECO finds its cones by register names only |
+| ECO hold rounds' reference register | the frozen ECO's hold rounds keep the port budgets' reference register chosen on the routed stage's extraction | as in release 1.0's flow; the 3 ps hold guard is the margin left for a difference |
+| Port budgets before the ECO | the global-route and route stages time the port paths from a reference register chosen before any parasitics are read | as in release 1.0's flow; the ECO stage, which reads the extraction first, repairs what they leave |
 
-Closed in the release run: the stage margins (the repair stage moves each
-clock gate to its registers before it repairs, commit bc48f8a). Closed in
-the head's closing run: the hold misses of the run of commit 9c71d77, on
-one scan path after the ECO's routing and on the west inputs, which the ECO
-had timed from another reference register than sign-off. Closed before: DRC
-M5.W.3 on the macro stacks, the max transition after the ECO, the static IR
-drop, the clock pin slew at TT, the layer RC table and the record. Also
-closed: the specification, interface and design review, the protocol
-models, the RTL and its self-checking testbench, the constraints by mode,
-the technology set-up and its check against the kit, scan insertion and
-stitching, every flow stage through the ECO, the hand-off views (`make
-handoff`) and the integration notes, which give the figures of the run of
-commit f50c4bc.
+### Release 1.0
+
+Release 1.0 is commit f50c4bc, the block with wrapping event counters. Its
+closing run gave SIGNOFF PASS with nothing pending, and the same build
+passed `signoff run --release` (29 checks, the record check among them).
+Its figures, views and integration notes are in run record Closing and
+Release Run of Commit f50c4bc and at that commit. Its runs/signoff.csv is
+the one at commit f50c4bc; the one at the head holds release 1.1's two
+configurations. The flow of commit 958aeb9, which builds release 1.1's
+frozen block, differs from release 1.0's (a buffer tree on `scan_en`, two
+more M9 pairs, and an ECO stage that reads the extraction first), and was
+signed off on its own in run record Closing Run of Commit 958aeb9.
 
 ## Test command
 
@@ -142,11 +135,13 @@ It installs what it needs, then runs `make ci`, which starts three parts side
 by side, each tool at a fixed thread count and the bench and flow parts each
 with a job server of their own:
 
-- the sign-off command's lock, design, bench, coverage and mutant checks, at
-  six threads
+- the sign-off command's lock, design, bench, coverage and mutant checks at
+  six threads, on the frozen configuration and then on the ECO's, whose RTL,
+  bench and model are the patched copies that `make eco-src` writes
 - every bench run with the capture clock gating check bound into the banks,
-  the four-state reset check, and each bench assertion and the reset check on
-  its bad input
+  the four-state reset check, the counter proof of release 1.1 (`make
+  eco-formal`), and each bench assertion, the reset check, the counter proof
+  and the DRC draw summary on their bad inputs
 - the flow through global placement and scan chain stitching at eight
   threads, with the stages and settings of `make signoff`, and a
   legalization of that placement for the checks (`flow/legalize.tcl`)
@@ -155,23 +150,19 @@ Once the block is placed, `signoff run --early` on the legalized database,
 the scan flush of the chained netlist, the floorplan and scan target check,
 the technology set-up against the kit's own files, and the scan flush,
 floorplan, SLVT and technology checks on their bad inputs run side by side.
-Repair, detailed placement and the SLVT share check run only in `make
-signoff`, since SLVT cells come in with repair.
+Repair, detailed placement, the SLVT share check and the ECO run only in
+`make signoff`.
 
-A clean clone of commit 12dd2cb, which still ran repair and detailed
-placement in CI, passed alone in 30 min 36 s, 16 minutes of it in global
-placement. Clean clones of commits baec5b9 and efcd57d passed in 32 min 5 s
-and 32 min 25 s (the second alone), 22 minutes of each in global placement
-with results identical to 12dd2cb's, so the tools' time on this machine
-varies by about a third between runs. With the scan enable tree, clean
-clones passed in 13 min 12 s (commit b9db2fb), 14 min 46 s (commit 9c71d77)
-and 13 min 27 s (commit 3d4ceda), each beside a sign-off run. The clones
-and their step times are in run record CI on a Clean Clone.
+A clean clone of commit 91067df, with the ECO's checks, passed in 9 min 48 s
+beside a sign-off run. Earlier clones and their step times are in run record
+CI on a Clean Clone.
 
 ## Required tools
 
 - `signoff`, the project's sign-off command; only SIGNOFF PASS is signed off.
-- Yosys with read_slang, OpenROAD, Verilator and Icarus Verilog 13.
+- Yosys with read_slang, OpenROAD, Verilator, Icarus Verilog 13, and
+  SymbiYosys (`sby`) with Yices for the counter proof.
+- `patch`, which `.ci/run` installs where it is missing.
 - The ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME` (default
   /opt/orfs/flow), used in place; no kit file is copied here.
 - Rumur, for `make model` (outside CI).
@@ -181,15 +172,21 @@ and their step times are in run record CI on a Clean Clone.
 | Target | Result |
 |---|---|
 | `make ci` | the CI checks above |
+| `make signoff` | the frozen block to GDS and its views, the counter ECO on it to GDS and views, the own checks on both, both sign-off runs side by side into build/signoff/amethyst_vrf and build/signoff/amethyst_vrf_eco, and the stage margins; `SIGNOFF_FLAGS=--record` writes runs/signoff.csv |
+| `make eco-src` | the copies of rtl/, tb/ and doc/ with the patches of eco/ applied, under build/eco/src |
+| `make eco-synth`, `make eco-plan`, `make eco-edit`, `make eco-final` | the patched RTL synthesized by the frozen script, its changed cones, the ECO on the frozen final database, and its repair, under build/eco/amethyst_vrf |
+| `make eco-views`, `make eco-gds`, `make eco-handoff`, `make eco-handoff-read`, `make eco-abstract-compare` | the ECO's views and GDS, its hand-off folder under build/eco/handoff read back as a parent would, and its abstract LEF against the frozen block's |
+| `make eco-formal`, `make eco-formal-faults` | the counter proof on the patched `vrf_counters`, and on its four bad inputs |
+| `make eco-own-checks` | X check on the patched RTL, scan flush on the ECO's netlist, counter proof, clock report and SLVT share on the ECO's block |
+| `make drc-draws DRC_CONFIG=... DRC_SEEDS='2 3 4'` | the drc check alone on further window draws side by side, and the windows covered in all |
 | `make signoff-early` | `signoff run --early` on the placed database, into build/signoff-early |
 | `make tech` | merged LEF and Liberty per corner, tracks, pin layers, don't-use list under build/tech |
-| `make synth` ... `make detail`, `make cts`, `make groute`, `make route`, `make final` | flow stages, each saving a database under build/amethyst_vrf |
+| `make synth` ... `make detail`, `make cts`, `make groute`, `make route`, `make final` | frozen flow stages, each saving a database under build/amethyst_vrf |
 | `make views`, `make gds` | hand-off views (DEF, netlists, abstract LEF, SPEF, SDC of each mode, Liberty for SS, TT and FF) under build/amethyst_vrf/views, and the GDS |
-| `make handoff`, `make handoff-read`, `make handoff-route` | the views a parent reads, with a list of them, under build/handoff; the same read back into OpenROAD and OpenSTA; the abstract routed in a parent |
-| `make integration-tables RUN='commit ...'` | pin, supply and scan chain tables of doc/integration.rst from a final database |
+| `make handoff`, `make handoff-read`, `make handoff-route` | the frozen block's views a parent reads, under build/handoff; the same read back into OpenROAD and OpenSTA; the abstract routed in a parent |
+| `make integration-tables RUN='...' TABLES_DB=...` | pin, supply and scan chain tables of doc/integration.rst from a final database |
 | `make check-tech`, `make check-tech-faults` | the technology set-up against the kit's own files, and the check on its bad inputs |
-| `make signoff` | every result from the committed files to GDS, the own checks, the whole sign-off run into build/signoff/amethyst_vrf, and the stage margins; `SIGNOFF_FLAGS=--record` writes runs/signoff.csv |
-| `make bench`, `make bench-faults` | every bench run in Verilator; the bench's own assertions on their bad inputs |
+| `make bench`, `make bench-faults` | every bench run of the frozen RTL in Verilator; the bench's own assertions on their bad inputs |
 | `make model`, `make model-faults` | the Murphi models and their fault switches |
 | `make xcheck`, `make scan-flush`, `make verify-faults` | own checks and their bad inputs |
 | `make check-floorplan`, `make check-slvt`, `make check-cases` | floorplan, scan and SLVT checks |
@@ -206,5 +203,6 @@ when the content of their inputs changes.
 - doc/design_review.rst: faults found in the plan and their coverage
 - doc/models.rst: the protocol models and what they found
 - doc/flow.rst: the flow and technology set-up for the next block, the layer RC table, the stage margins and the own checks
-- doc/integration.rst: integration notes for the chip, from the routed block of commit f50c4bc
+- doc/integration.rst: integration notes for the chip, from the ECO block of release 1.1
+- build/eco/src/doc/spec.rst and interface.rst, written by `make eco-src`: the specification and Interface Description of release 1.1
 - runs/: the run table and a record of each run that decided something
