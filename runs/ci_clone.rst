@@ -376,3 +376,5 @@ and the DRC draw summary on its bad input. Its clean clone passed in 9 min
 48 s beside the frozen flow of a sign-off run at twelve threads. A clean
 clone of commit 84e7aa3, release 1.1, passed in 10 min 20 s beside the
 frozen ECO stage of release 1.1's closing run.
+A clean clone of commit c27bbab, which adds only records and documents to
+84e7aa3, passed alone in 6 min 52 s.

@@ -154,8 +154,8 @@ Repair, detailed placement, the SLVT share check and the ECO run only in
 `make signoff`.
 
 A clean clone of commit 91067df, with the ECO's checks, passed in 9 min 48 s
-beside a sign-off run. Earlier clones and their step times are in run record
-CI on a Clean Clone.
+beside a sign-off run, and one of commit c27bbab alone in 6 min 52 s.
+Earlier clones and their step times are in run record CI on a Clean Clone.
 
 ## Required tools
 
