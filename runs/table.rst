@@ -121,4 +121,7 @@ frozen block           SIGNOFF PASS
 Release 1.1, 84e7aa3,  ECO, sign-off       +24.2    0        +8.0      0        0       10,378.2     eco_counters.rst
 counter ECO            SIGNOFF OPEN
                        (nets_rerouted)
+Rebuild of 37c1b21,    ECO, final          +24.7    0        +10.0     not run  0       10,317.0     flow_repeatability.rst
+repeatability against  (make final)
+958aeb9's closing run
 ====================== =================== ======== ======== ========= ======== ======= ============ ===================

@@ -114,6 +114,19 @@ The misses and unchecked items that stay are listed below.
 | ECO hold rounds' reference register | the frozen ECO's hold rounds keep the port budgets' reference register chosen on the routed stage's extraction | as in release 1.0's flow; the 3 ps hold guard is the margin left for a difference |
 | Port budgets before the ECO | the global-route and route stages time the port paths from a reference register chosen before any parasitics are read | as in release 1.0's flow; the ECO stage, which reads the extraction first, repairs what they leave |
 
+Closed for release 1.1, each in the closing run of commit 84e7aa3 unless
+named otherwise: the interval counter rule in the Interface Description and
+specification (patches in eco/), the reference model and the interval
+tests, the counter proof and its four bad inputs, the ECO's own sign-off
+configuration with its design file, `[frozen]` table and bounds, the ECO on
+the frozen final database with no start cell moved or resized, every
+sign-off check of the ECO's block but the rerouted-net bound, the own checks
+on both blocks, the hand-off views and integration notes from the ECO's
+block, the abstract LEF unchanged, the three further DRC draws, CI with the
+ECO's checks (run record CI on a Clean Clone), the release table in place
+of tags, and the repeatability of the frozen flow traced to its first
+differing step (run record Flow Repeatability at 12 Threads).
+
 ### Release 1.0
 
 Release 1.0 is commit f50c4bc, the block with wrapping event counters. Its
