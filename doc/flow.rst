@@ -828,25 +828,39 @@ File                               Content
 ``eco/*.patch``                    RTL, bench, model and document changes, applied in name
                                    order to copies under ``build/eco/src``
 ``eco/design.json``                the ECO's design file, naming the copies
-``eco/cones.py``                   changed endpoints by name pattern, their fan-in cones in
-                                   the patched netlist and the start registers
-``eco/counters_eco.tcl``           the old cones removed, the new ones copied in, placed
-                                   with every start cell locked and routed incrementally
+``eco/cones.py``                   changed endpoints by name pattern and their fan-in cones in
+                                   both synthesized netlists, counted for the specification
+``eco/counters_eco.tcl``           the patch gates added after the frozen increment, placed
+                                   with every start cell locked, dead gates swept, routed
+                                   incrementally
 ``eco/counters_repair.tcl``        repair of the new cones with the start cells kept
 ``eco/settings.tcl``               placement spread, margins and rounds of the ECO
 ``eco/frozen_except.py``           the removed cells written into the configuration
 ``signoff/amethyst_vrf_eco.toml``  the ECO's configuration with its ``[frozen]`` table
 ================================== ==========================================================
 
-The copy is synthesized by ``flow/synth.tcl``. Register names match
-between the frozen and the patched netlists, while gate and net names do
-not, so the cones are found from the changed registers and clock gates back
-to registers, clock gates, macros and ports. A start register is found in
-the frozen database by its name, and a port by the input buffer that it
-drives. The old cones are not listed at all: each changed endpoint is cut
-from its net, and every gate that then drives nothing is removed, whatever
-the frozen flow named it. Repair works on the new cells and on the nets that
-reach them only, since every other cell and net is marked don't-touch.
+The copy is synthesized by ``flow/synth.tcl``, and that netlist is the
+configuration's ``files.synth``. Register names match between the frozen
+and the patched netlists, while gate and net names do not. The first form
+of the ECO therefore found the patched cones from the changed registers and
+clock gates back to registers, clock gates, macros and ports, cut each
+changed endpoint from its net, removed every gate that then drove nothing,
+and copied the new cones in. It met timing, but its 1,459 new cells and 791
+removed ones made 2,692 rerouted nets, since sign-off counts the removed
+cells' nets too (run record Counter ECO of Release 1.1).
+
+The release's ECO keeps the frozen logic wherever the new function equals
+the old, and adds gates only where it differs: after the increment, whose
+next value is the new sum except at an overflow or a capture (specification
+section 12.3). Every net it reads is found from a register or clock gate
+pin by name (D, QN, ENA), so repair buffers in between stay and are never
+named. Dead gates are still swept, and none are found. In its trial on the
+same frozen block it added 532 cells, removed none and rerouted 1,035 nets
+(run record Counter Patch of Release 1.1). Sign-off's equivalence check
+proves the patched netlist against ``files.synth``, so the patch may be
+written in any form that keeps the function. Repair works on the new cells
+and on the nets that reach them only, since every other cell and net is
+marked don't-touch.
 
 Synthesis restructures what it is given, and the frozen script maps for a
 delay target that its own model meets while the placed block does not. A

@@ -1,6 +1,6 @@
 # ============================================================================
 # counters_eco.tcl
-# Counter cones swapped into the frozen routed block
+# Counter patch on the frozen routed block
 # ============================================================================
 
 source flow/common.tcl
@@ -9,7 +9,6 @@ set ::clock_tree_built 1
 
 read_libraries
 read_db $::env(FROZEN_DB)
-source $::env(ECO_PLAN)
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
@@ -38,31 +37,158 @@ remove_fillers
 global_route -start_incremental
 
 # ----------------------------------------------------------------------------
-# Old cones
+# Patch logic
 # ----------------------------------------------------------------------------
 
-# Every changed endpoint is cut from its net, and then each gate whose
-# outputs drive nothing is removed, until none is left. Registers, clock
-# gates, macros and ports stop the sweep, and so does a net that still has
-# another load, so logic shared with the rest of the block stays.
-set touched [dict create]
-set removed [dict create]
-foreach target $eco_plan(targets) {
-    lassign $target name pin
+# The frozen block's wrapping increment stays. Its next value, which drives
+# each counter bit's D pin and the snapshot bit above it, is the new rule's
+# sum wherever the counter does not overflow, and the patch adds the rest:
+#
+#   overflow    = counter[31:3] all ones, next[3] low, not in reset
+#   snapshot D  = next | overflow
+#   counter D   = (next | overflow) & ~capture
+#   gate enable = old enable | capture
+#
+# An increment of at most 7 carries out of bit 31 only when bits 31 to 3
+# are all ones and the low three bits carry, and bit 3 of the next value is
+# then low. A core reset clears the next value, and the overflow term holds
+# the reset too, through snapshot bit 0's input, which is ~reset. Equivalence
+# with the patched RTL's synthesis is sign-off's equiv check.
+#
+# Every net is found by a register or clock gate name: the D and QN pins of
+# the counter and snapshot registers and the ENA pins of the counter and
+# snapshot clock gates. Repair buffers in front of those pins stay, and
+# their names are never read.
+
+proc register_pin {name pin} {
     set iterm [[find_inst $name] findITerm $pin]
-    set net [$iterm getNet]
-    if {$net eq "NULL"} { error "eco: $name/$pin is not connected" }
-    $iterm disconnect
-    dict set touched [$net getName] 1
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { error "eco: $name/$pin has no net" }
+    return $iterm
 }
 
+set touched [dict create]
+proc touch {net} {
+    global touched
+    dict set touched [$net getName] 1
+    return $net
+}
+
+set added {}
+proc add_cell {name master_name connections} {
+    global added
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster $master_name]
+    if {$master eq "NULL"} { error "eco: no master $master_name" }
+    if {[$block findInst $name] ne "NULL"} { error "eco: cell $name exists already" }
+    set inst [odb::dbInst_create $block $master $name]
+    foreach {pin net} $connections {
+        set iterm [$inst findITerm $pin]
+        if {$iterm eq "NULL"} { error "eco: $master_name has no pin $pin" }
+        $iterm connect $net
+    }
+    lappend added $inst
+    return $inst
+}
+
+# A net takes its driver's name with _net added: the netlist may not give a
+# cell and a net one name.
+proc new_net {name} {
+    set block [ord::get_db_block]
+    set name ${name}_net
+    if {[$block findNet $name] ne "NULL"} { error "eco: net $name exists already" }
+    return [odb::dbNet_create $block $name]
+}
+
+set prefix u_ring.u_counters.g_counter
+set not_reset [touch [[register_pin u_ring.snapshot_q\[0\]_reg D] getNet]]
+set capture   [touch [[register_pin u_ring.u_snapshot_gate.u_icg ENA] getNet]]
+
+# Bits 31 to 3 in OR groups of the QN outputs; all ones is all groups low.
+set qn_groups {{3 4 5 6 7} {8 9 10 11 12} {13 14 15 16 17} {18 19 20 21 22} {23 24 25 26 27} {28 29 30 31}}
+
+for {set c 0} {$c < 7} {incr c} {
+    set counter "eco_counter$c"
+    set next {}
+    set qn {}
+    for {set b 0} {$b < 32} {incr b} {
+        set count_d [register_pin "$prefix\[$c\].count_q\[$b\]_reg" D]
+        set snap_d  [register_pin "u_ring.snapshot_q\[[expr {32 * $c + $b + 1}]\]_reg" D]
+        lappend next [list $count_d [touch [$count_d getNet]] $snap_d [touch [$snap_d getNet]]]
+        lappend qn [[register_pin "$prefix\[$c\].count_q\[$b\]_reg" QN] getNet]
+    }
+
+    # Overflow
+    set groups {}
+    foreach bits $qn_groups {
+        set group [new_net ${counter}_ones[llength $groups]]
+        set connections {}
+        foreach bit $bits pin {A B C D E} {
+            if {$bit eq ""} break
+            lappend connections $pin [touch [lindex $qn $bit]]
+        }
+        set master [expr {[llength $bits] == 5 ? "OR5x1_ASAP7_75t_L" : "OR4x1_ASAP7_75t_L"}]
+        add_cell ${counter}_ones[llength $groups] $master [list {*}$connections Y $group]
+        lappend groups $group
+    }
+    set low_groups  [new_net ${counter}_low_groups]
+    set high_groups [new_net ${counter}_high_groups]
+    set not_full    [new_net ${counter}_not_full]
+    set overflow    [new_net ${counter}_overflow]
+    lassign [lindex $next 3] - next3
+    add_cell ${counter}_low_groups  OR4x1_ASAP7_75t_L \
+        [list A [lindex $groups 0] B [lindex $groups 1] C [lindex $groups 2] D [lindex $groups 3] Y $low_groups]
+    add_cell ${counter}_high_groups OR3x1_ASAP7_75t_L \
+        [list A [lindex $groups 4] B [lindex $groups 5] C $next3 Y $high_groups]
+    add_cell ${counter}_not_full    NOR2x1_ASAP7_75t_L [list A $low_groups B $high_groups Y $not_full]
+    add_cell ${counter}_overflow    AND2x4_ASAP7_75t_L [list A $not_full B $not_reset Y $overflow]
+
+    # Capture select and clock gate enable
+    set not_capture [new_net ${counter}_not_capture]
+    add_cell ${counter}_not_capture INVx3_ASAP7_75t_L [list A $capture Y $not_capture]
+    set gate_ena [register_pin "$prefix\[$c\].u_count_gate.u_icg" ENA]
+    set old_enable [touch [$gate_ena getNet]]
+    set enable [new_net ${counter}_enable]
+    $gate_ena disconnect
+    $gate_ena connect $enable
+    add_cell ${counter}_enable OR2x2_ASAP7_75t_L [list A $old_enable B $capture Y $enable]
+
+    # Each bit's two D pins
+    for {set b 0} {$b < 32} {incr b} {
+        lassign [lindex $next $b] count_d count_net snap_d snap_net
+        set snap_new  [new_net ${counter}_snapshot$b]
+        set count_new [new_net ${counter}_count$b]
+        $snap_d disconnect
+        $count_d disconnect
+        $snap_d connect $snap_new
+        $count_d connect $count_new
+        add_cell ${counter}_snapshot$b OR2x2_ASAP7_75t_L [list A $snap_net B $overflow Y $snap_new]
+        add_cell ${counter}_count$b    OA21x2_ASAP7_75t_L \
+            [list A1 $count_net A2 $overflow B $not_capture Y $count_new]
+    }
+}
+foreach inst $added {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL"} { touch [$iterm getNet] }
+    }
+}
+puts "eco: [llength $added] patch cells added"
+
+# ----------------------------------------------------------------------------
+# Dead gates
+# ----------------------------------------------------------------------------
+
+# A gate whose outputs no longer drive anything is removed, and then the
+# gates in front of it, until none is left. Registers, clock gates, macros
+# and ports stop the sweep. The patch keeps every old net in use, so the
+# sweep is expected to find nothing; it runs so that a rebuilt frozen block
+# with another structure is cleaned all the same.
+set removed [dict create]
 set pending [dict keys $touched]
 while {[llength $pending] > 0} {
-    set next {}
+    set next_round {}
     foreach net_name $pending {
         set net [$block findNet $net_name]
-        if {$net eq "NULL"} continue
-        if {[llength [$net getBTerms]] > 0} continue
+        if {$net eq "NULL" || [llength [$net getBTerms]] > 0} continue
         set driver NULL
         set loads 0
         foreach iterm [$net getITerms] {
@@ -74,31 +200,20 @@ while {[llength $pending] > 0} {
             continue
         }
         set inst [$driver getInst]
-        if {[is_register [$inst getMaster]]} continue
-        set busy 0
-        foreach iterm [$inst getITerms] {
-            if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
-            foreach other [[$iterm getNet] getITerms] { if {[$other isInputSignal]} { set busy 1 } }
-            if {[llength [[$iterm getNet] getBTerms]] > 0} { set busy 1 }
-        }
-        if {$busy} continue
+        if {[is_register [$inst getMaster]] || [lsearch -exact $added $inst] >= 0} continue
         foreach iterm [$inst getITerms] {
             set input [$iterm getNet]
             if {$input eq "NULL" || [$input isSpecial]} continue
-            if {[$iterm isInputSignal]} {
-                dict set touched [$input getName] 1
-                lappend next [$input getName]
-            } else {
-                lappend next [$input getName]
-            }
+            touch $input
+            lappend next_round [$input getName]
         }
         dict set removed [$inst getName] [[$inst getMaster] getName]
         dict unset start_cells [$inst getName]
         odb::dbInst_destroy $inst
     }
-    set pending [lsort -unique $next]
+    set pending [lsort -unique $next_round]
 }
-puts "eco: [dict size $removed] cells of the old cones removed"
+puts "eco: [dict size $removed] dead cells removed"
 
 proc write_removed {path} {
     global removed
@@ -107,84 +222,6 @@ proc write_removed {path} {
     foreach name [lsort [dict keys $removed]] { puts $channel "removed $name [dict get $removed $name]" }
     close $channel
 }
-
-# A removal-only run lists the cells that the ECO would remove from a
-# frozen block, and stops.
-if {[info exists ::env(ECO_REMOVE_ONLY)]} {
-    write_removed $::env(ECO_REMOVE_ONLY)
-    exit
-}
-
-# ----------------------------------------------------------------------------
-# New cones
-# ----------------------------------------------------------------------------
-
-# Start nets are found by the register or port that drives them. A port
-# drives the cone through its input buffer, as it drives the rest.
-set net_map [dict create]
-foreach start $eco_plan(starts) {
-    lassign $start plan_net kind name pin
-    if {$kind eq "inst"} {
-        set iterm [[find_inst $name] findITerm $pin]
-        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { error "eco: start $name/$pin has no net" }
-        set net [$iterm getNet]
-    } else {
-        set bterm [$block findBTerm $name]
-        if {$bterm eq "NULL"} { error "eco: no port $name" }
-        set net [$bterm getNet]
-        set buffers {}
-        foreach iterm [$net getITerms] {
-            if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
-                lappend buffers [$iterm getInst]
-            }
-        }
-        if {[llength $buffers] != 1} { error "eco: port $name has [llength $buffers] input buffers" }
-        set net [[lindex $buffers 0] findITerm Y]
-        set net [$net getNet]
-    }
-    dict set net_map $plan_net $net
-    dict set touched [$net getName] 1
-}
-
-# New names take the prefix eco_, with brackets escaped as the database
-# holds those of the synthesized netlist. Unescaped, a net named after a
-# module port in a generate loop reached the extraction in part only.
-proc eco_name {name kind} {
-    set block [ord::get_db_block]
-    set base [string trim $name _]
-    set candidate [string map {[ \\[ ] \\]} "eco_$base"]
-    set found [expr {$kind eq "inst" ? [$block findInst $candidate] : [$block findNet $candidate]}]
-    if {$found ne "NULL"} { error "eco: $kind $candidate exists already" }
-    return $candidate
-}
-
-proc plan_net {plan_name} {
-    global net_map
-    if {[dict exists $net_map $plan_name]} { return [dict get $net_map $plan_name] }
-    set net [odb::dbNet_create [ord::get_db_block] [eco_name $plan_name net]]
-    dict set net_map $plan_name $net
-    return $net
-}
-
-set added {}
-foreach cell $eco_plan(cells) {
-    lassign $cell name master_name connections
-    set master [[ord::get_db] findMaster $master_name]
-    if {$master eq "NULL"} { error "eco: no master $master_name" }
-    set inst [odb::dbInst_create $block $master [eco_name $name inst]]
-    foreach {pin plan_name} $connections {
-        set iterm [$inst findITerm $pin]
-        if {$iterm eq "NULL"} { error "eco: $master_name has no pin $pin" }
-        $iterm connect [plan_net $plan_name]
-    }
-    lappend added $inst
-}
-
-foreach target $eco_plan(targets) {
-    lassign $target name pin plan_name
-    [[find_inst $name] findITerm $pin] connect [plan_net $plan_name]
-}
-puts "eco: [llength $added] cells of the new cones added"
 
 # ----------------------------------------------------------------------------
 # Placement
@@ -246,7 +283,8 @@ foreach net_name [dict keys $touched] {
     set net [$block findNet $net_name]
     if {$net eq "NULL" || [$net isSpecial]} continue
     set wire [$net getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    if {$wire eq "NULL"} continue
+    odb::dbWire_destroy $wire
     incr rerouted
 }
 puts "eco: $rerouted start nets routed again"

@@ -51,17 +51,17 @@ $(ECO_STAGE)/1_synth.v: $(ECO_SRC)/.applied $(call stamps,flow/synth.tcl) $(STAM
 # ECO on the frozen routed block
 # ----------------------------------------------------------------------------
 
-# The plan lists the changed endpoints, the new cones' cells and their start
-# registers, all by name in the patched netlist.
+# The cones of the changed endpoints in the patched netlist, counted for the
+# specification's ECO section. The edit itself does not read them.
 $(ECO_STAGE)/eco_plan.tcl: $(call stamps,$(ECO_STAGE)/1_synth.v eco/cones.py) $(TECH_INPUT)
 	$(PYTHON) eco/cones.py $(ECO_STAGE)/1_synth.v $(ECO_LIBS) --plan $@.new --report $(ECO_REPORT)/eco_cones.txt
 	mv $@.new $@
 
 ECO_SCRIPTS = $(call stamps,eco/settings.tcl eco/route.tcl flow/settings.tcl) $(TIMED)
 
-$(ECO_STAGE)/12_edit.odb: $(call stamps,$(ECO_STAGE)/eco_plan.tcl $(STAGE_DIR)/13_final.odb eco/counters_eco.tcl) \
-                          $(ECO_SCRIPTS)
-	FROZEN_DB=$(STAGE_DIR)/13_final.odb ECO_PLAN=$(ECO_STAGE)/eco_plan.tcl $(ECO_ENV) \
+$(ECO_STAGE)/12_edit.odb: $(call stamps,$(STAGE_DIR)/13_final.odb eco/counters_eco.tcl) $(ECO_SCRIPTS)
+	@mkdir -p $(ECO_REPORT) $(ECO_LOG)
+	FROZEN_DB=$(STAGE_DIR)/13_final.odb $(ECO_ENV) \
 	    $(OPENROAD) eco/counters_eco.tcl > $(ECO_LOG)/12_edit.log 2>&1 || { tail -20 $(ECO_LOG)/12_edit.log; exit 1; }
 
 $(ECO_STAGE)/12_edit.spef: $(call stamps,$(ECO_STAGE)/12_edit.odb flow/extract.tcl) $(COMMON)

@@ -37,7 +37,7 @@ def main():
             total = int(fields[1])
         elif len(fields) == 3 and fields[0] == "removed":
             removed.append(fields[1])
-    if total is None or total != len(removed) or not removed:
+    if total is None or total != len(removed):
         fail(f"{report} does not list its removed cells")
 
     grouped = {key: [] for key, _, _ in GROUPS}
@@ -50,7 +50,10 @@ def main():
             fail(f"removed cell {name} fits no group")
 
     lines = [BEGIN, f"# Written by eco/frozen_except.py from the ECO's removal report ({len(removed)} cells)."]
-    lines.append("except = [")
+    if not removed:
+        lines.append("# The ECO removes no start cell, so nothing is excepted.")
+    else:
+        lines.append("except = [")
     for key, _, reason in GROUPS:
         names = sorted(grouped[key], key=lambda name: (len(name), name))
         if not names:
@@ -58,7 +61,8 @@ def main():
         lines.append(f"    # {reason} ({len(names)})")
         for start in range(0, len(names), 6):
             lines.append("    " + " ".join(f'"{name}",' for name in names[start:start + 6]))
-    lines.append("]")
+    if removed:
+        lines.append("]")
     lines.append(END)
 
     text = open(config).read()

@@ -1,6 +1,6 @@
 --- a/doc/spec.rst
 +++ b/doc/spec.rst
-@@ -687,3 +687,64 @@
+@@ -687,3 +687,95 @@
  setup paths ran from the write ports' stage address into the merged lanes,
  which section 9 declares a multicycle path. The sign-off state of each
  check is listed in signoff/pending.
@@ -65,3 +65,34 @@
 +cells resized       0         0
 +nets rerouted       1,750     2,000
 +==================  ========  =====
++
++12.3 Patch of the release
++-------------------------
++
++The first ECO copied the patched cones whole. On the frozen block of
++release 1.1's first closing run it added 1,459 cells, removed 791 and
++rerouted 2,692 nets, over the bound above, since sign-off counts the nets
++of the removed cells as well. The release's ECO keeps the frozen increment
++instead and patches its outputs, which the changed endpoints' cones share
++with the patched RTL except where a counter overflows or restarts.
++
++The frozen next value of each counter bit drives the counter's D pin and
++the snapshot bit above it. An increment of at most 7 carries out of bit 31
++only when bits 31 to 3 of the counter are all ones and its low three bits
++carry, and bit 3 of the wrapped next value is then 0. The patch is
++therefore, for each counter:
++
++- overflow = bits 31 to 3 all ones, next bit 3 low, and not in reset;
++- snapshot D = next | overflow;
++- counter D = (next | overflow) & ~capture;
++- clock gate enable = frozen enable | capture.
++
++The reset term is snapshot bit 0's input, which is ~reset. Each counter
++takes 76 cells: six OR gates over the QN outputs of bits 3 to 31, three
++gates to the overflow, an inverter of the capture, the enable's OR, and an
++OR and an OA21 for each bit; 532 in all. Every frozen net keeps a load, so
++no start cell is removed. The patch's nets are the 532 new ones and about
++440 frozen ones whose pins change: the next values, the QN outputs of bits
++3 to 31, the old enables, the capture and ~reset. Sign-off's equivalence
++check compares the result with the patched RTL's synthesis, and the bounds
++above stand.
