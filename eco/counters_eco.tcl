@@ -299,5 +299,6 @@ puts $channel "added [llength $added]"
 puts $channel "start nets routed again $rerouted"
 close $channel
 
+check_routed
 check_placement
 write_db $stage_dir/12_edit.odb

@@ -127,8 +127,17 @@ proc place_repairs {before} {
         $iterm connect $net
     }
     global_route -end_incremental -allow_congestion
-    puts "eco: $added repair cells, $changed new cells swapped, sized or moved, [dict size $nets] nets routed again"
-    return [dict size $nets]
+
+    # A Vt swap marks its nets dirty in the router's callback, and the end of
+    # the incremental global route then drops their detailed wires as well.
+    # Every net with two or more pins and no wire is counted, so that the
+    # detailed route runs whenever one is left.
+    set unrouted 0
+    foreach name [unrouted_nets] {
+        if {![dict exists $nets $name]} { incr unrouted }
+    }
+    puts "eco: $added repair cells, $changed new cells swapped, sized or moved, [dict size $nets] nets routed again, $unrouted more without wires"
+    return [expr {[dict size $nets] + $unrouted}]
 }
 
 proc vt_base {master} {
@@ -183,6 +192,7 @@ define_process_corner -ext_model_index 0 rules
 proc write_final {} {
     global stage_dir tech
     check_placement
+    check_routed
     write_db $stage_dir/13_final.odb
     write_verilog $stage_dir/13_final.v
     extract_parasitics -ext_model_file $tech(kit)/rcx_patterns.rules

@@ -59,3 +59,22 @@ proc finish_fill {} {
     filler_placement $route(fillers)
     global_connect
 }
+
+# Signal nets with two or more pins and no wire
+proc unrouted_nets {} {
+    set names {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial] || [$net getWire] ne "NULL"} continue
+        if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+        lappend names [$net getName]
+    }
+    return $names
+}
+
+proc check_routed {} {
+    set names [unrouted_nets]
+    if {[llength $names] > 0} {
+        error "eco: [llength $names] nets have no wire: [lrange $names 0 4]"
+    }
+    puts "eco: every signal net with two or more pins has its wire"
+}
