@@ -130,17 +130,23 @@ for {set c 0} {$c < 7} {incr c} {
         add_cell ${counter}_ones[llength $groups] $master [list {*}$connections Y $group]
         lappend groups $group
     }
+    # The next value's bit 3 passes the frozen reset select and comes last,
+    # so it meets the early terms in the final gate, one for the snapshot
+    # bits and one for the counter bits.
     set low_groups  [new_net ${counter}_low_groups]
     set high_groups [new_net ${counter}_high_groups]
     set not_full    [new_net ${counter}_not_full]
-    set overflow    [new_net ${counter}_overflow]
-    lassign [lindex $next 3] - next3
+    set no_carry    [new_net ${counter}_no_carry]
     add_cell ${counter}_low_groups  OR4x1_ASAP7_75t_L \
         [list A [lindex $groups 0] B [lindex $groups 1] C [lindex $groups 2] D [lindex $groups 3] Y $low_groups]
-    add_cell ${counter}_high_groups OR3x1_ASAP7_75t_L \
-        [list A [lindex $groups 4] B [lindex $groups 5] C $next3 Y $high_groups]
+    add_cell ${counter}_high_groups OR2x2_ASAP7_75t_L [list A [lindex $groups 4] B [lindex $groups 5] Y $high_groups]
     add_cell ${counter}_not_full    NOR2x1_ASAP7_75t_L [list A $low_groups B $high_groups Y $not_full]
-    add_cell ${counter}_overflow    AND2x4_ASAP7_75t_L [list A $not_full B $not_reset Y $overflow]
+    add_cell ${counter}_no_carry    NAND2x1_ASAP7_75t_L [list A $not_full B $not_reset Y $no_carry]
+    lassign [lindex $next 3] - next3
+    foreach side {snapshot count} {
+        set overflow($side) [new_net ${counter}_overflow_$side]
+        add_cell ${counter}_overflow_$side NOR2x2_ASAP7_75t_L [list A $next3 B $no_carry Y $overflow($side)]
+    }
 
     # Capture select and clock gate enable
     set not_capture [new_net ${counter}_not_capture]
@@ -161,9 +167,9 @@ for {set c 0} {$c < 7} {incr c} {
         $count_d disconnect
         $snap_d connect $snap_new
         $count_d connect $count_new
-        add_cell ${counter}_snapshot$b OR2x2_ASAP7_75t_L [list A $snap_net B $overflow Y $snap_new]
+        add_cell ${counter}_snapshot$b OR2x2_ASAP7_75t_L [list A $snap_net B $overflow(snapshot) Y $snap_new]
         add_cell ${counter}_count$b    OA21x2_ASAP7_75t_L \
-            [list A1 $count_net A2 $overflow B $not_capture Y $count_new]
+            [list A1 $count_net A2 $overflow(count) B $not_capture Y $count_new]
     }
 }
 foreach inst $added {
