@@ -100,8 +100,24 @@ proc new_net {name} {
 }
 
 set prefix u_ring.u_counters.g_counter
-set not_reset [touch [[register_pin u_ring.snapshot_q\[0\]_reg D] getNet]]
-set capture   [touch [[register_pin u_ring.u_snapshot_gate.u_icg ENA] getNet]]
+
+# ~reset and the capture reach all seven counters. Each is taken through a
+# buffer of its own placed at its frozen driver, so that the frozen net
+# gains one load beside its driver and the long new net is the buffer's,
+# which repair may size and buffer.
+set anchors [dict create]
+proc local_copy {name net} {
+    global anchors
+    set driver NULL
+    foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } }
+    if {$driver eq "NULL"} { error "eco: [$net getName] has no driving cell" }
+    set copy [new_net $name]
+    set inst [add_cell $name BUFx4f_ASAP7_75t_L [list A [touch $net] Y $copy]]
+    dict set anchors $inst $driver
+    return $copy
+}
+set not_reset [local_copy eco_not_reset [[register_pin u_ring.snapshot_q\[0\]_reg D] getNet]]
+set capture   [local_copy eco_capture [[register_pin u_ring.u_snapshot_gate.u_icg ENA] getNet]]
 
 # Bits 31 to 3 in OR groups of the QN outputs; all ones is all groups low.
 set qn_groups {{3 4 5 6 7} {8 9 10 11 12} {13 14 15 16 17} {18 19 20 21 22} {23 24 25 26 27} {28 29 30 31}}
@@ -256,8 +272,13 @@ proc pin_mean {inst} {
     return [list [expr {round($x / $n)}] [expr {round($y / $n)}]]
 }
 
+dict for {inst driver} $anchors {
+    $inst setLocation {*}[$driver getLocation]
+    $inst setPlacementStatus PLACED
+}
 for {set round 0} {$round < $eco_change(spread_rounds)} {incr round} {
     foreach inst $added {
+        if {[dict exists $anchors $inst]} continue
         set mean [pin_mean $inst]
         if {$mean eq {}} continue
         $inst setLocation {*}$mean

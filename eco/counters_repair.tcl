@@ -36,10 +36,13 @@ proc start_routing {} {
 # Start cells kept
 # ----------------------------------------------------------------------------
 
-# Start cells are those of the frozen block. They and every net that
-# reaches no new cell are marked don't-touch during repair, so repair sizes
-# and buffers only the new cones and the nets into them. The marks are
-# cleared before each database is written.
+# Start cells are those of the frozen block. They and every net that a
+# start cell drives are marked don't-touch during repair, so repair sizes
+# and buffers only the new cells and the nets they drive. A start net can
+# be neither mended at its driver nor buffered past its kept loads: buffering
+# capture_arrived for its new loads stopped repair with RSZ-3006 on the
+# snapshot gate's pin. The marks are cleared before each database is
+# written.
 proc is_start_cell {inst} {
     set master [[$inst getMaster] getName]
     expr {![string match eco_* [$inst getName]] && ![string match FILLER* $master] \
@@ -57,7 +60,7 @@ proc protect_start {on} {
             continue
         }
         foreach iterm [$inst getITerms] {
-            if {[$iterm getNet] ne "NULL"} { dict set open_nets [[$iterm getNet] getName] 1 }
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { dict set open_nets [[$iterm getNet] getName] 1 }
         }
     }
     set marked 0
