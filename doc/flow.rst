@@ -833,7 +833,7 @@ File                               Content
 ``eco/counters_eco.tcl``           the patch gates added after the frozen increment, placed
                                    with every start cell locked, dead gates swept, routed
                                    incrementally
-``eco/counters_repair.tcl``        repair of the new cones with the start cells kept
+``eco/counters_repair.tcl``        repair of the new cells with the start cells and their nets kept
 ``eco/settings.tcl``               placement spread, margins and rounds of the ECO
 ``eco/frozen_except.py``           the removed cells written into the configuration
 ``signoff/amethyst_vrf_eco.toml``  the ECO's configuration with its ``[frozen]`` table
@@ -855,8 +855,8 @@ next value is the new sum except at an overflow or a capture (specification
 section 12.3). Every net it reads is found from a register or clock gate
 pin by name (D, QN, ENA), so repair buffers in between stay and are never
 named. Dead gates are still swept, and none are found. In its trial on the
-same frozen block it added 532 cells, removed none and rerouted 1,035 nets
-(run record Counter Patch of Release 1.1). Sign-off's equivalence check
+same frozen block it added 548 cells, removed none and rerouted 1,076 nets,
+and sign-off passed (run record Counter Patch of Release 1.1, section 2). Sign-off's equivalence check
 proves the patched netlist against ``files.synth``, so the patch may be
 written in any form that keeps the function. Repair works on the new cells
 and on the nets that reach them only, since every other cell and net is
@@ -875,3 +875,13 @@ be cut with kept cells (``vrf_keep``). Three tool traps were met on the way:
 - New names must escape brackets as the database holds the synthesized
   ones (``u_ring.snapshot_q\[40\]_reg``), or the extraction reaches their
   nets in part only.
+- A Vt swap by repair, with the incremental global route started, marks the
+  cell's nets dirty, and ``global_route -end_incremental`` then drops their
+  detailed wires. The repair script counts nets left without a wire after
+  every round and routes them, and both ECO stages stop if one is left.
+- ``repair_design`` buffers a net with a kept load by inserting a buffer
+  before its other loads, and stops with RSZ-3006 when it cannot. Nets that
+  a start cell drives are kept during repair, and a frozen net that feeds
+  many new cells does so through a new buffer placed at its driver.
+- A new cell and a new net may not share a name, or the written netlist
+  cannot be read (Yosys: ``Cannot add cell``). New nets take ``_net``.

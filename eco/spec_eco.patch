@@ -1,6 +1,6 @@
 --- a/doc/spec.rst
 +++ b/doc/spec.rst
-@@ -687,3 +687,95 @@
+@@ -687,3 +687,100 @@
  setup paths ran from the write ports' stage address into the merged lanes,
  which section 9 declares a multicycle path. The sign-off state of each
  check is listed in signoff/pending.
@@ -87,12 +87,17 @@
 +- counter D = (next | overflow) & ~capture;
 +- clock gate enable = frozen enable | capture.
 +
-+The reset term is snapshot bit 0's input, which is ~reset. Each counter
-+takes 76 cells: six OR gates over the QN outputs of bits 3 to 31, three
-+gates to the overflow, an inverter of the capture, the enable's OR, and an
-+OR and an OA21 for each bit; 532 in all. Every frozen net keeps a load, so
-+no start cell is removed. The patch's nets are the 532 new ones and about
-+440 frozen ones whose pins change: the next values, the QN outputs of bits
-+3 to 31, the old enables, the capture and ~reset. Sign-off's equivalence
-+check compares the result with the patched RTL's synthesis, and the bounds
-+above stand.
++The reset term is snapshot bit 0's input, which is ~reset. The next
++value's bit 3 passes the frozen reset select and arrives last, so it meets
++the early terms only in the overflow's last gate. Each counter takes 78
++cells: six OR gates over the QN outputs of bits 3 to 31, an OR4, an OR2, a
++NOR2 and a NAND2 to an early term that holds ~reset, two NOR2 gates where
++that term meets bit 3 (one drives the 32 snapshot bits, the other the 32
++counter bits), an inverter of the capture, the enable's OR, and an OR and
++an OA21 for each bit. ~reset and the capture reach the seven counters
++through a buffer each, placed at their frozen drivers, so 548 cells in
++all. Every frozen net keeps a load, so no start cell is removed. The
++patch's nets are the 548 new ones and about 440 frozen ones whose pins
++change: the next values, the QN outputs of bits 3 to 31, the old enables,
++the capture and ~reset. Sign-off's equivalence check compares the result
++with the patched RTL's synthesis, and the bounds above stand.

@@ -7,6 +7,11 @@
 Run Record: Counter ECO of Release 1.1
 ==========================================
 
+This record covers the first form of the ECO, which copied the patched
+cones whole. Its closing run, of commit 84e7aa3, missed the
+``nets_rerouted`` bound, and release 1.1's block now comes from the patch
+of run record Counter Patch of Release 1.1.
+
 1 Change and Method
 ===================
 
@@ -110,8 +115,8 @@ change of ports, pins, pin order, outline, clock tree or placement. The
 abstract LEF of the ECO's views equalled the frozen block's byte for byte
 (``make eco-abstract-compare``).
 
-4 Closing Run of Release 1.1
-============================
+4 Closing Run of Commit 84e7aa3
+===============================
 
 ``make signoff THREADS=12 SIGNOFF_FLAGS=--record`` was run once on a clean
 clone of commit 84e7aa3 with an empty build folder, and was not restarted.

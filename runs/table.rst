@@ -116,12 +116,18 @@ carry, no buffers      extracted
 Counter ECO, kept      ECO, trial          +22.6    0        +7.7      not run  0       10,378.3     eco_counters.rst
 buffers, trial         sign-off, failed
                        names and goal
-Release 1.1, 84e7aa3,  frozen, sign-off    +23.8    0        +10.0     0        0       10,317.0     eco_counters.rst
-frozen block           SIGNOFF PASS
-Release 1.1, 84e7aa3,  ECO, sign-off       +24.2    0        +8.0      0        0       10,378.2     eco_counters.rst
-counter ECO            SIGNOFF OPEN
+84e7aa3, frozen block  frozen, sign-off    +23.8    0        +10.0     0        0       10,317.0     eco_counters.rst
+(first candidate)      SIGNOFF PASS
+84e7aa3, counter ECO   ECO, sign-off       +24.2    0        +8.0      0        0       10,378.2     eco_counters.rst
+by cone copy           SIGNOFF OPEN
                        (nets_rerouted)
 Rebuild of 37c1b21,    ECO, final          +24.7    0        +10.0     not run  0       10,317.0     flow_repeatability.rst
 repeatability against  (make final)
 958aeb9's closing run
+Counter patch, trial   ECO, trial          +2.3     0        +9.8      not run  0       10,368.3     eco_patch.rst
+of db7d853             sign-off (frozen,
+                       lvs, slack)
+Counter patch, trial   ECO, trial          +25.4    0        +10.0     not run  0       10,370.2     eco_patch.rst
+of 4010c62             sign-off
+                       SIGNOFF PASS
 ====================== =================== ======== ======== ========= ======== ======= ============ ===================
