@@ -54,13 +54,15 @@ ci-flow:
 # views, the counter ECO on its routed block, the project's own checks on
 # both, both sign-off runs side by side, and the stage margins on the frozen
 # flow's reports. Every part runs, so that one miss does not hide another.
+# The ECO configuration's files.synth is the patched RTL's synthesis, which
+# no ECO stage reads, so it is named here.
 # SIGNOFF_FLAGS=--record writes runs/signoff.csv for the record check.
 SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS  ?= $(shell echo $$(( $(THREADS) / 2 > 1 ? $(THREADS) / 2 : 1 )))
 ECO_OUT       ?= $(BUILD)/signoff/$(DESIGN)_eco
 
 .PHONY: signoff own-checks eco-own-checks
-signoff: gds views eco-gds eco-views
+signoff: gds views eco-synth eco-gds eco-views
 	$(MAKE) -k own-checks; own=$$?; \
 	$(MAKE) -k eco-own-checks; eco_own=$$?; \
 	nice signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) > $(BUILD)/signoff-frozen.log 2>&1 & \
