@@ -14,31 +14,36 @@ Amethyst-VRF is delivered as one hard block, ``amethyst_vrf``, placed once
 in each slice of the shader core, forty times in a chip. These notes
 describe release 1.1, the block with interval counters that the counter ECO
 writes on the frozen routed block. Its figures come from the closing run of
-release 1.1, commit 84e7aa3 (run record Counter ECO of Release 1.1, section
-4), and from the hand-off views that ``make eco-handoff`` wrote from the
+commit 1a966fb, the candidate for release 1.1 (run record Counter Patch of
+Release 1.1, section 3), and from the hand-off views that ``make eco-handoff`` wrote from the
 ECO's final database. Each table names the run it comes from, and figures
 that rest on the macros' typical-only views are marked as estimates. Ports,
 pins, outline, macros, scan chains and clock tree are those of the frozen
 block, and the abstract LEF is the same file.
 
-The ECO's block met every limit of the specification in that run, and its
-sign-off configuration passed every check but one bound that the ECO set
-itself (rerouted nets, 2,692 against 2,000), so release 1.1 is not signed
-off. Release 1.0 (commit f50c4bc) is described in the notes at that commit.
+In that run the frozen configuration gave SIGNOFF PASS, and the ECO
+configuration failed on the size, equiv and gatesim checks, because that
+``make signoff`` did not build the patched RTL's synthesis which they read.
+On the same build, after ``make eco-synth``, the ECO configuration gave
+SIGNOFF PASS and passed the release bars. Release 1.1 is not signed off
+until a closing run of a commit that builds the synthesis passes; its
+block may then differ from this one within the record check's 2%, since
+the frozen flow does not repeat exactly past global route. Release 1.0
+(commit f50c4bc) is described in the notes at that commit.
 
-The block's main figures in the closing run of release 1.1 are listed below.
+The block's main figures in that run are listed below.
 
 ======================== ===========================================================
 Item                     Value
 ======================== ===========================================================
 outline (die)            159.732 x 233.280 um, origin at the south-west corner
 core                     146.772 x 220.320 um, 6.48 um inside each die edge
-standard cells           71,739 placed, 10,378.2 um2, of which 13,038 scan flops
+standard cells           71,546 placed, 10,365.2 um2, of which 13,038 scan flops
 macros                   four fakeram7_64x256 and four fakeregfile_64x64, 7,160.7 um2
-signal wire              805,472 um on M2 to M7, none on M1, M8 or M9
+signal wire              799,584 um on M2 to M7, none on M1, M8 or M9
 supply layers            M8 ring in the margin, M9 straps that are the supply pins
 supply                   0.63 V at SS (100 C), 0.70 V at TT (25 C), 0.77 V at FF (0 C)
-setup and hold           +24.2 ps at SS, +8.0 ps at FF, every mode (estimates)
+setup and hold           +13.6 ps at SS, +8.1 ps at FF, every mode (estimates)
 ======================== ===========================================================
 
 2 Pins
@@ -83,7 +88,7 @@ which is kept for the grid.
 
 The specification limits the static drop to 3% of the 0.70 V typical supply
 (21 mV) on each rail, for the block and the chip's grid together. The
-block's own share in the closing run of release 1.1 is listed below. It is an
+block's own share in the closing run of commit 1a966fb is listed below. It is an
 estimate, since the macros' power is taken from the specification's figures
 (8 mW for each main macro and 2 mW for each side macro).
 
@@ -103,7 +108,7 @@ on VSS.
 ---------
 
 Power at TT on the workload run in func mode was 101.5 mW in the closing
-run of release 1.1. It is an estimate, because the macros' share comes from the
+run of commit 1a966fb. It is an estimate, because the macros' share comes from the
 specification's figures and the activity from a simulation without cell
 delays, which leaves glitch power out. Its parts are listed below.
 
@@ -114,7 +119,7 @@ macros                     76.0       Liberty and specification figures
 sequential cells           10.0
 combinational cells        10.5
 clock tree                 5.1        clock buffers and clock gates
-total                      101.5      487.2 nJ over the workload run
+total                      101.5      487.1 nJ over the workload run
 ========================== ========== ===============================
 
 4 Clocks
@@ -143,7 +148,7 @@ Pin          x (um)   Layer     Period func              Period shift
 
 Each clock has its own tree inside the block, from its pin to every
 register and macro clock pin. The insertion delays and skews of the closing
-run of release 1.1 are listed below, in ps. The mean arrival is the sign-off
+run of commit 1a966fb are listed below, in ps. The mean arrival is the sign-off
 figure, taken midway between early and late arrival over every register. The
 register range is the late arrival with the SDC's derates, from the clock
 report (Amethyst-VRF Flow and Technology Set-up, section 4.3) for ``clk``,
@@ -155,16 +160,16 @@ the period for ``clk``.
 ============ ====== ============ ================ ========== ======================
 Clock        Corner Mean arrival Register range   Skew       Port-register spread
 ============ ====== ============ ================ ========== ======================
-``clk``      SS     341.3        315.1 to 409.4   94.3       21.9 (limit 46.85)
-``clk``      TT     253.1        232.0 to 301.3   69.4       15.4
-``clk``      FF     203.3        184.9 to 240.5   55.6       12.8
-``clk_ring`` SS     215.5        225.4 to 246.5   21.1       12.7 (limit 500)
-``clk_ring`` TT     159.5        not reported     -          7.1
-``clk_ring`` FF     128.2        132.1 to 143.8   11.7       6.0
+``clk``      SS     341.8        315.9 to 410.2   94.3       21.4 (limit 46.85)
+``clk``      TT     253.4        233.1 to 301.6   68.5       15.3
+``clk``      FF     203.7        186.6 to 240.5   53.9       12.1
+``clk_ring`` SS     214.7        224.2 to 245.7   21.5       12.8 (limit 500)
+``clk_ring`` TT     159.0        not reported     -          7.3
+``clk_ring`` FF     127.8        131.4 to 143.5   12.1       6.0
 ============ ====== ============ ================ ========== ======================
 
-The macros' clock pins lie between 247.8 and 378.4 ps at SS and between
-146.1 and 225.2 ps at FF. Clock pin slew at TT is at most 47.4 ps, within
+The macros' clock pins lie between 248.7 and 376.6 ps at SS and between
+146.9 and 224.0 ps at FF. Clock pin slew at TT is at most 51.9 ps, within
 the 60 ps limit.
 
 4.3 Clock at the parent
@@ -175,7 +180,7 @@ block's own registers, not from the clock pin. A parent register that
 launches into the block or captures from it must therefore see its clock
 edge at that mean arrival. The parent's tree must reach the block's
 ``clk`` pin earlier than its own registers by the mean insertion delay
-(341.3 ps at SS and 203.3 ps at FF in the closing run of release 1.1), and the
+(341.8 ps at SS and 203.7 ps at FF in the closing run of commit 1a966fb), and the
 same holds for ``clk_ring``. The Liberty views carry the block's insertion
 delay as ``min_clock_tree_path`` and ``max_clock_tree_path`` on both clock
 pins, so that a parent clock tree can balance against it.
@@ -360,5 +365,5 @@ typical view only. A parent timed with propagated clocks, the SS model for
 setup and the FF model for hold sees the block as sign-off saw it. The views were read back
 into OpenROAD and OpenSTA as recorded in the run record Hand-off Views of
 Commit 034a432, whose section 7 reads the views of the run of commit
-f50c4bc. Release 1.1's views were read back by ``make eco-handoff-read``
-(run record Counter ECO of Release 1.1, section 5).
+f50c4bc. The views of commit 1a966fb's ECO block were read back by ``make
+eco-handoff-read`` (run record Counter Patch of Release 1.1, section 4).

@@ -374,7 +374,11 @@ copies, the ECO configuration's lock, design, bench, coverage and mutant
 checks after the frozen one's, the counter proof and its four bad inputs,
 and the DRC draw summary on its bad input. Its clean clone passed in 9 min
 48 s beside the frozen flow of a sign-off run at twelve threads. A clean
-clone of commit 84e7aa3, release 1.1, passed in 10 min 20 s beside the
-frozen ECO stage of release 1.1's closing run.
+clone of commit 84e7aa3, the first candidate for release 1.1, passed in 10
+min 20 s beside the frozen ECO stage of its closing run.
 A clean clone of commit c27bbab, which adds only records and documents to
 84e7aa3, passed alone in 6 min 52 s.
+
+A clean clone of commit 1a966fb, whose ECO is the counter patch, passed in
+17 min 40 s beside the placement, repair and clock tree stages of its
+closing run at twelve threads.

@@ -137,3 +137,169 @@ branch coverage 99.2% (the saturating arm, which no run reaches), and the
 ECO goals at 548 cells added, 0 removed, 0 moved, 0 resized and 1,076 nets
 rerouted. Its record check compared it with runs/signoff.csv of commit
 84e7aa3's closing run.
+
+3 Closing Run of Commit 1a966fb
+===============================
+
+Commit 1a966fb holds the ECO of commit 4010c62 and the records of the
+trials. ``make signoff THREADS=12 SIGNOFF_FLAGS=--record`` was run once on
+a clean clone of it with an empty build folder, and was not restarted. It
+took 4 h 48 min (08:05:47 to 12:54:06 UTC on 2026-12-23), with a CI clone
+beside it for 18 minutes and a sign-off run of the routing and lvs checks
+on its frozen block for 27 minutes. A start of commit 4010c62 in an
+earlier session was stopped by a restart of the machine during its ECO
+repair.
+
+3.1 Frozen block
+----------------
+
+The frozen flow gave the same block as the rebuild of commit 37c1b21 of
+run record Flow Repeatability at 12 Threads through global route (70,656
+cells), and parted from it in the ECO stage of ``flow/eco.tcl``. That
+stage inserted 55 buffers for slew, made 877 Vt swaps and inserted 287
+hold buffers (342 new cells, one size-up). Its router stopped at its second
+iteration with DRT-1231 on ``u_write_path.u_port1.u_commit.tail_data_q[117]_reg/SE``,
+one round gave that flop's five nets new routes, and the router then ran
+its 65 iterations from 18,147 markers down to 388 at the fifth and stayed
+at 388 to the end. The stage does not stop on markers that the router
+leaves, and wrote the block with those 388 in its marker report (138 shorts,
+134 end-of-line keep-outs, 54 recheck, 21 metal spacing, 23 end-of-line and
+18 cut spacing markers, on M2 to V6). The stage took 71 minutes. The final
+block has 70,998 cells and +13.8 ps of setup at SS (``wb1_valid`` into port
+1's head gate, the path that binds in every run of this flow) and +8.1 ps
+of hold at FF, against 71,071 cells and +24.7 ps in the closing run of
+commit 84e7aa3.
+
+Sign-off's routing, lvs and drc checks passed on that block. A script run
+once on this build and not kept in the repository placed the 388 markers
+in the die's 10 um windows: 149 of them lie in 37 of the 77 windows that
+the sign-off run's drc draw checked, where the deck found no judged marker;
+the other 239 lie in 64 windows that were not checked. The stage's
+acceptance of router markers is a fault of the frozen flow, listed in the
+README and left as it is.
+
+3.2 ECO
+-------
+
+The edit added the 548 cells of section 1, removed none and routed the 436
+start nets again in 17 minutes; its router report is empty. The repair
+swapped the same 7 new cells to SLVT, routed the 17 nets that the swaps
+left without wires, and needed no round on the extraction, in 24 minutes.
+Setup and hold in ps are listed below, on the extraction.
+
+================================ ======== ========== ========= ========
+Step                             Cells    Area (um2) Setup SS  Hold FF
+================================ ======== ========== ========= ========
+frozen final database            70,998   10,312.0   +13.8     +8.1
+after the edit                   71,546   10,365.2   +13.8     +8.1
+after repair                     71,546   10,365.2   +13.8     +8.1
+sign-off, every mode and corner  71,546   10,365.2   +13.6     +8.1
+================================ ======== ========== ========= ========
+
+The worst setup path at SS is the frozen block's own, and the worst path
+into the new cells has +44.7 ps (``count_enable_reg`` to
+``snapshot_q[94]``).
+
+3.3 Sign-off and own checks
+---------------------------
+
+The frozen configuration gave SIGNOFF PASS with 28 checks passed. The ECO
+configuration gave SIGNOFF FAIL: 26 checks passed, and size, equiv and
+gatesim stopped on ``files.synth: there is no file
+build/eco/amethyst_vrf/1_synth.v``. Since commit 13f89d9 no ECO stage reads
+the patched RTL's synthesis, so ``make signoff`` no longer built it; the
+trials of section 2 ran on build folders that held it from the closing run
+of commit 84e7aa3. Commit 654d0a1 names it in ``make signoff``. The own
+checks passed on both blocks (floorplan and scan targets, SLVT share 4.53%
+on the ECO's netlist, X check on both RTLs, scan flush of 8 chains and
+13,038 flops on both netlists, counter proof by k-induction in 10 s, clock
+reports, layer RC), and so did the stage margins. ``make signoff`` ended
+with exit status 2, because of the ECO configuration's verdict.
+
+On the same build, ``make eco-synth`` then wrote the patched synthesis in
+104 s, and ``signoff run signoff/amethyst_vrf_eco.toml -j 6 --record`` gave
+SIGNOFF PASS with 29 checks passed (antenna, rebuilt, levels, faults and
+record not applicable) in 49 minutes, beside the DRC draws and the hand-off
+of section 4. Its figures are those of the table below, and size, equiv and
+gatesim passed. This
+completes the figures of the build, but the release asks for one
+``make signoff`` that passes on both configurations unrestarted, and this
+was not that run.
+
+============================ ================= ==========================
+Check                        Frozen            ECO
+============================ ================= ==========================
+verdict                      SIGNOFF PASS      SIGNOFF PASS
+checks passed                28                29
+setup at SS, hold at FF      +13.1, +8.1 ps    +13.6, +8.1 ps
+IR drop VSS, VDD             2.85%, 2.16%      2.85%, 2.16%
+power at TT                  101.5 mW          101.5 mW
+port-register skew at SS     21.3 ps           21.4 ps
+clock pin slew at TT         51.9 ps           51.9 ps
+mutants (all, control)       93.3%, 95%        90%, 95%
+branch coverage              100%              99.2%
+frozen table                 not applicable    6 of 6 items, 0 changes
+cells added, removed         not applicable    548, 0
+cells moved, resized         not applicable    0, 0
+nets rerouted                not applicable    1,067 (bound 2,000)
+============================ ================= ==========================
+
+IR drop and power are estimates, since the macros' power is the
+specification's figure.
+
+4 Release Bars, DRC Draws and Hand-off
+======================================
+
+After the sign-off run of section 3.3, ``signoff run
+signoff/amethyst_vrf_eco.toml --release -j 8`` on the same build gave
+SIGNOFF PASS with 30 checks passed, among them the record check (19 of 19
+items) against the runs/signoff.csv that ``make signoff`` wrote for the
+frozen configuration and the run of section 3.3 for the ECO's, in 35
+minutes (13:45 to 14:20 UTC).
+
+Beside the sign-off run, ``make drc-draws
+DRC_CONFIG=signoff/amethyst_vrf_eco.toml DRC_SEEDS="2 3 4 5" DRC_JOBS=2``
+ran the drc check alone on four further draws of the ECO's GDS, each with
+its own out folder, and ``scripts/drc_draws.py`` then read them with the
+sign-off run's own draw:
+
+.. code-block:: text
+
+   draw                                 verdict  drc       windows  markers   stock  seconds
+   build/signoff/amethyst_vrf_eco       PASS     pass    77 of 384         0   32723     2871
+   build/signoff-drc-seed2              PARTIAL  pass    77 of 384         0   32327     3044
+   build/signoff-drc-seed3              PARTIAL  pass    77 of 384         0   30742     3135
+   build/signoff-drc-seed4              PARTIAL  pass    77 of 384         0   32563     3210
+   build/signoff-drc-seed5              PARTIAL  pass    77 of 384         0   32321     3178
+   union of 5 draws: 214 of 384 windows (55.7%), 120 checked by more than one draw
+   drc_draws: PASS 5 draws
+
+The other 170 windows were not checked.
+
+``make eco-handoff eco-handoff-read eco-abstract-compare THREADS=4`` wrote
+the ECO's hand-off folder (10 views and README.txt) and read it back, in
+222 s. The LEF is CLASS BLOCK, 159.732 x 233.280 um, with 1,622 signal pin
+shapes on M4, 27 on M5 and 12 of each supply on M9, and each Liberty view
+has the LEF's 1,651 pins. OpenSTA on the netlist, SPEF and func
+constraints gave setup +13.8 ps and hold +17.7 ps at SS and setup +197.6
+ps and hold +8.1 ps at FF, within 0.2 ps of sign-off. With the ports
+straight at the clock pin's edge, the models ask for up to 237.3 ps of
+hold at SS and 148.2 ps at FF, the insertion delay that the integration
+notes' section 4.3 asks the parent to balance. The abstract LEF of the
+ECO's views equals the frozen block's byte for byte.
+
+``make integration-tables`` on the ECO's final database wrote the pin,
+supply and scan tables of the integration notes; only their run line
+changed against those of commit 84e7aa3.
+
+5 Not Checked
+=============
+
+The closing run of commit 654d0a1, which builds the patched synthesis in
+``make signoff``, has not been made, so release 1.1 has no unrestarted
+closing run that passes on both configurations. The counter proof covers
+``vrf_counters`` alone, and the capture edge's hook-up in ``vrf_ring`` and
+the patch gates in the layout rest on the bench and on sign-off's
+equivalence check. No simulation reaches the saturation. The 239 router
+markers of the frozen block outside the drc draw's windows were not
+checked by the deck.

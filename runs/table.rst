@@ -23,7 +23,10 @@ router's report, which sign-off's routing and DRC checks did not find. The
 row of commit b9db2fb gives its sign-off timing; that run failed sign-off
 on the static IR drop. The row of commit 9c71d77 gives its sign-off timing;
 that run failed sign-off on hold. The row of commit 958aeb9 gives its
-sign-off timing and the markers of its ECO router (none).
+sign-off timing and the markers of its ECO router (none). The rows of
+commit 1a966fb give the sign-off timing and the markers of the routers of
+the frozen ECO stage (388, which sign-off's routing and DRC checks did not
+find) and of the counter patch (none).
 
 ====================== =================== ======== ======== ========= ======== ======= ============ ===================
 Run                    Stage reached       WNS (ps) TNS (ps) Hold (ps) Overflow DRC     Area (um2)   Record
@@ -129,5 +132,10 @@ of db7d853             sign-off (frozen,
                        lvs, slack)
 Counter patch, trial   ECO, trial          +25.4    0        +10.0     not run  0       10,370.2     eco_patch.rst
 of 4010c62             sign-off
+                       SIGNOFF PASS
+1a966fb, frozen block  frozen, sign-off    +13.1    0        +8.1      0        388     10,312.0     eco_patch.rst
+(closing run)          SIGNOFF PASS
+1a966fb, counter patch ECO, sign-off after +13.6    0        +8.1      0        0       10,365.2     eco_patch.rst
+(closing run)          make eco-synth,
                        SIGNOFF PASS
 ====================== =================== ======== ======== ========= ======== ======= ============ ===================

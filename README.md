@@ -18,55 +18,62 @@ under build/eco/src (the Interface Description and specification of release
 1.1 are build/eco/src/doc/interface.rst and spec.rst), and the files in rtl/,
 tb/ and doc/spec.rst and doc/interface.rst are release 1.0's.
 
-![Routed block of release 1.1 with the ECO's new cells in red, closing run of commit 84e7aa3](runs/eco_counters_84e7aa3.png)
+![Routed block of release 1.1 with the ECO's new cells in red, closing run of commit 1a966fb](runs/eco_patch_1a966fb.png)
 
 ## Releases
 
 | Release | Commit | Delivers | Closing run |
 |---|---|---|---|
 | 1.0 | f50c4bc | the block with wrapping event counters | run record Closing and Release Run of Commit f50c4bc |
-| 1.1 | 84e7aa3 | interval counters, as an ECO on the frozen block of commit 958aeb9's flow | run record Counter ECO of Release 1.1, section 4 |
+| 1.1 | not signed off; candidate 1a966fb | interval counters, as an ECO that adds gates to the frozen block of commit 958aeb9's flow | run record Counter Patch of Release 1.1, section 3: the ECO configuration failed in `make signoff` for want of the patched synthesis, which commit 654d0a1 builds |
 
 The flow of commit 958aeb9, which builds release 1.1's frozen block, was
-signed off on its own in run record Closing Run of Commit 958aeb9. Tags are
-not used; a release is named by its commit.
+signed off on its own in run record Closing Run of Commit 958aeb9. Commit
+84e7aa3, whose ECO copied the patched RTL's cones into the block, was the
+first candidate for release 1.1; its closing run missed the ECO's own bound
+on rerouted nets (run record Counter ECO of Release 1.1, section 4). Tags
+are not used; a release is named by its commit.
 
 ## Targets and results
 
-The figures below come from release 1.1's closing run, one `make signoff
-THREADS=12 SIGNOFF_FLAGS=--record` of commit 84e7aa3 on a clean clone with
-an empty build folder, not restarted, from 00:48 to 02:58 UTC on 2026-12-23
-(run record Counter ECO of Release 1.1, section 4). It built the frozen
-block with the flow of commit 958aeb9, then the ECO on its final database,
-ran the own checks on both and both sign-off configurations side by side.
+The figures below come from the closing run of commit 1a966fb, the
+candidate for release 1.1: one `make signoff THREADS=12
+SIGNOFF_FLAGS=--record` on a clean clone with an empty build folder, not
+restarted, from 08:06 to 12:54 UTC on 2026-12-23 (run record Counter Patch
+of Release 1.1, section 3). It built the frozen block with the flow of
+commit 958aeb9, then the ECO on its final database, ran the own checks on
+both and both sign-off configurations side by side. The ECO
+configuration's size, equiv and gatesim checks found no synthesized
+patched netlist, which that `make signoff` did not build; its column gives
+the sign-off run of the same build after `make eco-synth`.
 Timing, power and IR figures rest on the macros' typical-only views and the
 specification's macro power, so they are estimates. Earlier releases'
 figures stay in their run records.
 
-| Target | Limit | Frozen block | ECO block (release 1.1) |
+| Target | Limit | Frozen block | ECO block (candidate for release 1.1) |
 |---|---|---|---|
 | Read operands per cycle (workload) | at least 4 | 4 | 4 |
 | Compressed writes per cycle (workload) | at least 2 | 2 | 2 |
 | Read latency | at most 7 cycles | 7 | 7 |
 | Line and branch coverage | 90% | 100% and 100% | 100% and 99.2% (the saturating arm, which no run reaches) |
 | Mutants caught (all, control) | 85%, 70% | 93.3%, 95% | 90%, 95% (survivors 6, 7, 11 and 99, specification of release 1.1, section 10.2) |
-| Counter proof (k-induction) | proved | not applicable | proved, and fails on its four bad inputs (`make eco-formal`, `make eco-formal-faults`) |
+| Counter proof (k-induction) | proved | not applicable | proved in 10 s, and fails on its four bad inputs (`make eco-formal`, `make eco-formal-faults`) |
 | Die area | at most 37,263 um2 | 37,262 um2 | 37,262 um2, outline unchanged |
-| Cells | about 50,000 at synthesis | 71,071 placed | 71,739 placed (1,459 added, 791 removed, none moved or resized) |
+| Cells | about 50,000 at synthesis | 56,104 at synthesis (buffers and ties aside), 70,998 placed | 71,546 placed (548 added, none removed, moved or resized) |
 | Scan chains | 8, balanced within 10% | 8 of 1,629 to 1,630 flops, flush passes | the same chains, flush passes on the ECO's netlist |
-| SLVT share of cells | at most 25% | 3.3% at detailed placement | 4.4% (3,161 of 71,739) |
-| Setup and hold, sign-off, every mode and corner | 0 ps | +23.8 ps at SS, +10.0 ps at FF | +24.2 ps at SS, +8.0 ps at FF |
-| Port-register skew | 46.85 ps | 21.7 ps at SS | 21.9 ps at SS |
-| Clock pin slew at TT | 60 ps | 47.4 ps | 47.4 ps |
-| Max transition | 320 ps | 284 ps at SS | 284 ps at SS |
+| SLVT share of cells | at most 25% | 3.3% at detailed placement | 4.5% (3,239 of 71,546) |
+| Setup and hold, sign-off, every mode and corner | 0 ps | +13.1 ps at SS, +8.1 ps at FF | +13.6 ps at SS, +8.1 ps at FF |
+| Port-register skew | 46.85 ps | 21.3 ps at SS | 21.4 ps at SS |
+| Clock pin slew at TT | 60 ps | 51.9 ps | 51.9 ps |
+| Max transition | 320 ps | 281.6 ps at SS | 281.6 ps at SS |
 | DRC (sign-off deck) | no judged marker | none on 77 of 384 windows | none on 77 windows; see the DRC draws below |
 | Static IR drop, each supply | at most 3% | 2.85% VSS, 2.16% VDD (estimate) | the same (estimate) |
 | Power at TT, workload activity | none | 101.5 mW (estimate) | 101.5 mW (estimate) |
-| ECO bounds of the estimate | cells added 1,600, removed 1,000, moved 0, resized 0, nets rerouted 2,000 | not applicable | 1,459, 791, 0, 0, **2,692 (over, listed)** |
+| ECO bounds of the estimate | cells added 1,600, removed 1,000, moved 0, resized 0, nets rerouted 2,000 | not applicable | 548, 0, 0, 0, 1,067 |
 | Abstract LEF | the frozen block's | not applicable | equal byte for byte |
 | Own checks and stage margins | pass | pass | pass (X check, scan flush, proof, clock report, SLVT share) |
-| Sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks | **SIGNOFF OPEN**, 28 checks passed, goals open on `nets_rerouted` |
-| Release bars on the ECO configuration | SIGNOFF PASS with `--release` | not run | SIGNOFF FAIL: 29 checks passed, the record among them, and goals failed on the open item |
+| Sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks | closing run: **SIGNOFF FAIL**, 26 checks passed, size, equiv and gatesim without the patched synthesis; after `make eco-synth`: **SIGNOFF PASS**, 29 checks |
+| Release bars on the ECO configuration | SIGNOFF PASS with `--release` | not run | **SIGNOFF PASS**, 30 checks, the record check among them, on the same build |
 
 ## Status
 
@@ -76,56 +83,68 @@ an ECO, with the frozen files left as they are.
 
 ### Release 1.1
 
-Release 1.1 is commit 84e7aa3. It delivers the block `amethyst_vrf` built by
-the ECO of `make signoff` from that commit: its GDS, sign-off netlist and
-hand-off views (build/eco/handoff), in func and shift modes at SS, TT and FF.
-Ports, pins, pin order, outline, macros, scan chains and clock tree are
-release 1.0's, and the abstract LEF equals the frozen block's. The change
-is the interval counters of the Interface Description of release 1.1,
-section 7.1. Its logic was proved by k-induction on the patched
-`vrf_counters`, and the bench's interval tests fail on the wrapping RTL.
+**Release 1.1 is not signed off.** Its candidate is commit 1a966fb, whose
+`make signoff` builds the block `amethyst_vrf` by the ECO: its GDS,
+sign-off netlist and hand-off views (build/eco/handoff), in func and shift
+modes at SS, TT and FF. Ports, pins, pin order, outline, macros, scan
+chains and clock tree are release 1.0's, and the abstract LEF equals the
+frozen block's. The change is the interval counters of the Interface
+Description of release 1.1, section 7.1. Its logic was proved by
+k-induction on the patched `vrf_counters`, and the bench's interval tests
+fail on the wrapping RTL.
 
-In its closing run the frozen configuration gave SIGNOFF PASS and the ECO
-configuration SIGNOFF OPEN, with every check passed but the goal on
-rerouted nets, which stands in signoff/pending. The own checks on both
-blocks and the stage margins passed, and `make signoff` ended with exit
-status 0. **Release 1.1 is therefore not signed off**: the ECO's block meets
-every limit of the specification, but one bound that the ECO set itself is
-missed, and the release bars admit no open item. On the same build `signoff run --release` on the ECO
-configuration passed 29 checks, the record check among them, and failed on
-that goal alone, as the release bars fail every open item. The hand-off
-views of the ECO's block were read back into OpenROAD and OpenSTA (`make
-eco-handoff-read`), which gave the sign-off setup and hold of +23.8 and +8.0
-ps within 0.4 ps. The drc check alone on three further window draws of the
-ECO's GDS found no judged marker.
+In the closing run of commit 1a966fb the frozen configuration gave SIGNOFF
+PASS and the ECO configuration SIGNOFF FAIL: 26 checks passed, and size,
+equiv and gatesim found no build/eco/amethyst_vrf/1_synth.v. Since commit
+13f89d9 no ECO stage reads the patched RTL's synthesis, so `make signoff`
+no longer built it, and the trials of the patch had run on build folders
+that held it. The own checks on both blocks and the stage margins passed,
+and `make signoff` ended with exit status 2. Commit 654d0a1 makes `make
+signoff` build the synthesis. On the same build, after `make eco-synth`,
+the ECO configuration gave SIGNOFF PASS with 29 checks, and `signoff run
+--release` on it then gave SIGNOFF PASS with 30 checks, the record check
+against the runs/signoff.csv of both names among them. Release 1.1 needs one `make signoff` of commit 654d0a1 or later,
+not restarted, with SIGNOFF PASS on both configurations, and the release
+bars after it; that run has not been made.
+
+The hand-off views of the ECO's block were read back into OpenROAD and
+OpenSTA (`make eco-handoff-read`), which gave the sign-off setup and hold
+of +13.8 and +8.1 ps within 0.2 ps, and the abstract LEF equals the frozen
+block's byte for byte. The drc check alone on four further
+window draws of the ECO's GDS (seeds 2 to 5) found no judged marker.
 
 The misses and unchecked items that stay are listed below.
 
 | Item | Figure | Cause or reason |
 |---|---|---|
-| ECO goal `nets_rerouted` | 2,692 against the estimate's bound of 2,000 | sign-off counts the new nets (1,459) and the nets of the removed cells (791) besides the kept nets routed again; the estimate, written before the first ECO run, counted new and start nets only; the bound is kept |
-| DRC coverage | 77 of 384 windows in the sign-off run; three further draws (seeds 2, 3 and 4) on the ECO's GDS found no judged marker, and the four draws together checked 195 of 384 windows (50.8%) | sign-off draws a sample of windows; the others were not checked |
+| Closing run of the release | the ECO configuration failed in `make signoff` of commit 1a966fb (size, equiv, gatesim) | `make signoff` did not build the patched synthesis that the ECO configuration names; commit 654d0a1 builds it and has had no closing run |
+| Router markers left by the frozen flow's ECO stage | 388 in the frozen block of the closing run of commit 1a966fb, after a pin access round; sign-off's routing, lvs and drc checks passed on that block; 149 of the markers lie in windows that its drc draw checked, 239 in windows that it did not | `flow/eco.tcl` writes the block whatever markers its router leaves; the frozen flow is left as it is |
+| Repeatability of the frozen flow | the closing run of commit 1a966fb built 70,998 cells and +13.8 ps of setup at SS where the rebuild of 37c1b21 and the closing run of 84e7aa3 built 71,071 and +24.7 ps; all three agree through global route | `flow/cts.tcl` creates the macro clock buffers in the order of Tcl handles, which are memory addresses (run record Flow Repeatability at 12 Threads), and the builds part at detailed route; the ECO finds its cones by register names only |
+| DRC coverage | 77 of 384 windows in the sign-off run; with four further draws (seeds 2 to 5) on the ECO's GDS, 214 of 384 windows (55.7%) were checked, none with a judged marker | sign-off draws a sample of windows; the others were not checked |
 | Macro timing, power and IR | estimates | the macros have typical-only timing views, and their power is the specification's figure |
 | Mutant survivors | 6, 7, 11 and 99 of the ECO draw | 7 is a carry group term that only 2^23 events in one interval reach; the counter proof covers it; the others are release 1.0's 6, 10 and 99 (specification of release 1.1, section 10.2) |
 | Saturation in simulation | not simulated | no run reaches 2^32 events; the proof covers the counters' next values |
-| Counter proof's scope | `vrf_counters` alone | the hook-up of the capture edge in `vrf_ring` is covered by the bench's interval tests and by equivalence with the patched RTL, not by the proof |
+| Counter proof's scope | `vrf_counters` alone | the hook-up of the capture edge in `vrf_ring` is covered by the bench's interval tests and by equivalence with the patched RTL, not by the proof; the patch gates in the layout rest on sign-off's equivalence of the ECO's netlist with the patched RTL's synthesis |
+| Patch rule against the RTL | compared in Python on 704,512 cases before the trials | that script is not kept and was not run on a bad input (run record Counter Patch of Release 1.1, section 1) |
 | Interval checks under traffic | windows of 4 edges before and 16 after a capture | events in flight at a capture may fall in either interval; the sum of successive snapshots is checked exactly |
-| Repeatability of the frozen flow | builds part at detailed route | `flow/cts.tcl` creates the macro clock buffers in the order of Tcl handles, which are memory addresses (run record Flow Repeatability at 12 Threads); the frozen flow is left as it is, and the ECO finds its cones by register names only |
 | ECO hold rounds' reference register | the frozen ECO's hold rounds keep the port budgets' reference register chosen on the routed stage's extraction | as in release 1.0's flow; the 3 ps hold guard is the margin left for a difference |
 | Port budgets before the ECO | the global-route and route stages time the port paths from a reference register chosen before any parasitics are read | as in release 1.0's flow; the ECO stage, which reads the extraction first, repairs what they leave |
 
-Closed for release 1.1, each in the closing run of commit 84e7aa3 unless
+Done for release 1.1, each in the closing run of commit 1a966fb unless
 named otherwise: the interval counter rule in the Interface Description and
 specification (patches in eco/), the reference model and the interval
 tests, the counter proof and its four bad inputs, the ECO's own sign-off
-configuration with its design file, `[frozen]` table and bounds, the ECO on
-the frozen final database with no start cell moved or resized, every
-sign-off check of the ECO's block but the rerouted-net bound, the own checks
-on both blocks, the hand-off views and integration notes from the ECO's
-block, the abstract LEF unchanged, the three further DRC draws, CI with the
-ECO's checks (run record CI on a Clean Clone), the release table in place
-of tags, and the repeatability of the frozen flow traced to its first
-differing step (run record Flow Repeatability at 12 Threads).
+configuration with its design file, `[frozen]` table and bounds, the ECO as
+gates added after the frozen increment, with no cell removed and no start
+cell moved or resized, the ECO's bounds met (run record Counter Patch of
+Release 1.1), the frozen block's SIGNOFF PASS, the own checks on both
+blocks, the hand-off views and integration notes from the ECO's block, the
+abstract LEF unchanged, the DRC draws, CI with the ECO's checks, the
+release table in place of tags, and the repeatability of the frozen flow
+traced to its first differing step (run record Flow Repeatability at 12
+Threads). Commit 84e7aa3, the first candidate, copied the patched RTL's
+cones into the block and missed the ECO's bound on rerouted nets (2,692
+against 2,000; run record Counter ECO of Release 1.1, section 4).
 
 ### Release 1.0
 
@@ -134,8 +153,8 @@ closing run gave SIGNOFF PASS with nothing pending, and the same build
 passed `signoff run --release` (29 checks, the record check among them).
 Its figures, views and integration notes are in run record Closing and
 Release Run of Commit f50c4bc and at that commit. Its runs/signoff.csv is
-the one at commit f50c4bc; the one at the head holds release 1.1's two
-configurations. The flow of commit 958aeb9, which builds release 1.1's
+the one at commit f50c4bc; the one at the head holds the figures of both
+configurations from the build of commit 1a966fb's closing run. The flow of commit 958aeb9, which builds release 1.1's
 frozen block, differs from release 1.0's (a buffer tree on `scan_en`, two
 more M9 pairs, and an ECO stage that reads the extraction first), and was
 signed off on its own in run record Closing Run of Commit 958aeb9.
@@ -166,8 +185,9 @@ floorplan, SLVT and technology checks on their bad inputs run side by side.
 Repair, detailed placement, the SLVT share check and the ECO run only in
 `make signoff`.
 
-A clean clone of commit 91067df, with the ECO's checks, passed in 9 min 48 s
-beside a sign-off run, and one of commit c27bbab alone in 6 min 52 s.
+A clean clone of commit 1a966fb passed in 17 min 40 s beside the placement
+and clock tree stages of its closing run at twelve threads; one of commit
+c27bbab passed alone in 6 min 52 s.
 Earlier clones and their step times are in run record CI on a Clean Clone.
 
 ## Required tools
