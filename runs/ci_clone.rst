@@ -382,3 +382,6 @@ A clean clone of commit c27bbab, which adds only records and documents to
 A clean clone of commit 1a966fb, whose ECO is the counter patch, passed in
 17 min 40 s beside the placement, repair and clock tree stages of its
 closing run at twelve threads.
+
+A clean clone of commit 82dc1c8, which adds only records and documents to
+654d0a1, passed alone in 13 min 29 s.

@@ -18,7 +18,7 @@ under build/eco/src (the Interface Description and specification of release
 1.1 are build/eco/src/doc/interface.rst and spec.rst), and the files in rtl/,
 tb/ and doc/spec.rst and doc/interface.rst are release 1.0's.
 
-![Routed block of release 1.1 with the ECO's new cells in red, closing run of commit 1a966fb](runs/eco_patch_1a966fb.png)
+![Routed ECO block of commit 1a966fb, the candidate for release 1.1, with the new cells in red](runs/eco_patch_1a966fb.png)
 
 ## Releases
 
