@@ -113,7 +113,9 @@ of +13.8 and +8.1 ps within 0.2 ps, and the abstract LEF equals the frozen
 block's byte for byte. The drc check alone on four further
 window draws of the ECO's GDS (seeds 2 to 5) found no judged marker.
 
-The misses and unchecked items that stay are listed below.
+The misses and unchecked items that stay are listed below, and each open one
+also stands as a row of the project's own in signoff/pending, with its figure
+and cause.
 
 | Item | Figure | Cause or reason |
 |---|---|---|
