@@ -254,8 +254,9 @@ Step Action
 
 A later core reset alone keeps the ring's segment, shadow and pending
 update, and a later ring reset alone keeps the core's applied enables and
-counters. Writes wait for the reload after every core reset, so
-``clk_ring`` must keep running out of ring reset.
+counters, except that a capture answered during the ring reset restarts the
+counters, and that interval is lost. Writes wait for the reload after every
+core reset, so ``clk_ring`` must keep running out of ring reset.
 
 7 Ring
 ======

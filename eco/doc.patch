@@ -1,6 +1,70 @@
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -318,10 +318,48 @@
+@@ -91,9 +91,11 @@
+ ``wbN_ready`` are both sampled high at ``a``. ``wbN_addr``, ``wbN_mask`` and
+ ``wbN_data`` are sampled at the same edge. ``wbN_ready`` is set from the state
+ of the port's two-entry input buffer and from the reload that follows a core
+-reset (section 7.5). It is high while the buffer has a free entry and no
+-reload is pending, and it never depends on ``wbN_valid`` of the same cycle.
+-With no contention a port accepts one write at every edge.
++reset (section 7.5). It is high while the buffer has a free entry, and low
++from just after edge ``R`` of a core reset until just after ``A`` (section
++8.1). It never depends on ``wbN_valid`` of the same cycle. A request that has
++not been accepted may be withdrawn or changed at any edge. With no contention
++a port accepts one write at every edge.
+ 
+ 4.2 Value written
+ -----------------
+@@ -124,13 +126,15 @@
+ -------------------
+ 
+ A write *commits* at the edge ``C`` at which its tag and its macro write take
+-effect. ``wbN_done`` is set high at ``C`` for one cycle, so the receiver samples
+-it high at ``C+1``. Port N gives exactly one ``wbN_done`` pulse for each of its
+-accepted writes, in acceptance order, except for writes dropped by a core reset
+-(section 8). At most one write per port commits at an edge. The time from
+-acceptance to commit is not fixed. A full-mask write with no contention
+-commits at ``C = a+3``, and a partial write takes longer, since it reads the
+-previous value first.
++effect. ``wbN_done`` is set high at ``C`` for one cycle, so the receiver
++samples it high at ``C+1``. Port N gives exactly one ``wbN_done`` pulse for
++each of its accepted writes, in acceptance order, except for writes dropped by
++a core reset (section 8). At most one write per port commits at an edge. The
++time from acceptance to commit is not fixed. A write is in flight from its
++acceptance to its commit. With no other write in flight and no read of its
++bank sampled from ``a-1`` to ``C``, a write commits at ``a+3`` with a full
++mask, at ``a+8`` when partial over a full previous value, and at ``a+10`` when
++partial over a compressed one.
+ 
+ A write to register r commits only after every earlier write to r (section 4.2)
+ has committed, so two writes to one register never commit at the same edge.
+@@ -171,12 +175,13 @@
+ is uniform. A uniform register returns base in every lane.
+ 
+ With ``opM_conflict`` high the read is not served. ``opM_data`` and
+-``opM_uniform`` keep the values of the port's last served read. The collector
+-issues the read again.
++``opM_uniform`` keep their values: those of the port's last served read, or
++after a core reset with none served since, ``opM_uniform`` 0 and ``opM_data``
++as before the reset. The collector issues the read again.
+ 
+ ``opM_conflict`` is low whenever ``opM_valid`` is low. A register not written
+ since the last core reset has tag uniform, so it returns ``opM_uniform`` 1 and
+-undefined lanes.
++one undefined value in every lane.
+ 
+ 5.3 Bank arbitration
+ --------------------
+@@ -241,7 +246,7 @@
+ a tie. A full write's commit is also held back while the bank's winner reads
+ its register, so that the read returns the previous value. A held-back commit
+ does not ask for the main port in that cycle, so the port can go to a younger
+-write.
++write. A held-back commit counts as refused for rule 5.
+ 
+ 5. Rule 5. Once a write request has been refused at 16 consecutive edges,
+    the port it asks for goes to the oldest write that requests it, ahead of
+@@ -318,10 +323,51 @@
                                  wbN_ready low, both ports added
  ========= ===================== ============================================
  
@@ -23,11 +87,14 @@
 +capture edge at 1.067 GHz, so captures must come more often than that for
 +exact counts.
 +
-+The counts of an interval are exact when no read or write has been in
-+flight for 16 edges of ``clk`` before the capture starts. Otherwise the
-+events of accesses in flight at the capture edge can fall in either of the
-+two intervals, but the counts of successive snapshots still add up to every
-+event in between.
++The counts of an interval are exact when no read or write has been in flight
++for 16 edges of ``clk`` before the capture starts. Otherwise the events of
++accesses in flight at the capture edge can fall in either of the two
++intervals, but the counts of successive snapshots still add up to every event
++in between. A read is in flight from its sampling edge ``n`` to ``n+7``, and a
++write as section 4.3 says. Each event is counted at an edge from the access's
++first edge to the edge after its result (``n+8`` for a read, ``C+1`` for a
++write), and a stall at edge ``t`` by ``t+2``.
 +
 +The snapshots that the ring can read out are listed below.
 +
@@ -52,7 +119,20 @@
  
  7.2 Handshakes
  --------------
-@@ -394,7 +432,8 @@
+@@ -346,8 +392,10 @@
+ and the shadow of the last. A ring reset clears a pending update from ``R+1``.
+ 
+ The timings in this section hold with both clocks at their nominal periods.
+-For a handshake started at ring edge ``K``, ``k`` is the first edge of ``clk``
+-after ``K``. The events of one handshake are listed below.
++The ring-edge timings also hold with a longer ``clk_ring`` period, and are not
++given for a shorter one. For a handshake started at ring edge ``K``, ``k`` is
++the first edge of ``clk`` after ``K``. The events of one handshake are listed
++below.
+ 
+ =========================== ==================== ========================================
+ Edge                        Clock                Event
+@@ -394,7 +442,8 @@
  ``ring_capture`` sampled high at ring edge ``K`` starts a capture. At the
  ``clk`` edge at which the core sees its synchronized capture request rise
  (``k+2`` or ``k+3``), the snapshot takes the values that the counters take at
@@ -62,7 +142,7 @@
  ``X`` of a core reset, where it is 0 and every counter in the snapshot is 0.
  
  The segment's bits 227 to 3 take the snapshot at ring edge ``K+3``. Bits 2 to
-@@ -471,6 +510,9 @@
+@@ -471,6 +520,9 @@
                                                       is applied, a capture answered), the
                                                       segment is not loaded, and the
                                                       handshake is idle by ``X+1``
@@ -72,7 +152,7 @@
  ring reset with an update pending                    pending update cleared at ``R+1``
                                                       with the shadow, no handshake started
                                                       for it
-@@ -537,7 +579,8 @@
+@@ -537,7 +589,8 @@
  ``ring_out`` is 0 from just after ``R+1``. ``ring_shift``, ``ring_capture``
  and ``ring_update`` are ignored at edges ``R+1`` to ``X``, and no reload
  starts there. A shift sampled at ``X+1`` is applied, and a request sampled
@@ -82,9 +162,30 @@
  
  8.3 Power-up
  ------------
+@@ -555,4 +608,5 @@
+ clock gate is open. In functional mode ``scan_en`` and ``test_mode`` are 0 and
+ ``scan_out`` is undefined. In shift mode both are 1, and each ``scan_in`` to
+ ``scan_out`` pair is one scan chain. The chains invert, since the scan flops
+-have only an inverted output.
++have only an inverted output. Shift mode leaves every register undefined, so
++the power-up order of section 8.3 is repeated before functional use.
 --- a/doc/spec.rst
 +++ b/doc/spec.rst
-@@ -327,6 +327,14 @@
+@@ -230,9 +230,10 @@
+ Every accepted write carries a 6-bit age stamp, numbered in acceptance order
+ with port 0 first at one edge. Write ``i`` is older than ``j`` when
+ ``(seq_j - seq_i) mod 64`` is below 32. A starved write on one port while the
+-other streams can stretch the span of stamps in flight, so a write also waits
+-while an older write of the other port is 24 to 31 stamps behind it. That
+-keeps the span at 30 or less and the comparison exact.
++other streams can stretch the span of the stamps of writes accepted and not
++yet committed, so a write also waits while an older write of the other port is
++24 to 31 stamps behind it. That keeps the span at 30 or less and the
++comparison exact.
+ 
+ A partial write waits for older writes to its register on both ports. A
+ full-mask write waits only for older writes to its register on the other
+@@ -327,6 +328,14 @@
  acknowledge that arrives while the request is low belongs to a request that a
  ring reset cleared, and loads nothing.
  
@@ -99,7 +200,7 @@
  The write ports see the reload request at the top level. ``wbN_ready`` and the
  ``wbN_valid`` given to the write path are both gated with it, so nothing is
  accepted before the reload. The write path's own stall flag sees the gated
-@@ -381,7 +389,8 @@
+@@ -381,7 +390,8 @@
  applied enables                 all 1 in core reset, reloaded from the shadow after it
  reload request                  set by a core reset, kept through a ring reset
  segment                         cleared by a ring reset
@@ -109,7 +210,7 @@
  snapshot                        written only on a capture, with snapshot_valid = not in reset
  =============================== =============================================================
  
-@@ -619,9 +628,22 @@
+@@ -619,9 +629,22 @@
  review              the second review's cases R12 and R16, and ``age_order``: three full
                      commits that wait for one main port go in age order; one case a run
                      with ``+item``
@@ -133,7 +234,7 @@
  The bench cannot override parameters, so it tests the delivered value of
  ``EXPANDERS`` (2). The RTL was also run through the bench at 3 and 4.
  
-@@ -649,26 +671,54 @@
+@@ -649,26 +672,54 @@
  
  Mutants that survive the bench are listed below with the reason no port-level
  test reaches them. Each stays a known weakness. The draw is that of the
