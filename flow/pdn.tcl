@@ -27,12 +27,23 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # The macros cut the rows into three columns of rails (west strip, bank
 # channel, east logic), and each must be crossed by both nets. So M9 comes in
 # VDD and VSS pairs, set column by column from the macro positions: one pair
-# over the west strip and the side macros each, two over the main macros, two
-# over the channel, and pairs at most the M9 pitch apart over the east logic.
-# The channel's pairs stand at the two ends of its rows, over the macros'
-# clock buffers: with one pair in its middle, the row end beside bank 1's
-# side macro dropped 3.4% on VSS once clock-tree buffers shared it (run
+# over the west strip, two over the main macros, two over the channel, two
+# over the side macros, and pairs at most the M9 pitch apart over the east
+# logic. The channel's pairs stand at the two ends of its rows, over the
+# macros' clock buffers: with one pair in its middle, the row end beside bank
+# 1's side macro dropped 3.4% on VSS once clock-tree buffers shared it (run
 # record Closing Run of Commit b9db2fb).
+#
+# A side macro's supply pins are M4 lines 96 nm wide (about 5 ohm a um), so
+# the run along a pin from a strap's stack to the macro's connection at its
+# centre is a large part of the drop there (specification, section 8.3). Four
+# straps, VSS, VDD, VSS, VDD, give each pin a stack of its net on both sides
+# of the centre. They are 0.8 um wide at a 2.4 um pitch so that they fit over
+# the 8.17 um pins: pdngen drops a 1.6 um strap closer than about 2.4 um to
+# the next. M9.S.8 asks for 1.0 um. Centred on the macro, or shifted 0.24 um
+# either way, the outer straps lost every via to the pins (PDN-0195); shifted
+# 0.4 um west, all four keep them, the west one with four columns where it
+# overhangs the pins' ends.
 proc column {master} {
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
     set edges {}
@@ -55,8 +66,7 @@ set centres [list \
     [expr {$main_llx + 0.25 * ($main_urx - $main_llx)}] \
     [expr {$main_llx + 0.75 * ($main_urx - $main_llx)}] \
     [expr {$main_urx + $halo_x + $pair_width / 2}] \
-    [expr {$side_llx - $halo_x - $pair_width / 2}] \
-    [expr {($side_llx + $side_urx) / 2}]]
+    [expr {$side_llx - $halo_x - $pair_width / 2}]]
 set east_llx [expr {$side_urx + $halo_x}]
 set east_pairs [expr {int(ceil(($core_urx - $east_llx) / $pdn(m9_pitch)))}]
 set east_step [expr {($core_urx - $east_llx) / $east_pairs}]
@@ -81,6 +91,13 @@ add_pdn_ring -grid core -layers {M8 M9} -widths [list $pdn(ring_width) $pdn(ring
 foreach centre $centres {
     set offset [expr {round(($centre - $pair_width / 2 - $core_llx) / 0.08) * 0.08}]
     add_pdn_stripe -grid core -layer M9 -width $pdn(m9_width) -spacing $pdn(m9_spacing) \
+        -pitch [expr {$core_urx - $core_llx}] -offset $offset -number_of_straps 1 -extend_to_core_ring
+}
+# -offset places a strap's centre.
+set side_centre [expr {($side_llx + $side_urx) / 2 + $pdn(side_shift)}]
+foreach {net step} {VSS -1.5 VDD -0.5 VSS 0.5 VDD 1.5} {
+    set offset [expr {round(($side_centre + $step * $pdn(side_pitch) - $core_llx) / 0.08) * 0.08}]
+    add_pdn_stripe -grid core -layer M9 -width $pdn(side_width) -nets $net \
         -pitch [expr {$core_urx - $core_llx}] -offset $offset -number_of_straps 1 -extend_to_core_ring
 }
 

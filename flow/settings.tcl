@@ -37,6 +37,9 @@ set pdn(ring_spacing)  0.8
 set pdn(ring_offset)   2.0
 set pdn(m9_width)      1.6
 set pdn(m9_spacing)    2.4
+set pdn(side_width)    0.8
+set pdn(side_pitch)    2.4
+set pdn(side_shift)    -0.4
 set pdn(m9_pitch)      21.6
 set pdn(tap_distance)  25
 set pdn(stack_columns) 2

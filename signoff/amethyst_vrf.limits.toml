@@ -7,7 +7,9 @@ kit = "asap7"
 cells = 100000
 
 [limits]
-ir_drop_pct = 3.0
+# Static IR drop: 3% per rail for block and chip grid together, whose drops
+# add; the block keeps 2.5% and leaves 0.5% to the chip.
+ir_drop_pct = 2.5
 
 [routing]
 top_layer = "M7"
