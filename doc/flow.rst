@@ -814,6 +814,29 @@ from ``tests/cases/tech_*.sed`` or a deleted file, and passes only when the
 check fails on each for its planted reason. The first run on a clean clone
 is recorded in run record Technology Set-up on a Clean Clone.
 
+6.5 Power grid
+--------------
+
+``flow/pdn.tcl`` builds the grid with pdngen, whose behaviour on this block
+is listed below. Each item was seen in the 5_pdn stage of commit dc4f7bb
+and the trials before it (run record Static IR Drop at the Macros, section
+6).
+
+- ``add_pdn_stripe -offset`` places the first strap's centre, measured from
+  the core's lower left corner.
+- A 1.6 um M9 strap of the other net was left out, with no message, at 2.0
+  um or less from its neighbour, and kept at 2.4 um. The technology LEF's
+  spacing table and the deck's M9.S.8 ask for 1.0 um.
+- Over a macro's M4 pins, pdngen removed every via of a strap at some
+  positions (PDN-0195, one line per pin). Over the side macros the two outer
+  straps lost them when the group was centred on the macro or shifted 0.24
+  um either way, and kept them 0.4 um west. Count each strap's vias in the
+  log after a change of the grid.
+- The stacks from M9 to the macros' M4 pins have up to five columns of cuts
+  on V4 and on V6 to V8, but one V5 cut (``via5_6_24_32_1_1``). With the
+  sign-off resistances that one cut is 11.8 of a five-column stack's 18.7
+  ohm.
+
 7 Functional ECO on the Routed Block
 ====================================
 

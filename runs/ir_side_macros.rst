@@ -111,3 +111,63 @@ but the block uses 2.85% of it and leaves 0.15% to the chip, not the 0.5%
 that the specification's section 8.3 aims at; the second strap over the
 side macros, which would shorten the M4 run, has not been run.
 
+
+6 Four Straps over the Side Macros
+==================================
+
+The specification gives the block 2.5% of the 3% limit, and the limits file
+now holds sign-off to it (``ir_drop_pct = 2.5``). The closing run of commit
+1a966fb gave 2.85% (20.0 mV) on VSS and 2.16% (15.1 mV) on VDD at the side
+macros, so the block missed its share on VSS.
+
+The five-column estimate of section 3 (17 mV) was 3 mV short because one
+layer of the stack is not five columns wide. The vias of the old grid,
+written by the old ``flow/pdn.tcl`` on the 4_taps database of commit
+dc4f7bb's synthesis, are listed below for one VSS stack of bank 3's side
+macro:
+
+.. code-block:: text
+
+   VIA45_1_5_114_112            5 cuts
+   via5_6_24_32_1_1_112_114     1 cut
+   via6_7_1600_96_1_5_112_114   5 cuts
+   via7_8_1600_96_1_5_112_114   5 cuts
+   via8_9_1600_96_1_5_112_114   5 cuts
+
+With the check's resistances a five-column stack is therefore 2.4 + 11.8 +
+1.6 + 1.6 + 1.3 = 18.7 ohm, not 9.3. A VSS pin's current of 0.59 mA (11.3 mA
+over 19 pins) through that stack and 2.8 um of M4 (14.3 ohm) drops 19.5 mV,
+within 0.5 mV of the check's figure.
+
+Commit dc4f7bb puts four straps over each side macro in place of one pair:
+VSS, VDD, VSS, VDD, 0.8 um wide at a 2.4 um pitch, so that each pin has a
+stack of its net on both sides of the macro's centre. pdngen shaped the
+result:
+
+- With 1.6 um straps 1.2 um apart it left out the VSS straps without a
+  message. Two straps alone were kept at 2.4 um and left out at 1.04, 1.2,
+  1.6 and 2.0 um, so four 1.6 um straps cannot lie over the 8.17 um pins.
+- With 0.8 um straps at a 2.0 um pitch it removed 76 of the macro stacks'
+  vias (PDN-0195), and at 1.8 um the connectivity check failed.
+- At a 2.4 um pitch centred on the macro, and shifted 0.24 um east or west,
+  the two outer straps lost every via to the pins (72 or 76 lines of
+  PDN-0195). Shifted 0.4 um west, all four kept them: the west VSS strap
+  overhangs the pins' west ends and its stacks have four columns, the
+  others five. That is the committed grid, and its 5_pdn stage reports all
+  shapes of both nets connected and no removed via.
+
+The estimate for the committed grid, by the same resistances, is listed
+below. Each path is a stack and the M4 run from it to the macro's centre
+(75.946 um), and the two paths of a pin are in parallel.
+
+===== ============================ ============ ========= =============
+Net   Stacks, from the centre      Paths        Parallel  Drop
+===== ============================ ============ ========= =============
+VSS   -3.86 um (4 cuts), +0.77 um  40.0, 22.6   14.4 ohm  8.6 mV, 0.59 mA
+VDD   -1.63 um, +3.17 um           26.9, 34.8   15.2 ohm  9.5 mV, 0.63 mA
+===== ============================ ============ ========= =============
+
+With the half millivolt that the old grid's figures leave to the rest of
+the path, that is about 9 mV (1.3%) on VSS and 10 mV (1.4%) on VDD. The
+main macros were not estimated again: their two straps of each net carry
+0.26 mA a pin (15.8 mA over 61 pins).
