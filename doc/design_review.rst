@@ -241,11 +241,11 @@ E3   serious  With no design file of its own, the ECO  The ECO configuration has
               and the bench, coverage and mutants      configuration's macros, modes, port        checks on the copies
               never see the patched RTL.               budgets, scan and latch entries.
 E4   minor    Editing the reference model in tb/       The model's, the bench's and the           the frozen block rebuilt by ``make
-              changes release 1.0's bench.             documents' changes are patches in eco/     signoff`` of commit 1a966fb and signed
+              changes release 1.0's bench.             documents' changes are patches in eco/     signoff`` of commit dc4f7bb and signed
                                                        applied to copies, with the RTL's.         off on its own configuration (run record
-                                                                                                  Counter Patch of Release 1.1, section 3)
+                                                                                                  Counter Patch of Release 1.1, section 6)
 E5   minor    ``make signoff`` runs the scan flush on  The scan flush on the ECO's netlist, the   ``make eco-own-checks`` in ``make
-              the frozen chains' database and the X    X check on the patched RTL, the clock      signoff`` of commit 1a966fb, all passed
+              the frozen chains' database and the X    X check on the patched RTL, the clock      signoff`` of commit dc4f7bb, all passed
               check on design.json's RTL, while the    report and the SLVT share on the ECO's
               ECO rewires the D inputs of 449 scan     block run in ``make signoff``.
               flops.

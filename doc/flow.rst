@@ -86,7 +86,7 @@ the static IR drop limit on VSS (3.416%) at the clock buffer of bank 1's
 side macro, where three clock-tree buffers shared the end of the channel's
 rows (run record Closing Run of Commit b9db2fb). Commit 9c71d77 brought the
 tree back with two M9 pairs in the bank channel, one at each end of its
-rows (doc/spec.rst section 8.3), and the layer RC table refitted on that
+rows (specification, section 8.3), and the layer RC table refitted on that
 run's routed block (section 5.2). Its closing run passed the IR check, with
 8.4 mV on VSS at that buffer, but missed hold by 6.0 ps at FF on one scan
 path after the ECO's routing (run record Closing Run of Commit 9c71d77), so

@@ -14,22 +14,16 @@ Amethyst-VRF is delivered as one hard block, ``amethyst_vrf``, placed once
 in each slice of the shader core, forty times in a chip. These notes
 describe release 1.1, the block with interval counters that the counter ECO
 writes on the frozen routed block. Its figures come from the closing run of
-commit 1a966fb, the candidate for release 1.1 (run record Counter Patch of
-Release 1.1, section 3), and from the hand-off views that ``make eco-handoff`` wrote from the
-ECO's final database. Each table names the run it comes from, and figures
+commit dc4f7bb, release 1.1 (run record Counter Patch of Release 1.1,
+section 6), and from the hand-off views that ``make eco-handoff`` wrote from
+the ECO's final database. Each table names the run it comes from, and figures
 that rest on the macros' typical-only views are marked as estimates. Ports,
 pins, outline, macros, scan chains and clock tree are those of the frozen
 block, and the abstract LEF is the same file.
 
-In that run the frozen configuration gave SIGNOFF PASS, and the ECO
-configuration failed on the size, equiv and gatesim checks, because that
-``make signoff`` did not build the patched RTL's synthesis which they read.
-On the same build, after ``make eco-synth``, the ECO configuration gave
-SIGNOFF PASS and passed the release bars. Release 1.1 is not signed off
-until a closing run of a commit that builds the synthesis passes; its
-block may then differ from this one within the record check's 2%, since
-the frozen flow does not repeat exactly past global route. Release 1.0
-(commit f50c4bc) is described in the notes at that commit.
+In that run both the frozen and the ECO configuration gave SIGNOFF PASS,
+and the ECO configuration then passed the release bars on the same build.
+Release 1.0 (commit f50c4bc) is described in the notes at that commit.
 
 The block's main figures in that run are listed below.
 
@@ -38,12 +32,12 @@ Item                     Value
 ======================== ===========================================================
 outline (die)            159.732 x 233.280 um, origin at the south-west corner
 core                     146.772 x 220.320 um, 6.48 um inside each die edge
-standard cells           71,546 placed, 10,365.2 um2, of which 13,038 scan flops
+standard cells           71,596 placed, 10,367.9 um2, of which 13,038 scan flops
 macros                   four fakeram7_64x256 and four fakeregfile_64x64, 7,160.7 um2
-signal wire              799,584 um on M2 to M7, none on M1, M8 or M9
+signal wire              801,231 um on M2 to M7, none on M1, M8 or M9
 supply layers            M8 ring in the margin, M9 straps that are the supply pins
 supply                   0.63 V at SS (100 C), 0.70 V at TT (25 C), 0.77 V at FF (0 C)
-setup and hold           +13.6 ps at SS, +8.1 ps at FF, every mode (estimates)
+setup and hold           +21.6 ps at SS, +9.6 ps at FF, every mode (estimates)
 ======================== ===========================================================
 
 2 Pins
@@ -65,11 +59,12 @@ bit, and the clocks, resets, ring and scan pins are on the north edge.
 3.1 Supply pins
 ---------------
 
-VDD and VSS are pins on M9 only. Pairs 1 and 11 below are the vertical sides
-of the supply ring in the margin, and the others are straps over the core.
-The ring's horizontal sides are on M8 in the south and north margins, and
-every strap reaches down to the rails through stacks two cuts wide and to
-the macros' M4 supply pins through stacks five cuts wide.
+VDD and VSS are pins on M9 only. Pairs 1 and 13 below are the vertical sides
+of the supply ring in the margin, and the others are straps over the core;
+pairs 7 and 8, 0.8 um wide, lie over the side macros. The ring's horizontal
+sides are on M8 in the south and north margins, and every strap reaches down
+to the rails through stacks two cuts wide and to the macros' M4 supply pins
+through stacks of up to five cuts (one on V5).
 
 .. include:: integration_supply.rst
 
@@ -78,7 +73,7 @@ the macros' M4 supply pins through stacks five cuts wide.
 
 The static drop of section 3.3 was computed with every M9 strap held at the
 ideal supply along its whole length. The parent's grid must therefore
-connect to all 24 straps over their length, for example with its own M9
+connect to all 26 straps over their length, for example with its own M9
 straps laid over the block's at the same positions and widths, or with vias
 from a layer above M9. No parent signal should cross the block on M9,
 which is kept for the grid.
@@ -87,28 +82,31 @@ which is kept for the grid.
 -----------
 
 The specification limits the static drop to 3% of the 0.70 V typical supply
-(21 mV) on each rail, for the block and the chip's grid together. The
-block's own share in the closing run of commit 1a966fb is listed below. It is an
-estimate, since the macros' power is taken from the specification's figures
-(8 mW for each main macro and 2 mW for each side macro).
+(21 mV) on each rail, for the block and the chip's grid together, and gives
+the block 2.5% (17.5 mV) of it. The block's drop in the closing run of
+commit dc4f7bb is listed below. It is an estimate, since the macros' power
+is taken from the specification's figures (8 mW for each main macro and 2
+mW for each side macro) on top of their Liberty power.
 
-====== ======= ================ ================================================
-Rail   Drop    Share of 3%      Worst point
-====== ======= ================ ================================================
-VSS    20.0 mV 2.85% (95%)      side macro of bank 3, at (75.946, 45.600) um
-VDD    15.1 mV 2.16% (72%)      the same
-====== ======= ================ ================================================
+====== ======= ============ ================================================
+Rail   Drop    Of 0.70 V    Worst point
+====== ======= ============ ================================================
+VSS    10.4 mV 1.48%        clock buffer of bank 2's main macro, at (52.272,
+                            116.100) um
+VDD    11.5 mV 1.64%        ``delaybuf_12_clk``, at (82.674, 142.290) um
+====== ======= ============ ================================================
 
-The chip's drop from its supply to the block's straps adds to these figures.
-The block leaves 0.15% (1.0 mV) of the budget on VSS and 0.84% (5.9 mV) on
-VDD to the chip's grid, less than the 0.5% that the specification aims at
-on VSS.
+The side macros drop 8.4 mV on VSS and 9.6 mV on VDD, and the main macros
+7.6 and 8.1 mV. The chip's drop from its supply to the block's straps adds
+to these figures: the block leaves the chip's grid 1.52% (10.6 mV) on VSS
+and 1.36% (9.5 mV) on VDD, more than the 0.5% that the specification sets
+aside for it.
 
 3.4 Power
 ---------
 
-Power at TT on the workload run in func mode was 101.5 mW in the closing
-run of commit 1a966fb. It is an estimate, because the macros' share comes from the
+Power at TT on the workload run in func mode was 101.6 mW in the closing
+run of commit dc4f7bb. It is an estimate, because the macros' share comes from the
 specification's figures and the activity from a simulation without cell
 delays, which leaves glitch power out. Its parts are listed below.
 
@@ -119,7 +117,7 @@ macros                     76.0       Liberty and specification figures
 sequential cells           10.0
 combinational cells        10.5
 clock tree                 5.1        clock buffers and clock gates
-total                      101.5      487.1 nJ over the workload run
+total                      101.6      487.3 nJ over the workload run
 ========================== ========== ===============================
 
 4 Clocks
@@ -148,7 +146,7 @@ Pin          x (um)   Layer     Period func              Period shift
 
 Each clock has its own tree inside the block, from its pin to every
 register and macro clock pin. The insertion delays and skews of the closing
-run of commit 1a966fb are listed below, in ps. The mean arrival is the sign-off
+run of commit dc4f7bb are listed below, in ps. The mean arrival is the sign-off
 figure, taken midway between early and late arrival over every register. The
 register range is the late arrival with the SDC's derates, from the clock
 report (Amethyst-VRF Flow and Technology Set-up, section 4.3) for ``clk``,
@@ -160,16 +158,16 @@ the period for ``clk``.
 ============ ====== ============ ================ ========== ======================
 Clock        Corner Mean arrival Register range   Skew       Port-register spread
 ============ ====== ============ ================ ========== ======================
-``clk``      SS     341.8        315.9 to 410.2   94.3       21.4 (limit 46.85)
-``clk``      TT     253.4        233.1 to 301.6   68.5       15.3
-``clk``      FF     203.7        186.6 to 240.5   53.9       12.1
-``clk_ring`` SS     214.7        224.2 to 245.7   21.5       12.8 (limit 500)
-``clk_ring`` TT     159.0        not reported     -          7.3
-``clk_ring`` FF     127.8        131.4 to 143.5   12.1       6.0
+``clk``      SS     344.2        317.3 to 414.0   96.7       21.4 (limit 46.85)
+``clk``      TT     255.3        234.1 to 305.0   70.8       15.3
+``clk``      FF     205.3        187.2 to 243.5   56.3       12.7
+``clk_ring`` SS     229.9        240.4 to 254.9   14.5       10.0 (limit 500)
+``clk_ring`` TT     171.1        not reported     -          7.8
+``clk_ring`` FF     137.9        140.7 to 155.0   14.3       7.1
 ============ ====== ============ ================ ========== ======================
 
-The macros' clock pins lie between 248.7 and 376.6 ps at SS and between
-146.9 and 224.0 ps at FF. Clock pin slew at TT is at most 51.9 ps, within
+The macros' clock pins lie between 250.2 and 381.4 ps at SS and between
+148.3 and 227.2 ps at FF. Clock pin slew at TT is at most 54.3 ps, within
 the 60 ps limit.
 
 4.3 Clock at the parent
@@ -180,7 +178,7 @@ block's own registers, not from the clock pin. A parent register that
 launches into the block or captures from it must therefore see its clock
 edge at that mean arrival. The parent's tree must reach the block's
 ``clk`` pin earlier than its own registers by the mean insertion delay
-(341.8 ps at SS and 203.7 ps at FF in the closing run of commit 1a966fb), and the
+(344.2 ps at SS and 205.3 ps at FF in the closing run of commit dc4f7bb), and the
 same holds for ``clk_ring``. The Liberty views carry the block's insertion
 delay as ``min_clock_tree_path`` and ``max_clock_tree_path`` on both clock
 pins, so that a parent clock tree can balance against it.
@@ -366,5 +364,5 @@ typical view only. A parent timed with propagated clocks, the SS model for
 setup and the FF model for hold sees the block as sign-off saw it. The views were read back
 into OpenROAD and OpenSTA as recorded in the run record Hand-off Views of
 Commit 034a432, whose section 7 reads the views of the run of commit
-f50c4bc. The views of commit 1a966fb's ECO block were read back by ``make
-eco-handoff-read`` (run record Counter Patch of Release 1.1, section 4).
+f50c4bc. The views of commit dc4f7bb's ECO block were read back by ``make
+eco-handoff-read`` (run record Counter Patch of Release 1.1, section 6.4).

@@ -478,83 +478,68 @@ south half, and the read requests lie between them.
 Signals use M1 to M7. Power uses M8 (horizontal) and M9 (vertical) straps,
 with followpins on M1 and M2 and via stacks down to the rails and to the
 macros' M4 supply pins. M9 carries the block's supply pins. The static drop
-is limited to 3% of the 0.7 V typical supply, 21 mV on each rail, measured
-with ideal sources along the M9 pins. A chip's own grid above M9 adds its
-drop to the block's, so the block is designed to use at most 2.5% (17.5 mV)
-and leave 0.5% to the chip.
+is limited to 3% of the 0.7 V typical supply (21 mV) on each rail for the
+block and the chip's grid together, since their drops add. The block uses at
+most 2.5% (17.5 mV), measured with ideal sources along its M9 pins, and
+leaves 0.5% to the chip.
 
 The grid is sized from the current that each column of the floorplan draws.
-The power figures below are those of the sign-off power check on the workload
-at TT for the run of commit 034a432 (101.9 mW in all, an estimate, since the
-macros have only a typical model). The sign-off drop analysis charges each
-macro with more than the specification's 8 mW and 2 mW, and the grid is
-sized to its figures.
+The figures below are those of the sign-off power check on the workload at
+TT for the frozen block of the closing run of commit dc4f7bb (101.5 mW in
+all, an estimate, since the macros have only a typical model). The sign-off
+drop analysis charges each macro with its Liberty power and the
+specification's 8 mW or 2 mW on top, and the grid is sized to its figures.
 
 =================== ============= ============== =====================================
 Column              Power         Current        Fed by
 =================== ============= ============== =====================================
-west strip          logic         part of 37 mA  one M9 pair
-main macros         4 x 11.1 mW   4 x 15.8 mA    two M9 pairs over each macro
-bank channel        logic         part of 37 mA  two M9 pairs, at the ends of its rows
-side macros         4 x 7.9 mW    4 x 11.3 mA    one M9 pair over each macro
-east logic          logic         most of 37 mA  M9 pairs at most 21.6 um apart
+west strip          3.0 mW        4.3 mA         one M9 pair
+main macros         4 x 11.1 mW   4 x 15.9 mA    two M9 pairs over each macro
+bank channel        6.8 mW        9.8 mA         two M9 pairs, at the ends of its rows
+side macros         4 x 7.9 mW    4 x 11.3 mA    two straps of each net over each
+                                                 macro, 0.8 um wide
+east logic          15.7 mW       22.4 mA        M9 pairs at most 21.6 um apart
 =================== ============= ============== =====================================
 
-The logic draws the remaining 26.1 mW (37 mA), most of it in the east
-column.
+The side macros set the grid. Each has 19 VSS and 18 VDD supply pins on M4,
+96 nm wide and 8.17 um long (0.487 ohm a square, 5.1 ohm a um), and the drop
+analysis joins each pin to the macro at its centre. A strap joins a pin by a
+stack from M4 to M9 of up to five columns of cuts, but pdngen gives V5 a
+single cut. With the sign-off resistances (V4 and V5 11.8 ohm, V6 and V7 8.2
+ohm, V8 6.3 ohm a cut) a five-column stack is therefore 18.7 ohm, 11.8 of it
+in V5. With one strap of each net a VSS pin's 0.59 mA would pass one stack
+and 2.8 um of M4 (14.3 ohm), about 19.5 mV (2.8%). The four straps, VSS,
+VDD, VSS, VDD at a 2.4 um pitch, give each pin a stack on both sides of the
+centre, and the two paths share its current:
 
-The side macros set the grid. Each has 19 supply pins on M4 for each net, 96
-nm wide, and one strap of each net crosses them, so each pin carries 0.59 mA
-through one via stack from M4 to M9 and then along up to 2.8 um of M4 to the
-macro's connection. With the sign-off resistances (V4 and V5 11.8 ohm, V6 and
-V7 8.2 ohm, V8 6.3 ohm a cut, M4 0.487 ohm a square), one column of cuts
-gives a stack of 46.3 ohm and the M4 run adds 14.3 ohm. The drop is shared as
-follows.
+====== ============================= ================ ========== ========= ==========
+Net    Stacks from the centre        Paths            Parallel   Estimate  Sign-off
+====== ============================= ================ ========== ========= ==========
+VSS    -3.86 (4 columns), +0.77 um   40.0, 22.6 ohm   14.4 ohm   8.6 mV    8.4 mV
+VDD    -1.63, +3.17 um               26.9, 34.8 ohm   15.2 ohm   9.5 mV    9.6 mV
+====== ============================= ================ ========== ========= ==========
 
-=================== ================ =========== ===========
-Part                Resistance       Drop        Share of 3%
-=================== ================ =========== ===========
-via stack, 2 cuts   23.2 ohm         13.7 mV     65%
-via stack, 5 cuts   9.3 ohm          5.5 mV      26%
-M4 to the macro     14.3 ohm         8.5 mV      40%
-M8 and M9           about 5 ohm      about 3 mV  14%
-=================== ================ =========== ===========
+The sign-off column is the drop at the side macros in the closing run of
+commit dc4f7bb, 1.21% on VSS and 1.37% on VDD. The straps are 0.8 um wide so
+that all four lie over the pins: pdngen leaves out a 1.6 um strap closer than
+about 2.4 um to the next. The group stands 0.4 um west of the macro's
+centre, where pdngen keeps every via of the outer straps, and the west VSS
+strap, which overhangs the pins' ends, has four columns. The stacks' cuts
+stand 0.112 um apart across the stack, which makes the five-column M5 pads
+0.472 um wide (M5.W.3 forbids an even multiple of the 24 nm minimum width)
+and the M7 pads 0.480 um, inside M7.W.2's 640 nm. A sixth column cannot
+stand: M5.W.2 allows an M5 shape at most 480 nm wide.
 
-With stacks of two columns the drop at the side macros was 25.7 mV (3.67%) on
-VSS and 21.9 mV (3.13%) on VDD in the run of 034a432. Each macro stack is
-therefore five columns wide, which gives about 17 mV (2.5%) on VSS and 13 mV
-(1.9%) on VDD by the same resistances. Five columns at the 114 nm cut pitch
-leave M7 pads 0.488 um wide, inside the deck's limit of 640 nm for an M7
-shape across its length (M7.W.2). A stack as wide as the 1.6 um strap would
-leave 1.5 um pads. In the closing run of commit f03aa4e the drop was 2.85%
-(20.0 mV) on VSS and 2.16% on VDD, so the block still uses more than its
-2.5%, and the five-column M5 pads (0.480 um, an even multiple of the 24 nm
-minimum width) broke M5.W.3 (run record Static IR Drop at the Macros).
-The stacks' cuts therefore stand 0.112 um apart across the stack, which
-makes the M5 pads 0.472 um and the M7 pads 0.480 um wide with the same five
-columns and the same number of cuts. A sixth column cannot stand: M5.W.2
-allows an M5 shape at most 480 nm wide. A check of the M4 to M9 rules of the
-kit's deck on this grid alone (5_pdn, before placement) found no M5.W.3 and
-no M7 width marker. In the closing run of commit a1cb6a4 sign-off's DRC
-passed on this grid and the drop was again 2.85% (20.0 mV) on VSS and 2.16%
-(15.1 mV) on VDD, so the block uses 2.85% of the 3% and leaves 0.15% to the
-chip's grid. The closing run of commit f50c4bc gave the same figures.
-
+The main macros carry 0.26 mA a pin (15.9 mA over 61 pins) over two straps
+of each net, and dropped 7.6 mV on VSS and 8.1 mV on VDD in the same run.
 The rails' stacks stay two columns wide, so that their M3 to M8 pads leave
-most tracks under a strap free. The worst standard cells in the run of
-034a432 sat in the bank channel and beside the side macros, at 15.5 mV
-(2.2%) on VSS and 14.0 mV (2.0%) on VDD, within the block's 2.5%.
-
-The bank channel had one pair in its middle at first. Its rows end at the
-macros' halos, and the macros' clock buffers (BUFx12) stand at those ends,
-about 10.5 um from that pair. In the closing run of commit b9db2fb, whose
-placement put three clock-tree buffers beside the clock buffer of bank 1's
-side macro, that buffer dropped 23.9 mV (3.416%) on VSS. The channel
-therefore has two pairs, one at each end of its rows (commit 9c71d77). In
-that commit's closing run the same buffer dropped 8.4 mV on VSS, the worst
-standard cell 10.5 mV, and the block's worst points were again the side
-macros at 2.85% on VSS and 2.16% on VDD (run record Closing Run of Commit
-9c71d77). The block still uses more than its 2.5% there.
+most tracks under a strap free. The bank channel's rows end at the macros'
+halos, where the macros' clock buffers (BUFx12) stand, so its two pairs
+stand at those ends. The block's worst points in that run were standard
+cells: 10.4 mV (1.48%) on VSS at the clock buffer of bank 2's main macro,
+and 11.4 mV (1.64%) on VDD at ``delaybuf_12_clk`` beside bank 1's side
+macro. The block uses at most 1.64% of the 3% and leaves 1.36% to the
+chip's grid.
 
 9 Timing Budget
 ===============

@@ -385,3 +385,7 @@ closing run at twelve threads.
 
 A clean clone of commit 82dc1c8, which adds only records and documents to
 654d0a1, passed alone in 13 min 29 s.
+
+A clean clone of commit 1316204, which adds the four straps over each side
+macro and records to 8028854, passed in 16 min 2 s beside the detailed placement, clock tree and
+global route stages of the closing run of commit dc4f7bb at twelve threads.

@@ -303,3 +303,147 @@ the patch gates in the layout rest on the bench and on sign-off's
 equivalence check. No simulation reaches the saturation. The 239 router
 markers of the frozen block outside the drc draw's windows were not
 checked by the deck.
+
+6 Closing Run of Commit dc4f7bb
+===============================
+
+Commit dc4f7bb puts four M9 straps over each side macro in place of one
+pair (run record Static IR Drop at the Macros, section 6), and the locked
+limits hold the static drop to the block's 2.5% share. Its tree holds the
+ECO of commit 4010c62, the patched synthesis in ``make signoff`` (commit
+654d0a1) and the document changes of commit 8028854. ``make signoff
+THREADS=12 SIGNOFF_FLAGS=--record`` was run once on a clean clone of it
+with an empty build folder, and was not restarted. It took 3 h 41 min
+(23:41:56 on 2026-12-23 to 03:23:03 UTC on 2026-12-24) and ended with exit
+status 0. A CI clone of commit 1316204 ran beside it for 16 minutes, and a
+sign-off run of the power and ir checks on its frozen block for 16 minutes.
+
+6.1 Frozen block
+----------------
+
+With the new grid the frozen flow built a different block from the earlier
+closing runs. It had 70,650 cells at global route with no overflow and
+-4.4 ps of setup at SS. Detailed routing ended with no marker, and the ECO
+stage of ``flow/eco.tcl`` inserted 55 buffers for slew and 343 hold
+buffers, made 1,152 Vt swaps and sized 2 cells up, needed no pin access
+round, and its router ended with no marker, in 31 minutes. The final block
+has 71,048 cells and +21.2 ps of setup at SS (``wb1_valid`` into port 1's
+head gate) and +9.6 ps of hold at FF in sign-off. The stage margins passed
+(repair loss 63.7 ps against 130, clock tree 6.6 against 40, global route
+4.8 against 90).
+
+6.2 ECO
+-------
+
+The edit added the 548 cells of section 1, removed none and routed the 436
+start nets again; its router ended with no marker. The repair swapped 7 new
+cells to SLVT, routed the 17 nets that the swaps left without wires, and
+needed no round on the extraction. The ECO's stages took 36 minutes from
+the patched synthesis to its final database. Setup and hold in ps are
+listed below.
+
+================================ ======== ========== ========= ========
+Step                             Cells    Area (um2) Setup SS  Hold FF
+================================ ======== ========== ========= ========
+frozen block, sign-off           71,048   10,314.7   +21.2     +9.6
+after the edit, extraction       71,596   10,367.9   +21.8     +9.6
+after repair, extraction         71,596   10,367.9   +21.8     +9.6
+sign-off, every mode and corner  71,596   10,367.9   +21.6     +9.6
+================================ ======== ========== ========= ========
+
+6.3 Sign-off and own checks
+---------------------------
+
+Both configurations gave SIGNOFF PASS: the frozen one with 28 checks
+passed (frozen, antenna, rebuilt, levels, faults and record not
+applicable), the ECO's with 29 (antenna, rebuilt, levels, faults and record
+not applicable). Each wrote its figures to runs/signoff.csv. The own checks
+passed on both blocks: floorplan and scan targets, SLVT share (3.32% of the
+frozen netlist, 4.91% of the ECO's), X check on both RTLs, scan flush of 8
+chains and 13,038 flops on both netlists, counter proof by k-induction in 6
+s, clock reports and layer RC (M2 to M7 within 2.4% of the extraction in
+capacitance).
+
+============================ ================= ==========================
+Check                        Frozen            ECO
+============================ ================= ==========================
+verdict                      SIGNOFF PASS      SIGNOFF PASS
+checks passed                28                29
+setup at SS, hold at FF      +21.2, +9.6 ps    +21.6, +9.6 ps
+IR drop VSS                  1.48% (10.4 mV)   1.48% (10.4 mV)
+IR drop VDD                  1.64% (11.4 mV)   1.64% (11.5 mV)
+power at TT                  101.5 mW          101.6 mW
+port-register skew at SS     21.5 ps           21.4 ps
+clock pin slew at TT         54.3 ps           54.3 ps
+max transition at SS         256.9 ps          256.9 ps
+mutants (all, control)       93.3%, 95%        90%, 95%
+branch coverage              100%              99.2%
+frozen table                 not applicable    6 of 6 items, 0 changes
+cells added, removed         not applicable    548, 0
+cells moved, resized         not applicable    0, 0
+nets rerouted                not applicable    1,056 (bound 2,000)
+============================ ================= ==========================
+
+The IR check's worst points are standard cells: on VSS the clock buffer of
+bank 2's main macro, on VDD ``delaybuf_12_clk`` east of bank 1's side
+macro. The side macros themselves dropped 8.4 mV on VSS and 9.6 mV on VDD,
+and the main macros 7.6 and 8.1 mV, on both blocks (the check's voltage
+files). IR drop and power are estimates, since the macros' power is
+the specification's figure.
+
+6.4 Release Bars, DRC Draws and Hand-off
+----------------------------------------
+
+On the same build, ``signoff run signoff/amethyst_vrf_eco.toml --release -j
+6`` gave SIGNOFF PASS with 30 checks passed, among them the record check
+(19 of 19 items) against the runs/signoff.csv that ``make signoff`` wrote
+for both names, in 44 minutes (03:23 to 04:07 UTC). signoff/pending held
+the seven rows of the project's own (key prefix ``project:``) at that
+commit, and the release bars did not count them as open items.
+
+Beside it, ``make drc-draws DRC_CONFIG=signoff/amethyst_vrf_eco.toml
+DRC_SEEDS="2 3 4 5" DRC_JOBS=2`` ran the drc check alone on four further
+draws of the ECO's GDS, and ``scripts/drc_draws.py`` then read them with
+the sign-off run's own draw:
+
+.. code-block:: text
+
+   draw                                 verdict  drc       windows  markers   stock  seconds
+   build/signoff/amethyst_vrf_eco       PASS     pass    77 of 384         0   33518     2599
+   build/signoff-drc-seed2              PARTIAL  pass    77 of 384         0   33862     2390
+   build/signoff-drc-seed3              PARTIAL  pass    77 of 384         0   31234     2619
+   build/signoff-drc-seed4              PARTIAL  pass    77 of 384         0   34189     2584
+   build/signoff-drc-seed5              PARTIAL  pass    77 of 384         0   34156     2566
+   union of 5 draws: 215 of 384 windows (56.0%), 121 checked by more than one draw
+   drc_draws: PASS 5 draws
+
+The other 169 windows were not checked.
+
+``make eco-handoff eco-handoff-read eco-abstract-compare THREADS=4`` wrote
+the ECO's hand-off folder (10 views and README.txt) and read it back, in
+150 s. The LEF is CLASS BLOCK, 159.732 x 233.280 um, with 1,622 signal pin
+shapes on M4, 27 on M5 and 13 of each supply on M9, and each Liberty view
+has the LEF's 1,651 pins. OpenSTA on the netlist, SPEF and func
+constraints gave setup +21.4 ps and hold +13.6 ps at SS and setup +201.0
+ps and hold +9.6 ps at FF, against sign-off's +21.6, +14.4, +201.6 and +9.6
+ps. With the ports straight at the clock pin's edge, the models ask for up
+to 245.9 ps of hold at SS and 148.7 ps at FF, the insertion delay that the
+integration notes' section 4.3 asks the parent to balance. The abstract LEF
+of the ECO's views equals the frozen block's byte for byte.
+
+``make integration-tables RUN='commit dc4f7bb, release 1.1'`` on the ECO's
+final database wrote the pin, supply and scan tables of the integration
+notes. Against those of commit 1a966fb the supply table has pairs 7 and 8
+of 0.8 um straps over the side macros in place of one pair, and the pin and
+scan tables changed only in their run line. ``scripts/eco_picture.tcl``
+drew runs/eco_patch_dc4f7bb.png.
+
+6.5 Not Checked
+---------------
+
+The counter proof covers ``vrf_counters`` alone, and the capture edge's
+hook-up in ``vrf_ring`` and the patch gates in the layout rest on the bench
+and on sign-off's equivalence check. No simulation reaches the saturation.
+169 of the 384 DRC windows were not checked by the deck. Whether the frozen
+flow repeats this block was not tried: no second build of commit dc4f7bb
+was made.

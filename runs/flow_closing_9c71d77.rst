@@ -17,7 +17,7 @@ ways.
 
 The power grid has two M9 pairs over the bank channel, one at each end of
 its rows, where the macros' clock buffers stand, instead of one pair in its
-middle (``flow/pdn.tcl``, doc/spec.rst section 8.3). Before the run, the
+middle (``flow/pdn.tcl``, specification section 8.3). Before the run, the
 grid was built both ways on the final database of commit b9db2fb
 (``pdngen -ripup``, then ``pdngen``), and OpenROAD's ``analyze_power_grid``
 was run on it at SS with the SDC's default activity. That is not the

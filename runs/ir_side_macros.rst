@@ -171,3 +171,34 @@ With the half millivolt that the old grid's figures leave to the rest of
 the path, that is about 9 mV (1.3%) on VSS and 10 mV (1.4%) on VDD. The
 main macros were not estimated again: their two straps of each net carry
 0.26 mA a pin (15.8 mA over 61 pins).
+
+7 Result
+========
+
+The closing run of commit dc4f7bb (run record Counter Patch of Release 1.1,
+section 6) passed the check at the 2.5% share on both configurations:
+
+.. code-block:: text
+
+   pass drop/VSS : 1.4824 % (at most 2.5), 10.4 mV at clkbuf_macro_2_main (52.272, 116.1)
+   pass drop/VDD : 1.6353 % (at most 2.5), 11.4 mV at delaybuf_12_clk (82.674, 142.29)
+   note: static, with ideal supplies: VSS over its 13 pin shapes on M9; VDD over its 13 pin shapes on M9
+
+Those are the frozen block's lines; the ECO's block gave 11.5 mV (1.6363%)
+on VDD at the same cell. The side macros are no longer the worst points.
+The check's voltage files give them 8.4 mV on VSS and 9.6 mV on VDD, against
+the estimate's 8.6 and 9.5 mV, and its current file splits each VSS pin's
+0.59 mA into 0.21 mA through the west stack and 0.38 mA through the east
+one. The main macros dropped 7.6 mV on VSS and 8.1 mV on VDD.
+
+================ ============ ============ ==================================
+Run              VSS          VDD          Side macro grid
+================ ============ ============ ==================================
+a1cb6a4, 1a966fb 2.85%        2.16%        one 1.6 um pair
+dc4f7bb          1.48%        1.64%        two 0.8 um straps of each net
+================ ============ ============ ==================================
+
+The block now uses at most 1.64% of the 3% and leaves 1.36% to the chip's
+grid. The worst standard cells stand in the bank channel beside bank 2's
+main macro (VSS) and east of bank 1's side macro (VDD). The rails' stacks
+were not changed, and their vias were not listed.

@@ -26,7 +26,9 @@ that run failed sign-off on hold. The row of commit 958aeb9 gives its
 sign-off timing and the markers of its ECO router (none). The rows of
 commit 1a966fb give the sign-off timing and the markers of the routers of
 the frozen ECO stage (388, which sign-off's routing and DRC checks did not
-find) and of the counter patch (none).
+find) and of the counter patch (none). The rows of commit dc4f7bb, whose
+grid has four straps over each side macro, give the sign-off timing and
+the markers of both routers (none).
 
 ====================== =================== ======== ======== ========= ======== ======= ============ ===================
 Run                    Stage reached       WNS (ps) TNS (ps) Hold (ps) Overflow DRC     Area (um2)   Record
@@ -138,4 +140,9 @@ of 4010c62             sign-off
 1a966fb, counter patch ECO, sign-off after +13.6    0        +8.1      0        0       10,365.2     eco_patch.rst
 (closing run)          make eco-synth,
                        SIGNOFF PASS
+dc4f7bb, frozen block  frozen, sign-off    +21.2    0        +9.6      0        0       10,314.7     eco_patch.rst
+(closing run)          SIGNOFF PASS
+dc4f7bb, counter patch ECO, sign-off       +21.6    0        +9.6      0        0       10,367.9     eco_patch.rst
+(closing run, release  SIGNOFF PASS
+1.1)
 ====================== =================== ======== ======== ========= ======== ======= ============ ===================

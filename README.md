@@ -18,39 +18,39 @@ under build/eco/src (the Interface Description and specification of release
 1.1 are build/eco/src/doc/interface.rst and spec.rst), and the files in rtl/,
 tb/ and doc/spec.rst and doc/interface.rst are release 1.0's.
 
-![Routed ECO block of commit 1a966fb, the candidate for release 1.1, with the new cells in red](runs/eco_patch_1a966fb.png)
+![Routed ECO block of commit dc4f7bb, release 1.1, with the new cells in red](runs/eco_patch_dc4f7bb.png)
 
 ## Releases
 
 | Release | Commit | Delivers | Closing run |
 |---|---|---|---|
 | 1.0 | f50c4bc | the block with wrapping event counters | run record Closing and Release Run of Commit f50c4bc |
-| 1.1 | not signed off; candidate 1a966fb | interval counters, as an ECO that adds gates to the frozen block of commit 958aeb9's flow | run record Counter Patch of Release 1.1, section 3: the ECO configuration failed in `make signoff` for want of the patched synthesis, which commit 654d0a1 builds |
+| 1.1 | dc4f7bb | interval counters, as an ECO that adds gates to the frozen block built by the same commit's flow | run record Counter Patch of Release 1.1, section 6 |
 
-The flow of commit 958aeb9, which builds release 1.1's frozen block, was
-signed off on its own in run record Closing Run of Commit 958aeb9. Commit
-84e7aa3, whose ECO copied the patched RTL's cones into the block, was the
-first candidate for release 1.1; its closing run missed the ECO's own bound
-on rerouted nets (run record Counter ECO of Release 1.1, section 4). Tags
-are not used; a release is named by its commit.
+Release 1.1's frozen block is built by the flow of commit dc4f7bb, which is
+that of commit 958aeb9 (signed off on its own in run record Closing Run of
+Commit 958aeb9) with two straps of each supply over each side macro, so that
+the static drop stays within the block's 2.5% share. Commit 84e7aa3, whose
+ECO copied the patched RTL's cones into the block, was the first candidate
+for release 1.1, and missed the ECO's own bound on rerouted nets (run record
+Counter ECO of Release 1.1, section 4); commit 1a966fb, the second, failed
+the ECO configuration in its closing run for want of the patched synthesis
+(run record Counter Patch of Release 1.1, section 3). Tags are not used; a release is named by
+its commit.
 
 ## Targets and results
 
-The figures below come from the closing run of commit 1a966fb, the
-candidate for release 1.1: one `make signoff THREADS=12
-SIGNOFF_FLAGS=--record` on a clean clone with an empty build folder, not
-restarted, from 08:06 to 12:54 UTC on 2026-12-23 (run record Counter Patch
-of Release 1.1, section 3). It built the frozen block with the flow of
-commit 958aeb9, then the ECO on its final database, ran the own checks on
-both and both sign-off configurations side by side. The ECO
-configuration's size, equiv and gatesim checks found no synthesized
-patched netlist, which that `make signoff` did not build; its column gives
-the sign-off run of the same build after `make eco-synth`.
-Timing, power and IR figures rest on the macros' typical-only views and the
+The figures below come from the closing run of commit dc4f7bb, release
+1.1: one `make signoff THREADS=12 SIGNOFF_FLAGS=--record` on a clean clone
+with an empty build folder, not restarted, from 23:42 UTC on 2026-12-23 to
+03:23 UTC on 2026-12-24 (run record Counter Patch of Release 1.1, section
+6). It built the frozen block, then the ECO on its final database, ran the
+own checks on both and both sign-off configurations side by side. Timing,
+power and IR figures rest on the macros' typical-only views and the
 specification's macro power, so they are estimates. Earlier releases'
 figures stay in their run records.
 
-| Target | Limit | Frozen block | ECO block (candidate for release 1.1) |
+| Target | Limit | Frozen block | ECO block (release 1.1) |
 |---|---|---|---|
 | Read operands per cycle (workload) | at least 4 | 4 | 4 |
 | Compressed writes per cycle (workload) | at least 2 | 2 | 2 |
@@ -59,20 +59,20 @@ figures stay in their run records.
 | Mutants caught (all, control) | 85%, 70% | 93.3%, 95% | 90%, 95% (survivors 6, 7, 11 and 99, specification of release 1.1, section 10.2) |
 | Counter proof (k-induction) | proved | not applicable | proved in 10 s, and fails on its four bad inputs (`make eco-formal`, `make eco-formal-faults`) |
 | Die area | at most 37,263 um2 | 37,262 um2 | 37,262 um2, outline unchanged |
-| Cells | about 50,000 at synthesis | 56,104 at synthesis (buffers and ties aside), 70,998 placed | 71,546 placed (548 added, none removed, moved or resized) |
+| Cells | about 50,000 at synthesis | 56,104 at synthesis (buffers and ties aside), 71,048 placed | 71,596 placed (548 added, none removed, moved or resized) |
 | Scan chains | 8, balanced within 10% | 8 of 1,629 to 1,630 flops, flush passes | the same chains, flush passes on the ECO's netlist |
-| SLVT share of cells | at most 25% | 3.3% at detailed placement | 4.5% (3,239 of 71,546) |
-| Setup and hold, sign-off, every mode and corner | 0 ps | +13.1 ps at SS, +8.1 ps at FF | +13.6 ps at SS, +8.1 ps at FF |
-| Port-register skew | 46.85 ps | 21.3 ps at SS | 21.4 ps at SS |
-| Clock pin slew at TT | 60 ps | 51.9 ps | 51.9 ps |
-| Max transition | 320 ps | 281.6 ps at SS | 281.6 ps at SS |
+| SLVT share of cells | at most 25% | 3.3% at detailed placement | 4.9% (3,518 of 71,596) |
+| Setup and hold, sign-off, every mode and corner | 0 ps | +21.2 ps at SS, +9.6 ps at FF | +21.6 ps at SS, +9.6 ps at FF |
+| Port-register skew | 46.85 ps | 21.5 ps at SS | 21.4 ps at SS |
+| Clock pin slew at TT | 60 ps | 54.3 ps | 54.3 ps |
+| Max transition | 320 ps | 256.9 ps at SS | 256.9 ps at SS |
 | DRC (sign-off deck) | no judged marker | none on 77 of 384 windows | none on 77 windows; see the DRC draws below |
-| Static IR drop, each supply | at most 3% | 2.85% VSS, 2.16% VDD (estimate) | the same (estimate) |
-| Power at TT, workload activity | none | 101.5 mW (estimate) | 101.5 mW (estimate) |
-| ECO bounds of the estimate | cells added 1,600, removed 1,000, moved 0, resized 0, nets rerouted 2,000 | not applicable | 548, 0, 0, 0, 1,067 |
+| Static IR drop, each supply | at most 2.5%, the block's share of 3% | 1.48% VSS, 1.64% VDD (estimate) | 1.48% VSS, 1.64% VDD (estimate) |
+| Power at TT, workload activity | none | 101.5 mW (estimate) | 101.6 mW (estimate) |
+| ECO bounds of the estimate | cells added 1,600, removed 1,000, moved 0, resized 0, nets rerouted 2,000 | not applicable | 548, 0, 0, 0, 1,056 |
 | Abstract LEF | the frozen block's | not applicable | equal byte for byte |
 | Own checks and stage margins | pass | pass | pass (X check, scan flush, proof, clock report, SLVT share) |
-| Sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks | closing run: **SIGNOFF FAIL**, 26 checks passed, size, equiv and gatesim without the patched synthesis; after `make eco-synth`: **SIGNOFF PASS**, 29 checks |
+| Sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks | **SIGNOFF PASS**, 29 checks |
 | Release bars on the ECO configuration | SIGNOFF PASS with `--release` | not run | **SIGNOFF PASS**, 30 checks, the record check among them, on the same build |
 
 ## Status
@@ -83,35 +83,31 @@ an ECO, with the frozen files left as they are.
 
 ### Release 1.1
 
-**Release 1.1 is not signed off.** Its candidate is commit 1a966fb, whose
-`make signoff` builds the block `amethyst_vrf` by the ECO: its GDS,
-sign-off netlist and hand-off views (build/eco/handoff), in func and shift
-modes at SS, TT and FF. Ports, pins, pin order, outline, macros, scan
-chains and clock tree are release 1.0's, and the abstract LEF equals the
-frozen block's. The change is the interval counters of the Interface
-Description of release 1.1, section 7.1. Its logic was proved by
+**Release 1.1 is commit dc4f7bb.** Its `make signoff` builds the block
+`amethyst_vrf` by the ECO: its GDS, sign-off netlist and hand-off views
+(build/eco/handoff), in func and shift modes at SS, TT and FF. Ports, pins,
+pin order, outline, macros, scan chains and clock tree are those of the
+frozen block that the same `make signoff` builds, and the abstract LEF
+equals the frozen block's. The change is the interval counters of the
+Interface Description of release 1.1, section 7.1. Its logic was proved by
 k-induction on the patched `vrf_counters`, and the bench's interval tests
 fail on the wrapping RTL.
 
-In the closing run of commit 1a966fb the frozen configuration gave SIGNOFF
-PASS and the ECO configuration SIGNOFF FAIL: 26 checks passed, and size,
-equiv and gatesim found no build/eco/amethyst_vrf/1_synth.v. Since commit
-13f89d9 no ECO stage reads the patched RTL's synthesis, so `make signoff`
-no longer built it, and the trials of the patch had run on build folders
-that held it. The own checks on both blocks and the stage margins passed,
-and `make signoff` ended with exit status 2. Commit 654d0a1 makes `make
-signoff` build the synthesis. On the same build, after `make eco-synth`,
-the ECO configuration gave SIGNOFF PASS with 29 checks, and `signoff run
---release` on it then gave SIGNOFF PASS with 30 checks, the record check
-against the runs/signoff.csv of both names among them. Release 1.1 needs one `make signoff` of commit 654d0a1 or later,
-not restarted, with SIGNOFF PASS on both configurations, and the release
-bars after it; that run has not been made.
+In the closing run of commit dc4f7bb both configurations gave SIGNOFF PASS,
+the own checks on both blocks and the stage margins passed, and `make
+signoff` ended with exit status 0. On the same build `signoff run
+--release` on the ECO configuration then gave SIGNOFF PASS with 30 checks,
+the record check against the runs/signoff.csv of both names among them. The static
+drop is 1.48% on VSS and 1.64% on VDD, within the block's 2.5% share of the
+3% limit, which the locked limits hold it to.
 
 The hand-off views of the ECO's block were read back into OpenROAD and
-OpenSTA (`make eco-handoff-read`), which gave the sign-off setup and hold
-of +13.8 and +8.1 ps within 0.2 ps, and the abstract LEF equals the frozen
-block's byte for byte. The drc check alone on four further
-window draws of the ECO's GDS (seeds 2 to 5) found no judged marker.
+OpenSTA (`make eco-handoff-read`), which gave setup +21.4 ps at SS and hold
++9.6 ps at FF against sign-off's +21.6 and +9.6 ps, and the
+abstract LEF equals the frozen block's byte for byte. The drc check alone
+on four further window draws of the ECO's GDS (seeds 2 to 5) found no
+judged marker, and with the sign-off run's draw they cover 215 of the 384
+windows.
 
 The misses and unchecked items that stay are listed below, and each open one
 also stands as a row of the project's own in signoff/pending, with its figure
@@ -119,10 +115,9 @@ and cause.
 
 | Item | Figure | Cause or reason |
 |---|---|---|
-| Closing run of the release | the ECO configuration failed in `make signoff` of commit 1a966fb (size, equiv, gatesim) | `make signoff` did not build the patched synthesis that the ECO configuration names; commit 654d0a1 builds it and has had no closing run |
-| Router markers left by the frozen flow's ECO stage | 388 in the frozen block of the closing run of commit 1a966fb, after a pin access round; sign-off's routing, lvs and drc checks passed on that block; 149 of the markers lie in windows that its drc draw checked, 239 in windows that it did not | `flow/eco.tcl` writes the block whatever markers its router leaves; the frozen flow is left as it is |
-| Repeatability of the frozen flow | the closing run of commit 1a966fb built 70,998 cells and +13.8 ps of setup at SS where the rebuild of 37c1b21 and the closing run of 84e7aa3 built 71,071 and +24.7 ps; all three agree through global route | `flow/cts.tcl` creates the macro clock buffers in the order of Tcl handles, which are memory addresses (run record Flow Repeatability at 12 Threads), and the builds part at detailed route; the ECO finds its cones by register names only |
-| DRC coverage | 77 of 384 windows in the sign-off run; with four further draws (seeds 2 to 5) on the ECO's GDS, 214 of 384 windows (55.7%) were checked, none with a judged marker | sign-off draws a sample of windows; the others were not checked |
+| Router markers accepted by the frozen flow's ECO stage | none in the closing run of commit dc4f7bb; 388 in that of commit 1a966fb, where sign-off's routing, lvs and drc checks passed and 239 of them lay in windows that its drc draw did not check | `flow/eco.tcl` writes the block whatever markers its router leaves; the frozen flow is left as it is |
+| Repeatability of the frozen flow | the closing run of commit 1a966fb built 70,998 cells and +13.8 ps of setup at SS where the rebuild of 37c1b21 and the closing run of 84e7aa3 built 71,071 and +24.7 ps; all three agree through global route | `flow/cts.tcl` creates the macro clock buffers in the order of Tcl handles, which are memory addresses (run record Flow Repeatability at 12 Threads), and the builds part at detailed route; the ECO finds its cones by register names only. Commit dc4f7bb's grid differs, so its block (71,048 cells) is not a repeat of these |
+| DRC coverage | 77 of 384 windows in the sign-off run; with four further draws (seeds 2 to 5) on the ECO's GDS, 215 of 384 windows (56.0%) were checked, none with a judged marker | sign-off draws a sample of windows; the others were not checked |
 | Macro timing, power and IR | estimates | the macros have typical-only timing views, and their power is the specification's figure |
 | Mutant survivors | 6, 7, 11 and 99 of the ECO draw | 7 is a carry group term that only 2^23 events in one interval reach; the counter proof covers it; the others are release 1.0's 6, 10 and 99 (specification of release 1.1, section 10.2) |
 | Saturation in simulation | not simulated | no run reaches 2^32 events; the proof covers the counters' next values |
@@ -131,22 +126,22 @@ and cause.
 | Interval checks under traffic | windows of 4 edges before and 16 after a capture | events in flight at a capture may fall in either interval; the sum of successive snapshots is checked exactly |
 | ECO hold rounds' reference register | the frozen ECO's hold rounds keep the port budgets' reference register chosen on the routed stage's extraction | as in release 1.0's flow; the 3 ps hold guard is the margin left for a difference |
 | Port budgets before the ECO | the global-route and route stages time the port paths from a reference register chosen before any parasitics are read | as in release 1.0's flow; the ECO stage, which reads the extraction first, repairs what they leave |
+| Macro supply stacks | each stack from M9 to a macro's M4 pins has a single V5 cut, 11.8 of its 18.7 ohm | pdngen builds that via so; the drop is within the share without a change (run record Static IR Drop at the Macros, section 6) |
 
-Done for release 1.1, each in the closing run of commit 1a966fb unless
+Done for release 1.1, each in the closing run of commit dc4f7bb unless
 named otherwise: the interval counter rule in the Interface Description and
 specification (patches in eco/), the reference model and the interval
 tests, the counter proof and its four bad inputs, the ECO's own sign-off
 configuration with its design file, `[frozen]` table and bounds, the ECO as
 gates added after the frozen increment, with no cell removed and no start
 cell moved or resized, the ECO's bounds met (run record Counter Patch of
-Release 1.1), the frozen block's SIGNOFF PASS, the own checks on both
-blocks, the hand-off views and integration notes from the ECO's block, the
-abstract LEF unchanged, the DRC draws, CI with the ECO's checks, the
-release table in place of tags, and the repeatability of the frozen flow
-traced to its first differing step (run record Flow Repeatability at 12
-Threads). Commit 84e7aa3, the first candidate, copied the patched RTL's
-cones into the block and missed the ECO's bound on rerouted nets (2,692
-against 2,000; run record Counter ECO of Release 1.1, section 4).
+Release 1.1), SIGNOFF PASS on both configurations, the release bars, the
+static drop within the block's 2.5% share (run record Static IR Drop at the
+Macros, section 7), the own checks on both blocks, the hand-off views and
+integration notes from the ECO's block, the abstract LEF unchanged, the DRC
+draws, CI with the ECO's checks, the release table in place of tags, and
+the repeatability of the frozen flow traced to its first differing step
+(run record Flow Repeatability at 12 Threads).
 
 ### Release 1.0
 
@@ -156,7 +151,7 @@ passed `signoff run --release` (29 checks, the record check among them).
 Its figures, views and integration notes are in run record Closing and
 Release Run of Commit f50c4bc and at that commit. Its runs/signoff.csv is
 the one at commit f50c4bc; the one at the head holds the figures of both
-configurations from the build of commit 1a966fb's closing run. The flow of commit 958aeb9, which builds release 1.1's
+configurations from the build of commit dc4f7bb's closing run. The flow of commit 958aeb9, which builds release 1.1's
 frozen block, differs from release 1.0's (a buffer tree on `scan_en`, two
 more M9 pairs, and an ECO stage that reads the extraction first), and was
 signed off on its own in run record Closing Run of Commit 958aeb9.
