@@ -57,7 +57,7 @@ figures stay in their run records.
 | Read latency | at most 7 cycles | 7 | 7 |
 | Line and branch coverage | 90% | 100% and 100% | 100% and 99.2% (the saturating arm, which no run reaches) |
 | Mutants caught (all, control) | 85%, 70% | 93.3%, 95% | 90%, 95% (survivors 6, 7, 11 and 99, specification of release 1.1, section 10.2) |
-| Counter proof (k-induction) | proved | not applicable | proved in 10 s, and fails on its four bad inputs (`make eco-formal`, `make eco-formal-faults`) |
+| Counter proof (k-induction) | proved | not applicable | proved in 6 s, and fails on its four bad inputs (`make eco-formal`, `make eco-formal-faults`) |
 | Die area | at most 37,263 um2 | 37,262 um2 | 37,262 um2, outline unchanged |
 | Cells | about 50,000 at synthesis | 56,104 at synthesis (buffers and ties aside), 71,048 placed | 71,596 placed (548 added, none removed, moved or resized) |
 | Scan chains | 8, balanced within 10% | 8 of 1,629 to 1,630 flops, flush passes | the same chains, flush passes on the ECO's netlist |
@@ -151,10 +151,11 @@ passed `signoff run --release` (29 checks, the record check among them).
 Its figures, views and integration notes are in run record Closing and
 Release Run of Commit f50c4bc and at that commit. Its runs/signoff.csv is
 the one at commit f50c4bc; the one at the head holds the figures of both
-configurations from the build of commit dc4f7bb's closing run. The flow of commit 958aeb9, which builds release 1.1's
-frozen block, differs from release 1.0's (a buffer tree on `scan_en`, two
-more M9 pairs, and an ECO stage that reads the extraction first), and was
-signed off on its own in run record Closing Run of Commit 958aeb9.
+configurations from the build of commit dc4f7bb's closing run. The flow
+of commit dc4f7bb, which builds release 1.1's frozen block, differs from
+release 1.0's (a buffer tree on `scan_en`, two more M9 pairs,
+four straps over each side macro in place of one pair, and an ECO
+stage that reads the extraction first).
 
 ## Test command
 
@@ -182,9 +183,10 @@ floorplan, SLVT and technology checks on their bad inputs run side by side.
 Repair, detailed placement, the SLVT share check and the ECO run only in
 `make signoff`.
 
-A clean clone of commit 1a966fb passed in 17 min 40 s beside the placement
-and clock tree stages of its closing run at twelve threads; one of commit
-c27bbab passed alone in 6 min 52 s.
+A clean clone of commit 1316204, which holds the grid of release 1.1,
+passed in 16 min 2 s beside the clock tree and global route stages of the
+closing run of commit dc4f7bb at twelve threads; one of commit c27bbab
+passed alone in 6 min 52 s.
 Earlier clones and their step times are in run record CI on a Clean Clone.
 
 ## Required tools
