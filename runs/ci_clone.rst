@@ -389,3 +389,6 @@ A clean clone of commit 82dc1c8, which adds only records and documents to
 A clean clone of commit 1316204, which adds the four straps over each side
 macro and records to 8028854, passed in 16 min 2 s beside the detailed placement, clock tree and
 global route stages of the closing run of commit dc4f7bb at twelve threads.
+
+A clean clone of commit 7ac9150, the records of release 1.1's closing run,
+passed alone in 14 min 32 s.

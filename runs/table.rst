@@ -39,6 +39,8 @@ EXPANDERS 4 (55,895)   synthesis           not run  not run  not run   not run  
 default ABC            repair, stopped     -343.9   -195,256 not run   not run  not run not recorded flow_adders.rst
 Kogge-Stone, delay ABC detailed placement  -4.6     -23.1    -13.9     not run  not run not recorded flow_adders.rst
 M8 straps over rows    power grid          not run  not run  not run   not run  not run not recorded flow_power_grid.rst
+Side macro straps,     power grid          not run  not run  not run   not run  not run not recorded ir_side_macros.rst
+pdngen trials
 EXPANDERS 2            detailed placement  -7.3     -43.8    -14.1     not run  not run 9,596.7      flow_placement.rst
 EXPANDERS 2, tree      clock tree, stopped not run  not run  -134.7    not run  not run not recorded flow_clock_tree.rst
 CI, clean clone        detailed placement  -7.3     -43.8    -14.1     not run  not run 9,596.7      ci_clone.rst
