@@ -15,7 +15,19 @@
  
  4.2 Value written
  -----------------
-@@ -124,13 +126,15 @@
+@@ -103,7 +105,10 @@
+ previous value's lane k elsewhere. The previous value is the one left by the
+ write to the same register accepted last before this one, so writes to one
+ register take effect in acceptance order. Of two writes accepted at one edge,
+-port 0's is the earlier. A mask of 0 writes the previous value again.
++port 0's is the earlier. A mask of 0 writes the previous value again. On a
++register not written since the last core reset, the lanes where the mask is 0
++take undefined values, which need not be equal to one another or to the value
++that a read of the register returned.
+ 
+ The merged value ``v`` is then stored in one of the three forms. The stride is
+ ``s = v1 - v0``.
+@@ -124,13 +129,15 @@
  -------------------
  
  A write *commits* at the edge ``C`` at which its tag and its macro write take
@@ -38,7 +50,7 @@
  
  A write to register r commits only after every earlier write to r (section 4.2)
  has committed, so two writes to one register never commit at the same edge.
-@@ -171,12 +175,13 @@
+@@ -171,12 +178,13 @@
  is uniform. A uniform register returns base in every lane.
  
  With ``opM_conflict`` high the read is not served. ``opM_data`` and
@@ -55,7 +67,7 @@
  
  5.3 Bank arbitration
  --------------------
-@@ -241,7 +246,7 @@
+@@ -241,7 +249,7 @@
  a tie. A full write's commit is also held back while the bank's winner reads
  its register, so that the read returns the previous value. A held-back commit
  does not ask for the main port in that cycle, so the port can go to a younger
@@ -64,7 +76,7 @@
  
  5. Rule 5. Once a write request has been refused at 16 consecutive edges,
     the port it asks for goes to the oldest write that requests it, ahead of
-@@ -318,10 +323,51 @@
+@@ -318,10 +326,51 @@
                                  wbN_ready low, both ports added
  ========= ===================== ============================================
  
@@ -119,7 +131,7 @@
  
  7.2 Handshakes
  --------------
-@@ -346,8 +392,10 @@
+@@ -346,8 +395,10 @@
  and the shadow of the last. A ring reset clears a pending update from ``R+1``.
  
  The timings in this section hold with both clocks at their nominal periods.
@@ -132,7 +144,7 @@
  
  =========================== ==================== ========================================
  Edge                        Clock                Event
-@@ -394,7 +442,8 @@
+@@ -394,7 +445,8 @@
  ``ring_capture`` sampled high at ring edge ``K`` starts a capture. At the
  ``clk`` edge at which the core sees its synchronized capture request rise
  (``k+2`` or ``k+3``), the snapshot takes the values that the counters take at
@@ -142,7 +154,7 @@
  ``X`` of a core reset, where it is 0 and every counter in the snapshot is 0.
  
  The segment's bits 227 to 3 take the snapshot at ring edge ``K+3``. Bits 2 to
-@@ -471,6 +520,9 @@
+@@ -471,6 +523,9 @@
                                                       is applied, a capture answered), the
                                                       segment is not loaded, and the
                                                       handshake is idle by ``X+1``
@@ -152,7 +164,7 @@
  ring reset with an update pending                    pending update cleared at ``R+1``
                                                       with the shadow, no handshake started
                                                       for it
-@@ -537,7 +589,8 @@
+@@ -537,7 +592,8 @@
  ``ring_out`` is 0 from just after ``R+1``. ``ring_shift``, ``ring_capture``
  and ``ring_update`` are ignored at edges ``R+1`` to ``X``, and no reload
  starts there. A shift sampled at ``X+1`` is applied, and a request sampled
@@ -162,7 +174,7 @@
  
  8.3 Power-up
  ------------
-@@ -555,4 +608,5 @@
+@@ -555,4 +611,5 @@
  clock gate is open. In functional mode ``scan_en`` and ``test_mode`` are 0 and
  ``scan_out`` is undefined. In shift mode both are 1, and each ``scan_in`` to
  ``scan_out`` pair is one scan chain. The chains invert, since the scan flops
