@@ -392,3 +392,7 @@ global route stages of the closing run of commit dc4f7bb at twelve threads.
 
 A clean clone of commit 7ac9150, the records of release 1.1's closing run,
 passed alone in 14 min 32 s.
+
+A clean clone of commit 87aa3eb, which changes only the patch of the
+Interface Description of release 1.1 (section 4.2), passed alone in 17 min
+18 s.

@@ -143,6 +143,15 @@ draws, CI with the ECO's checks, the release table in place of tags, and
 the repeatability of the frozen flow traced to its first differing step
 (run record Flow Repeatability at 12 Threads).
 
+Commit 87aa3eb adds one sentence to the Interface Description of release
+1.1, section 4.2. On a register not written since the last core reset, the
+lanes that a write's mask leaves take undefined values, which need not equal
+one another or the value that a read returned. This is because the write
+port's expander rebuilds the old value from the side row's stride whatever
+the tag. The block is unchanged by this, so release 1.1 stays commit
+dc4f7bb. The patched document is byte-equal to the edited text, and no
+layout run was made for it.
+
 ### Release 1.0
 
 Release 1.0 is commit f50c4bc, the block with wrapping event counters. Its
@@ -185,8 +194,8 @@ Repair, detailed placement, the SLVT share check and the ECO run only in
 
 A clean clone of commit 1316204, which holds the grid of release 1.1,
 passed in 16 min 2 s beside the clock tree and global route stages of the
-closing run of commit dc4f7bb at twelve threads; one of commit c27bbab
-passed alone in 6 min 52 s.
+closing run of commit dc4f7bb at twelve threads. One of commit 87aa3eb,
+the document change above, passed alone in 17 min 18 s.
 Earlier clones and their step times are in run record CI on a Clean Clone.
 
 ## Required tools
